@@ -57,9 +57,37 @@ check-faults: engine-place
 ci: model-test function engine-place check-engine early
 
 # ============================================================================
+# Own checks on the final netlists
+# ============================================================================
+ENGINE_FINAL := build/dat_engine/6_final.v
+TILE_FINAL   := build/dat_tile/6_final.v
+
+.PHONY: xprop xprop-faults
+xprop: engine-final tile-final
+	python3 scripts/xprop.py --tile $(TILE_FINAL) --engine $(ENGINE_FINAL) --out build/checks/xprop
+
+xprop-faults: engine-final tile-final
+	python3 tests/faults/xprop_reset_lost.py --netlist $(TILE_FINAL) \
+	  --out build/checks/xprop_faults/tile_phase.v
+	python3 scripts/xprop.py --tile build/checks/xprop_faults/tile_phase.v --engine $(ENGINE_FINAL) \
+	  --out build/checks/xprop_faults/tile_phase --expect-unknown kv_ready
+	python3 tests/faults/xprop_reset_lost.py --netlist $(ENGINE_FINAL) \
+	  --out build/checks/xprop_faults/engine_filling.v \
+	  --register 'u_kv_banks/filling[[]0[]]*' --reset reset_n
+	python3 scripts/xprop.py --tile $(TILE_FINAL) --engine build/checks/xprop_faults/engine_filling.v \
+	  --out build/checks/xprop_faults/engine_filling --expect-unknown u_engine0.mbist_idle
+
+# ============================================================================
 # Sign-off
 # ============================================================================
+# Every level is built to GDS first. A failing step does not stop the others,
+# and the target fails at the end if any of them failed.
+OWN_CHECKS := xprop
+
 .PHONY: signoff
-signoff:
-	$(SIGNOFF) run signoff/dat_engine.toml -j $(JOBS)
-	$(SIGNOFF) run signoff/dat_tile.toml -j $(JOBS)
+signoff: engine-views tile-final
+	@status=0; \
+	$(SIGNOFF) run signoff/dat_engine.toml -j $(JOBS) || status=1; \
+	$(SIGNOFF) run signoff/dat_tile.toml -j $(JOBS) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status

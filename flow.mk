@@ -45,6 +45,10 @@ ENGINE_SDC     ?= $(shell python3 flow/design_info.py designs/dat_engine.json --
 ENGINE_K_BANKS ?= *g_bank?[01]?*
 ENGINE_V_BANKS ?= *g_bank?[23]?*
 
+# Scan chains as {scan port bit, clock}, and the flops kept off them
+ENGINE_CHAINS  := 0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk
+SYNC_FLOPS     := *sync.stage*
+
 # Views and settings shared by the engine's OpenROAD stages
 ENGINE_ENV     := DESIGN=dat_engine FLOW_THREADS=$(FLOW_THREADS) CORNER=SS \
                   MACRO_LEFS="$(LEF_RAM) $(LEF_REGFILE)" \
@@ -86,9 +90,10 @@ engine-tap: engine-pdn
 
 engine-place: engine-tap
 	@$(STAMP) --stamp $(ENGINE)/5_place.sha256 --log $(ENGINE)/logs/5_place.log \
-	  --inputs $(ENGINE)/4_tap.odb $(ENGINE_SDC) flow/place.tcl flow/setup.tcl \
-	  --outputs $(ENGINE)/5_place.odb $(ENGINE)/5_place.def \
+	  --inputs $(ENGINE)/4_tap.odb $(ENGINE_SDC) flow/place.tcl flow/port_cells.tcl flow/scan.tcl flow/setup.tcl \
+	  --outputs $(ENGINE)/5_place.odb $(ENGINE)/5_place.def $(ENGINE)/5_place.v \
 	  -- env $(ENGINE_ENV) INPUT_DB=$(ENGINE)/4_tap.odb SDC=$(ENGINE_SDC) PLACE_DENSITY=0.65 \
+	    SCAN_CHAINS="$(ENGINE_CHAINS)" SCAN_EXCLUDE="$(SYNC_FLOPS)" \
 	    OUT_DB=$(ENGINE)/5_place.odb OUT_DEF=$(ENGINE)/5_place.def REPORT_DIR=$(ENGINE)/reports \
 	    $(OPENROAD) -exit flow/place.tcl
 	@$(STAMP) --stamp $(ENGINE)/5_picture.sha256 --log $(ENGINE)/logs/5_picture.log \
@@ -96,14 +101,85 @@ engine-place: engine-tap
 	  -- $(FLOW_PYTHON) flow/picture.py --def $(ENGINE)/5_place.def --png $(ENGINE)/dat_engine.png \
 	    --width 300 --lef $(LEF_CELLS) $(LEF_RAM) $(LEF_REGFILE)
 
+# ============================================================================
+# Clock tree to GDS, for either level
+# ============================================================================
+# $(1) target prefix, $(2) folder, $(3) environment, $(4) SDC, $(5) layer and
+# clock settings, $(6) GDS of macros, $(7) LEF of macros
+LEF_TECH       := $(ASAP7)/lef/asap7_tech_1x_201209.lef
+GDS_CELLS      := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CTS_BUFFERS    := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+FILL_CELLS     := DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+                  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+SETUP_MARGIN   ?= 5
+HOLD_MARGIN    ?= 10
+LAYER_ADJUST   ?= M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+
+define backend
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
+$(1)-cts: $(1)-place
+	@$$(STAMP) --stamp $(2)/6_cts.sha256 --log $(2)/logs/6_cts.log \
+	  --inputs $(2)/5_place.odb $(4) flow/cts.tcl flow/timing.tcl flow/setup.tcl \
+	  --outputs $(2)/6_cts.odb \
+	  -- env $(3) $(5) CORNERS="SS FF" INPUT_DB=$(2)/5_place.odb SDC=$(4) CTS_BUFFERS="$$(CTS_BUFFERS)" \
+	    SETUP_MARGIN=$$(SETUP_MARGIN) HOLD_MARGIN=$$(HOLD_MARGIN) \
+	    OUT_DB=$(2)/6_cts.odb REPORT_DIR=$(2)/reports \
+	    $$(OPENROAD) -exit flow/cts.tcl
+
+$(1)-grt: $(1)-cts
+	@$$(STAMP) --stamp $(2)/7_grt.sha256 --log $(2)/logs/7_grt.log \
+	  --inputs $(2)/6_cts.odb $(4) flow/grt.tcl flow/timing.tcl flow/setup.tcl \
+	  --outputs $(2)/7_grt.odb \
+	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/6_cts.odb SDC=$(4) \
+	    LAYER_ADJUSTMENTS="$$(LAYER_ADJUST)" SETUP_MARGIN=$$(SETUP_MARGIN) HOLD_MARGIN=$$(HOLD_MARGIN) \
+	    OUT_DB=$(2)/7_grt.odb REPORT_DIR=$(2)/reports \
+	    $$(OPENROAD) -exit flow/grt.tcl
+
+$(1)-route: $(1)-grt
+	@$$(STAMP) --stamp $(2)/8_route.sha256 --log $(2)/logs/8_route.log \
+	  --inputs $(2)/7_grt.odb flow/drt.tcl flow/setup.tcl \
+	  --outputs $(2)/8_route.odb \
+	  -- env $(3) $(5) INPUT_DB=$(2)/7_grt.odb FILL_CELLS="$$(FILL_CELLS)" \
+	    OUT_DB=$(2)/8_route.odb REPORT_DIR=$(2)/reports \
+	    $$(OPENROAD) -exit flow/drt.tcl
+
+$(1)-final: $(1)-route
+	@$$(STAMP) --stamp $(2)/9_final.sha256 --log $(2)/logs/9_final.log \
+	  --inputs $(2)/8_route.odb $(4) flow/final.tcl flow/timing.tcl flow/setup.tcl \
+	  --outputs $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v \
+	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/8_route.odb SDC=$(4) \
+	    OUT_DIR=$(2) REPORT_DIR=$(2)/reports \
+	    $$(OPENROAD) -exit flow/final.tcl
+	@$$(STAMP) --stamp $(2)/9_gds.sha256 --log $(2)/logs/9_gds.log \
+	  --inputs $(2)/6_final.def flow/gds.py $(6) --outputs $(2)/6_final.gds \
+	  -- $$(FLOW_PYTHON) flow/gds.py --def $(2)/6_final.def --design $$(notdir $(2)) \
+	    --tech $$(ASAP7)/KLayout/asap7.lyt --lef $$(LEF_TECH) $$(LEF_CELLS:$$(LEF_TECH)=) $(7) \
+	    --gds $$(GDS_CELLS) $(6) --allow-empty "fake.*" --out $(2)/6_final.gds
+endef
+
+$(eval $(call backend,engine,$(ENGINE),$(ENGINE_ENV),$(ENGINE_SDC),\
+  TOP_LAYER=M6 MACRO_CLOCK_PINS="clk wclk rclk",,$(LEF_RAM) $(LEF_REGFILE)))
+
+# The tile's synthesis needs only the engine's pins, so it reads a model of
+# the placed engine and can run before the engine is routed.
+ENGINE_BLACKBOX := $(ENGINE)/blackbox/dat_engine_SS.lib
+.PHONY: engine-blackbox
+engine-blackbox: engine-place
+	@$(STAMP) --stamp $(ENGINE)/blackbox/views.sha256 --log $(ENGINE)/logs/blackbox.log \
+	  --inputs $(ENGINE)/5_place.odb $(ENGINE_SDC) flow/views.tcl flow/setup.tcl \
+	  --outputs $(ENGINE_BLACKBOX) \
+	  -- env $(ENGINE_ENV) CORNER=SS INPUT_DB=$(ENGINE)/5_place.odb SDC=$(ENGINE_SDC) \
+	    VIEW_DIR=$(ENGINE)/blackbox WRITE_LEF=0 \
+	    $(OPENROAD) -exit flow/views.tcl
+
 # One session a corner, so that each model keeps its own corner's delays
 engine-views: $(addprefix engine-views-,$(CORNERS))
-engine-views-%: engine-place
+engine-views-%: engine-final
 	@$(STAMP) --stamp $(ENGINE)/views_$*.sha256 --log $(ENGINE)/logs/views_$*.log \
-	  --inputs $(ENGINE)/5_place.odb $(ENGINE_SDC) flow/views.tcl flow/setup.tcl \
+	  --inputs $(ENGINE)/6_final.odb $(ENGINE_SDC) flow/views.tcl flow/setup.tcl \
 	  --outputs $(ENGINE)/dat_engine_$*.lib $(if $(filter SS,$*),$(ENGINE)/dat_engine.lef) \
 	    $(if $(filter TT,$*),$(ENGINE)/dat_engine_power_TT.rpt) \
-	  -- env $(ENGINE_ENV) CORNER=$* INPUT_DB=$(ENGINE)/5_place.odb SDC=$(ENGINE_SDC) \
+	  -- env $(ENGINE_ENV) CORNER=$* INPUT_DB=$(ENGINE)/6_final.odb SDC=$(ENGINE_SDC) CLOCK_TREE_BUILT=1 \
 	    VIEW_DIR=$(ENGINE) WRITE_LEF=$(if $(filter SS,$*),1,0) \
 	    $(OPENROAD) -exit flow/views.tcl
 
@@ -115,26 +191,29 @@ TILE_RTL       ?= $(shell python3 flow/design_info.py design.json --fallback rtl
                     --exclude rtl/engine/)
 TILE_SDC       ?= $(shell python3 flow/design_info.py design.json --sdc \
                     --fallback constraints/dat_tile.sdc)
+TILE_CHAINS    := 24 core_clk 25 core_clk 26 core_clk 27 ring_clk
+TILE_UNCONSTRAINED ?=
 ENGINE_VIEWS   := $(ENGINE)/dat_engine.lef $(foreach corner,$(CORNERS),$(ENGINE)/dat_engine_$(corner).lib)
 
 TILE_ENV       := DESIGN=dat_tile FLOW_THREADS=$(FLOW_THREADS) CORNER=SS \
                   MACRO_LEFS="$(LEF_RAM) $(LEF_OUTBUF) $(ENGINE)/dat_engine.lef" \
                   MACRO_LIBS="$(KIT_RAM) $(KIT_OUTBUF) $(ENGINE)/dat_engine_@CORNER@.lib" \
-                  TYPICAL_ONLY="fakeram_256x128 fakeram7_64x256" MACRO_HALO=2.0
+                  TYPICAL_ONLY="fakeram_256x128 fakeram7_64x256" MACRO_HALO=2.0 \
+                  LEGALIZE_DISPLACEMENT="2000 400"
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-tap tile-place tile-views
-tile-synth: kit engine-views
+tile-synth: kit engine-blackbox
 	@test -n "$(TILE_RTL)" || { echo "flow: no tile RTL"; exit 1; }
 	@$(STAMP) --stamp $(TILE)/1_synth.sha256 --log $(TILE)/logs/1_synth.log \
 	  --inputs $(TILE_RTL) flow/synth.tcl flow/synth_report.py $(KIT_RAM) $(KIT_OUTBUF) $(KIT_REGFILE) \
-	    $(KIT_MAP) $(ENGINE)/dat_engine_SS.lib \
+	    $(KIT_MAP) $(ENGINE_BLACKBOX) \
 	  --outputs $(TILE)/1_synth.v $(TILE)/1_synth_cells.rpt \
 	  -- env DESIGN=dat_tile OUT_DIR=$(TILE) KIT_DIR=$(KIT) CLOCK_PS=833 KEEP_MIN_COST=1000 \
-	    BLACKBOX_LIBS="$(KIT_RAM) $(KIT_OUTBUF) $(KIT_REGFILE) $(ENGINE)/dat_engine_SS.lib" \
+	    BLACKBOX_LIBS="$(KIT_RAM) $(KIT_OUTBUF) $(KIT_REGFILE) $(ENGINE_BLACKBOX)" \
 	    BLACKBOX_MODULES="" RTL_FILES="$(TILE_RTL)" \
 	    $(YOSYS) -c flow/synth.tcl
 
-tile-floorplan: tile-synth
+tile-floorplan: tile-synth engine-views
 	@$(STAMP) --stamp $(TILE)/2_floorplan.sha256 --log $(TILE)/logs/2_floorplan.log \
 	  --inputs $(TILE)/1_synth.v $(ENGINE_VIEWS) flow/floorplan_tile.py flow/floorplan_common.py \
 	    flow/setup.tcl \
@@ -150,6 +229,10 @@ tile-pdn: tile-floorplan
 	  --outputs $(TILE)/3_pdn.odb \
 	  -- env $(TILE_ENV) INPUT_DB=$(TILE)/2_floorplan.odb OUT_DB=$(TILE)/3_pdn.odb \
 	    $(OPENROAD) -exit flow/pdn_tile.tcl
+
+# The grid's first drop estimate, from the floorplan
+.PHONY: tile-ir
+tile-ir: tile-pdn
 	@$(STAMP) --stamp $(TILE)/3_ir.sha256 --log $(TILE)/logs/3_ir.log \
 	  --inputs $(TILE)/3_pdn.odb $(ENGINE)/dat_engine_power_TT.rpt $(TILE_SDC) flow/ir_tile.tcl \
 	    flow/setup.tcl \
@@ -167,10 +250,11 @@ tile-tap: tile-pdn
 
 tile-place: tile-tap
 	@$(STAMP) --stamp $(TILE)/5_place.sha256 --log $(TILE)/logs/5_place.log \
-	  --inputs $(TILE)/4_tap.odb $(TILE_SDC) flow/place.tcl flow/setup.tcl \
-	  --outputs $(TILE)/5_place.odb $(TILE)/5_place.def \
+	  --inputs $(TILE)/4_tap.odb $(TILE_SDC) flow/place.tcl flow/port_cells.tcl flow/scan.tcl flow/setup.tcl \
+	  --outputs $(TILE)/5_place.odb $(TILE)/5_place.def $(TILE)/5_place.v \
 	  -- env $(TILE_ENV) INPUT_DB=$(TILE)/4_tap.odb SDC=$(TILE_SDC) PLACE_DENSITY=0.65 \
-	    ALLOWED_UNCONSTRAINED="scan_out*" PORT_CELLS="rst_n kv_ready q_ready out_valid" \
+	    PORT_CELLS="kv_ready q_ready out_valid rst_n" ALLOWED_UNCONSTRAINED="$(TILE_UNCONSTRAINED)" \
+	    SCAN_CHAINS="$(TILE_CHAINS)" SCAN_EXCLUDE="$(SYNC_FLOPS)" \
 	    OUT_DB=$(TILE)/5_place.odb OUT_DEF=$(TILE)/5_place.def REPORT_DIR=$(TILE)/reports \
 	    $(OPENROAD) -exit flow/place.tcl
 	@$(STAMP) --stamp $(TILE)/5_picture.sha256 --log $(TILE)/logs/5_picture.log \
@@ -178,6 +262,10 @@ tile-place: tile-tap
 	  --outputs $(TILE)/dat_tile.png \
 	  -- $(FLOW_PYTHON) flow/picture.py --def $(TILE)/5_place.def --png $(TILE)/dat_tile.png \
 	    --width 300 --lef $(LEF_CELLS) $(LEF_RAM) $(LEF_OUTBUF) $(ENGINE)/dat_engine.lef
+
+$(eval $(call backend,tile,$(TILE),$(TILE_ENV),$(TILE_SDC),\
+  TOP_LAYER=M7 MACRO_CLOCK_PINS="clk" ROOT_MACROS="dat_engine",\
+  $(ENGINE)/6_final.gds,$(LEF_RAM) $(LEF_OUTBUF) $(ENGINE)/dat_engine.lef))
 
 tile-views: $(addprefix tile-views-,$(CORNERS))
 tile-views-%: tile-place

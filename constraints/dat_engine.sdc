@@ -106,3 +106,13 @@ set_input_delay  {*}$core_clock -max $port_delay $inputs
 set_input_delay  {*}$core_clock -min 0.0         $inputs
 set_output_delay {*}$core_clock -max $port_delay $outputs
 set_output_delay {*}$core_clock -min 0.0         $outputs
+
+# Test controls, free only in the flow's own mode
+if {$mode eq "flow"} {
+  # The test controls are held in func and bist and change only between
+  # shift cycles, so their setup is timed over the 10 ns shift period
+  # (12 core cycles) and hold stays on the launch edge. Timed at one core
+  # cycle, they would be repaired for a case that no mode has.
+  set_multicycle_path -setup 12 -from $test_inputs
+  set_multicycle_path -hold  11 -from $test_inputs
+}

@@ -34,39 +34,20 @@ if {[llength $typical_only] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+set scan [info exists ::env(SCAN_CHAINS)]
+if {$scan} {
+  source flow/scan.tcl
+  if {[scan_swap $::env(SCAN_EXCLUDE)] == 0} {
+    lappend failures "no flop was swapped to a scan flop"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Cells held at their pins
 # ----------------------------------------------------------------------------
-# Left to the placer, the core reset synchronizer and the ready gates sit
-# near the middle of their large nets, far from the pins that the rst_n
-# set_max_delay runs between. The first cells behind each port that
-# PORT_CELLS names are held beside its pin during global placement, so that
-# the rest of the logic is placed around them, and are legalized with the
-# other cells afterwards.
-proc port_cells {bterm} {
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set cells {}
-  set nets [list [$bterm getNet]]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} {
-        lappend cells $inst
-        continue
-      }
-      foreach other [$inst getITerms] {
-        if {$input ? [$other isOutputSignal] : [$other isInputSignal]} {
-          lappend nets [$other getNet]
-        }
-      }
-    }
-  }
-  return $cells
-}
+source flow/port_cells.tcl
 
 set held  {}
 set core  [$block getCoreArea]
@@ -85,6 +66,9 @@ foreach port_name [expr {[info exists ::env(PORT_CELLS)] ? $::env(PORT_CELLS) : 
   set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - $inset)}]
   set y [expr {min(max([$pin yCenter], [$core yMin] + $inset), [$core yMax] - $inset)}]
   foreach inst $cells {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      continue
+    }
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     lappend held $inst
@@ -99,6 +83,14 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+
+# ----------------------------------------------------------------------------
+# Scan chains and port buffers
+# ----------------------------------------------------------------------------
+if {$scan} {
+  lappend failures {*}[scan_stitch $::env(SCAN_CHAINS) 1500]
+}
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -109,10 +101,10 @@ repair_design -slew_margin 20 -cap_margin 20
 # ----------------------------------------------------------------------------
 # Detailed placement and timing repair
 # ----------------------------------------------------------------------------
-detailed_placement
+detailed_placement {*}$::legalize_args
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
-detailed_placement
+detailed_placement {*}$::legalize_args
 optimize_mirroring
 check_placement -verbose -report_file_name $reports/5_check_placement.rpt
 global_connect
@@ -250,6 +242,7 @@ close $summary
 # ----------------------------------------------------------------------------
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)
+write_verilog [file rootname $::env(OUT_DB)].v
 
 foreach failure $failures {
   puts "place: FAIL $failure"

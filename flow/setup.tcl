@@ -25,13 +25,23 @@ if {[info exists ::env(INPUT_DB)]} {
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{L,R,SL}VT_${corner}_nldm_*.lib*]] {
-  read_liberty $lib
+# CORNERS, where set, loads several corners for the stages that repair hold
+# after the clock tree. The kit's macro views are typical only, so every
+# corner reads the same file.
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+  define_corners {*}$corners
+} else {
+  set corners [list $corner]
 }
-
-# The kit's macro views are typical only, so every corner reads the same file.
-foreach lib $::env(MACRO_LIBS) {
-  read_liberty [string map [list @CORNER@ $corner] $lib]
+foreach lib_corner $corners {
+  set flags [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{L,R,SL}VT_${lib_corner}_nldm_*.lib*]] {
+    read_liberty {*}$flags $lib
+  }
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty {*}$flags [string map [list @CORNER@ $lib_corner] $lib]
+  }
 }
 
 if {![info exists ::env(INPUT_DB)]} {
@@ -43,3 +53,13 @@ if {![info exists ::env(INPUT_DB)]} {
 # Cells kept out of repair
 # ----------------------------------------------------------------------------
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+# The tile's channels between engines fill up during global placement, and a
+# cell left there may need more than the default window to find a site.
+set ::legalize_args {}
+if {[info exists ::env(LEGALIZE_DISPLACEMENT)]} {
+  set ::legalize_args [list -max_displacement $::env(LEGALIZE_DISPLACEMENT)]
+}

@@ -28,6 +28,9 @@ set handle [open $view_sdc w]
 puts $handle [join $kept "\n"]
 close $handle
 puts "views: $dropped set_driving_cell commands left out of $view_sdc"
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+  set ::clock_tree_built 1
+}
 read_sdc $view_sdc
 
 # ----------------------------------------------------------------------------
@@ -38,7 +41,12 @@ read_sdc $view_sdc
 unset_timing_derate
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 set typical_only [get_lib_cells -quiet [lmap name $::env(TYPICAL_ONLY) {string cat */ $name}]]
 if {[llength $typical_only] > 0} {
   set_timing_derate -early [expr {0.90 / 0.95}] -cell_delay -cell_check $typical_only

@@ -137,6 +137,9 @@ def load_block(path):
     return chip.getBlock(), None
 
 
+BACKEND_PREFIX = {"dat_engine": "engine", "dat_tile": "tile"}
+
+
 def flow_settings(root, level):
     # The level's settings line in flow.mk runs over backslash continuations.
     path = os.path.join(root, "flow.mk")
@@ -148,6 +151,13 @@ def flow_settings(root, level):
     settings = {}
     for name, value in re.findall(r"(\w+)=(\"[^\"]*\"|\S+)", match.group(1)):
         settings[name] = value.strip('"')
+
+    # Settings of the stages after placement stand in the level's call of
+    # the backend template.
+    backend = re.search(r"^\$\(eval \$\(call backend,%s,(.*)$" % BACKEND_PREFIX[level], text, re.M)
+    if backend is not None:
+        for name, value in re.findall(r"(\w+)=(\"[^\"]*\"|[^\s,]+)", backend.group(1)):
+            settings.setdefault(name, value.strip('"'))
     return settings
 
 

@@ -118,23 +118,71 @@ reason = "the flow inserts the scan flops and chains after synthesis, and the RT
 # Power
 # ----------------------------------------------------------------------------
 
-# Bumps at a 50 um pitch, VDD and VSS in alternate columns, placed here on
-# the first 216 x 440 um outline. The outline is not final, so this list is
-# to be generated from the floorplan once the top's grid exists.
+# bumps.py: begin (generated, do not edit by hand)
+# 30 VDD and 30 VSS bumps on the 292.464 x 500.580 um die
 [power.sources]
 VDD = [
-  ["M9", 33.0, 20.0], ["M9", 33.0, 70.0], ["M9", 33.0, 120.0],
-  ["M9", 33.0, 170.0], ["M9", 33.0, 220.0], ["M9", 33.0, 270.0],
-  ["M9", 33.0, 320.0], ["M9", 33.0, 370.0], ["M9", 33.0, 420.0],
-  ["M9", 133.0, 20.0], ["M9", 133.0, 70.0], ["M9", 133.0, 120.0],
-  ["M9", 133.0, 170.0], ["M9", 133.0, 220.0], ["M9", 133.0, 270.0],
-  ["M9", 133.0, 320.0], ["M9", 133.0, 370.0], ["M9", 133.0, 420.0],
+  ["M9", 25.0, 25.0], ["M9", 19.0, 19.0], ["M9", 31.0, 19.0], ["M9", 19.0, 31.0], ["M9", 31.0, 31.0],
+  ["M9", 25.0, 75.0], ["M9", 19.0, 69.0], ["M9", 31.0, 69.0], ["M9", 19.0, 81.0], ["M9", 31.0, 81.0],
+  ["M9", 25.0, 125.0], ["M9", 19.0, 119.0], ["M9", 31.0, 119.0], ["M9", 19.0, 131.0], ["M9", 31.0, 131.0],
+  ["M9", 25.0, 175.0], ["M9", 19.0, 169.0], ["M9", 31.0, 169.0], ["M9", 19.0, 181.0], ["M9", 31.0, 181.0],
+  ["M9", 25.0, 225.0], ["M9", 19.0, 219.0], ["M9", 31.0, 219.0], ["M9", 19.0, 231.0], ["M9", 31.0, 231.0],
+  ["M9", 25.0, 275.0], ["M9", 19.0, 269.0], ["M9", 31.0, 269.0], ["M9", 19.0, 281.0], ["M9", 31.0, 281.0],
+  ["M9", 25.0, 325.0], ["M9", 19.0, 319.0], ["M9", 31.0, 319.0], ["M9", 19.0, 331.0], ["M9", 31.0, 331.0],
+  ["M9", 25.0, 375.0], ["M9", 19.0, 369.0], ["M9", 31.0, 369.0], ["M9", 19.0, 381.0], ["M9", 31.0, 381.0],
+  ["M9", 25.0, 425.0], ["M9", 19.0, 419.0], ["M9", 31.0, 419.0], ["M9", 19.0, 431.0], ["M9", 31.0, 431.0],
+  ["M9", 25.0, 475.0], ["M9", 19.0, 469.0], ["M9", 31.0, 469.0], ["M9", 19.0, 481.0], ["M9", 31.0, 481.0],
+  ["M9", 125.0, 25.0], ["M9", 119.0, 19.0], ["M9", 131.0, 19.0], ["M9", 119.0, 31.0], ["M9", 131.0, 31.0],
+  ["M9", 125.0, 75.0], ["M9", 119.0, 69.0], ["M9", 131.0, 69.0], ["M9", 119.0, 81.0], ["M9", 131.0, 81.0],
+  ["M9", 125.0, 125.0], ["M9", 119.0, 119.0], ["M9", 131.0, 119.0], ["M9", 119.0, 131.0], ["M9", 131.0, 131.0],
+  ["M9", 125.0, 175.0], ["M9", 119.0, 169.0], ["M9", 131.0, 169.0], ["M9", 119.0, 181.0], ["M9", 131.0, 181.0],
+  ["M9", 125.0, 225.0], ["M9", 119.0, 219.0], ["M9", 131.0, 219.0], ["M9", 119.0, 231.0], ["M9", 131.0, 231.0],
+  ["M9", 125.0, 275.0], ["M9", 119.0, 269.0], ["M9", 131.0, 269.0], ["M9", 119.0, 281.0], ["M9", 131.0, 281.0],
+  ["M9", 125.0, 325.0], ["M9", 119.0, 319.0], ["M9", 131.0, 319.0], ["M9", 119.0, 331.0], ["M9", 131.0, 331.0],
+  ["M9", 125.0, 375.0], ["M9", 119.0, 369.0], ["M9", 131.0, 369.0], ["M9", 119.0, 381.0], ["M9", 131.0, 381.0],
+  ["M9", 125.0, 425.0], ["M9", 119.0, 419.0], ["M9", 131.0, 419.0], ["M9", 119.0, 431.0], ["M9", 131.0, 431.0],
+  ["M9", 125.0, 475.0], ["M9", 119.0, 469.0], ["M9", 131.0, 469.0], ["M9", 119.0, 481.0], ["M9", 131.0, 481.0],
+  ["M9", 225.0, 25.0], ["M9", 219.0, 19.0], ["M9", 231.0, 19.0], ["M9", 219.0, 31.0], ["M9", 231.0, 31.0],
+  ["M9", 225.0, 75.0], ["M9", 219.0, 69.0], ["M9", 231.0, 69.0], ["M9", 219.0, 81.0], ["M9", 231.0, 81.0],
+  ["M9", 225.0, 125.0], ["M9", 219.0, 119.0], ["M9", 231.0, 119.0], ["M9", 219.0, 131.0], ["M9", 231.0, 131.0],
+  ["M9", 225.0, 175.0], ["M9", 219.0, 169.0], ["M9", 231.0, 169.0], ["M9", 219.0, 181.0], ["M9", 231.0, 181.0],
+  ["M9", 225.0, 225.0], ["M9", 219.0, 219.0], ["M9", 231.0, 219.0], ["M9", 219.0, 231.0], ["M9", 231.0, 231.0],
+  ["M9", 225.0, 275.0], ["M9", 219.0, 269.0], ["M9", 231.0, 269.0], ["M9", 219.0, 281.0], ["M9", 231.0, 281.0],
+  ["M9", 225.0, 325.0], ["M9", 219.0, 319.0], ["M9", 231.0, 319.0], ["M9", 219.0, 331.0], ["M9", 231.0, 331.0],
+  ["M9", 225.0, 375.0], ["M9", 219.0, 369.0], ["M9", 231.0, 369.0], ["M9", 219.0, 381.0], ["M9", 231.0, 381.0],
+  ["M9", 225.0, 425.0], ["M9", 219.0, 419.0], ["M9", 231.0, 419.0], ["M9", 219.0, 431.0], ["M9", 231.0, 431.0],
+  ["M9", 225.0, 475.0], ["M9", 219.0, 469.0], ["M9", 231.0, 469.0], ["M9", 219.0, 481.0], ["M9", 231.0, 481.0],
 ]
 VSS = [
-  ["M9", 83.0, 20.0], ["M9", 83.0, 70.0], ["M9", 83.0, 120.0],
-  ["M9", 83.0, 170.0], ["M9", 83.0, 220.0], ["M9", 83.0, 270.0],
-  ["M9", 83.0, 320.0], ["M9", 83.0, 370.0], ["M9", 83.0, 420.0],
-  ["M9", 183.0, 20.0], ["M9", 183.0, 70.0], ["M9", 183.0, 120.0],
-  ["M9", 183.0, 170.0], ["M9", 183.0, 220.0], ["M9", 183.0, 270.0],
-  ["M9", 183.0, 320.0], ["M9", 183.0, 370.0], ["M9", 183.0, 420.0],
+  ["M9", 75.0, 25.0], ["M9", 69.0, 19.0], ["M9", 81.0, 19.0], ["M9", 69.0, 31.0], ["M9", 81.0, 31.0],
+  ["M9", 75.0, 75.0], ["M9", 69.0, 69.0], ["M9", 81.0, 69.0], ["M9", 69.0, 81.0], ["M9", 81.0, 81.0],
+  ["M9", 75.0, 125.0], ["M9", 69.0, 119.0], ["M9", 81.0, 119.0], ["M9", 69.0, 131.0], ["M9", 81.0, 131.0],
+  ["M9", 75.0, 175.0], ["M9", 69.0, 169.0], ["M9", 81.0, 169.0], ["M9", 69.0, 181.0], ["M9", 81.0, 181.0],
+  ["M9", 75.0, 225.0], ["M9", 69.0, 219.0], ["M9", 81.0, 219.0], ["M9", 69.0, 231.0], ["M9", 81.0, 231.0],
+  ["M9", 75.0, 275.0], ["M9", 69.0, 269.0], ["M9", 81.0, 269.0], ["M9", 69.0, 281.0], ["M9", 81.0, 281.0],
+  ["M9", 75.0, 325.0], ["M9", 69.0, 319.0], ["M9", 81.0, 319.0], ["M9", 69.0, 331.0], ["M9", 81.0, 331.0],
+  ["M9", 75.0, 375.0], ["M9", 69.0, 369.0], ["M9", 81.0, 369.0], ["M9", 69.0, 381.0], ["M9", 81.0, 381.0],
+  ["M9", 75.0, 425.0], ["M9", 69.0, 419.0], ["M9", 81.0, 419.0], ["M9", 69.0, 431.0], ["M9", 81.0, 431.0],
+  ["M9", 75.0, 475.0], ["M9", 69.0, 469.0], ["M9", 81.0, 469.0], ["M9", 69.0, 481.0], ["M9", 81.0, 481.0],
+  ["M9", 175.0, 25.0], ["M9", 169.0, 19.0], ["M9", 181.0, 19.0], ["M9", 169.0, 31.0], ["M9", 181.0, 31.0],
+  ["M9", 175.0, 75.0], ["M9", 169.0, 69.0], ["M9", 181.0, 69.0], ["M9", 169.0, 81.0], ["M9", 181.0, 81.0],
+  ["M9", 175.0, 125.0], ["M9", 169.0, 119.0], ["M9", 181.0, 119.0], ["M9", 169.0, 131.0], ["M9", 181.0, 131.0],
+  ["M9", 175.0, 175.0], ["M9", 169.0, 169.0], ["M9", 181.0, 169.0], ["M9", 169.0, 181.0], ["M9", 181.0, 181.0],
+  ["M9", 175.0, 225.0], ["M9", 169.0, 219.0], ["M9", 181.0, 219.0], ["M9", 169.0, 231.0], ["M9", 181.0, 231.0],
+  ["M9", 175.0, 275.0], ["M9", 169.0, 269.0], ["M9", 181.0, 269.0], ["M9", 169.0, 281.0], ["M9", 181.0, 281.0],
+  ["M9", 175.0, 325.0], ["M9", 169.0, 319.0], ["M9", 181.0, 319.0], ["M9", 169.0, 331.0], ["M9", 181.0, 331.0],
+  ["M9", 175.0, 375.0], ["M9", 169.0, 369.0], ["M9", 181.0, 369.0], ["M9", 169.0, 381.0], ["M9", 181.0, 381.0],
+  ["M9", 175.0, 425.0], ["M9", 169.0, 419.0], ["M9", 181.0, 419.0], ["M9", 169.0, 431.0], ["M9", 181.0, 431.0],
+  ["M9", 175.0, 475.0], ["M9", 169.0, 469.0], ["M9", 181.0, 469.0], ["M9", 169.0, 481.0], ["M9", 181.0, 481.0],
+  ["M9", 275.0, 25.0], ["M9", 269.0, 19.0], ["M9", 281.0, 19.0], ["M9", 269.0, 31.0], ["M9", 281.0, 31.0],
+  ["M9", 275.0, 75.0], ["M9", 269.0, 69.0], ["M9", 281.0, 69.0], ["M9", 269.0, 81.0], ["M9", 281.0, 81.0],
+  ["M9", 275.0, 125.0], ["M9", 269.0, 119.0], ["M9", 281.0, 119.0], ["M9", 269.0, 131.0], ["M9", 281.0, 131.0],
+  ["M9", 275.0, 175.0], ["M9", 269.0, 169.0], ["M9", 281.0, 169.0], ["M9", 269.0, 181.0], ["M9", 281.0, 181.0],
+  ["M9", 275.0, 225.0], ["M9", 269.0, 219.0], ["M9", 281.0, 219.0], ["M9", 269.0, 231.0], ["M9", 281.0, 231.0],
+  ["M9", 275.0, 275.0], ["M9", 269.0, 269.0], ["M9", 281.0, 269.0], ["M9", 269.0, 281.0], ["M9", 281.0, 281.0],
+  ["M9", 275.0, 325.0], ["M9", 269.0, 319.0], ["M9", 281.0, 319.0], ["M9", 269.0, 331.0], ["M9", 281.0, 331.0],
+  ["M9", 275.0, 375.0], ["M9", 269.0, 369.0], ["M9", 281.0, 369.0], ["M9", 269.0, 381.0], ["M9", 281.0, 381.0],
+  ["M9", 275.0, 425.0], ["M9", 269.0, 419.0], ["M9", 281.0, 419.0], ["M9", 269.0, 431.0], ["M9", 281.0, 431.0],
+  ["M9", 275.0, 475.0], ["M9", 269.0, 469.0], ["M9", 281.0, 469.0], ["M9", 269.0, 481.0], ["M9", 281.0, 481.0],
 ]
+# bumps.py: end

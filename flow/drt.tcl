@@ -1,0 +1,26 @@
+# ============================================================================
+# drt.tcl : decap and filler, detailed route
+# ============================================================================
+source flow/setup.tcl
+set block   [ord::get_db_block]
+set reports $::env(REPORT_DIR)
+file mkdir $reports
+
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+
+# ----------------------------------------------------------------------------
+# Decap and filler
+# ----------------------------------------------------------------------------
+# Placed before detailed routing, so that the router sees every row full.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose -report_file_name $reports/8_check_placement.rpt
+global_connect
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $reports/8_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) \
+  -save_guide_updates -verbose 1
+check_antennas -report_file $reports/8_antenna.rpt
+
+write_db $::env(OUT_DB)

@@ -1,0 +1,58 @@
+# ============================================================================
+# gds.py : stream the final DEF into GDS with the cells' layouts
+# ============================================================================
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--design", required=True)
+parser.add_argument("--tech", required=True)
+parser.add_argument("--lef", nargs="+", required=True)
+parser.add_argument("--gds", nargs="+", required=True)
+parser.add_argument("--allow-empty", default="")
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+# LEF paths go in as absolute paths, because a technology file's own paths
+# count from the DEF's folder and signal vias are lost without a warning.
+tech = db.Technology()
+tech.load(args.tech)
+options = tech.load_layout_options
+options.lefdef_config.lef_files = args.lef
+options.lefdef_config.read_lef_with_def = False
+
+layout = db.Layout()
+layout.read(args.def_file, options)
+top_index = layout.cell(args.design).cell_index()
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_") \
+            and not cell.name.endswith("_DEF_FILL"):
+        cell.clear()
+for path in args.gds:
+    layout.read(path)
+
+result = db.Layout()
+result.dbu = layout.dbu
+top = result.create_cell(args.design)
+top.copy_tree(layout.cell(args.design))
+
+errors = 0
+allowed = re.compile(args.allow_empty) if args.allow_empty else None
+for cell in result.each_cell():
+    if cell.is_empty():
+        if allowed is not None and allowed.match(cell.name):
+            print("gds: %s has no layout in the kit and stays empty" % cell.name)
+        else:
+            print("gds: ERROR %s has no layout" % cell.name)
+            errors += 1
+    if cell.name != args.design and cell.parent_cells() == 0:
+        print("gds: ERROR orphan cell %s" % cell.name)
+        errors += 1
+
+result.write(args.out)
+print("gds: wrote %s with %d errors" % (args.out, errors))
+sys.exit(1 if errors else 0)

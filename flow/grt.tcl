@@ -1,0 +1,56 @@
+# ============================================================================
+# grt.tcl : global route, antenna and timing repair
+# ============================================================================
+source flow/setup.tcl
+set block   [ord::get_db_block]
+set reports $::env(REPORT_DIR)
+file mkdir $reports
+source flow/timing.tcl
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+global_route -congestion_iterations 100 -congestion_report_file $reports/7_congestion.rpt -verbose
+estimate_parasitics -global_routing
+foreach line [corner_slacks] {
+  puts "grt: before repair $line"
+}
+
+# ----------------------------------------------------------------------------
+# Repair on the global routes
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 40
+detailed_placement {*}$::legalize_args
+global_route -end_incremental -congestion_report_file $reports/7_congestion_incremental.rpt
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose -report_file_name $reports/7_check_placement.rpt
+global_connect
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
+  > $reports/7_setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/7_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_electrical.rpt
+set summary [open $reports/7_grt_summary.rpt w]
+foreach line [corner_slacks] {
+  puts $summary $line
+  puts "grt: $line"
+}
+puts $summary "instances [llength [$block getInsts]]"
+close $summary
+
+write_db $::env(OUT_DB)
