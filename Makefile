@@ -78,11 +78,45 @@ xprop-faults: engine-final tile-final
 	  --out build/checks/xprop_faults/engine_filling --expect-unknown u_engine0.mbist_idle
 
 # ============================================================================
+# Flat timing and clock trees
+# ============================================================================
+# Flat timing reads the netlists and parasitics that signoff's own runs of
+# both levels write, so it runs after them.
+TREE_CORNERS   := SS FF
+TREE_ENGINE_DB ?= $(ENGINE)/6_final.odb
+TREE_TILE_DB   ?= $(TILE)/6_final.odb
+
+.PHONY: flat-timing clock-tree flat-timing-faults
+flat-timing:
+	python3 scripts/flat_timing.py --out build/checks/flat_timing --jobs 2 --threads 4 \
+	  --tile-netlist build/signoff/dat_tile/layout/final.v \
+	  --engine-netlist build/signoff/dat_engine/layout/final.v \
+	  --tile-spef 'build/signoff/dat_tile/parasitics/{corner}.spef' \
+	  --engine-spef 'build/signoff/dat_engine/parasitics/{corner}.spef'
+
+clock-tree: $(addprefix clock-tree-tile-,$(TREE_CORNERS))
+clock-tree-engine-%:
+	@mkdir -p build/checks/clock_tree
+	env TREE_LEVEL=dat_engine TREE_CORNER=$* TREE_DB=$(TREE_ENGINE_DB) TREE_SDC=$(ENGINE_SDC) \
+	  TREE_MACRO_LIBS="$(KIT_RAM) $(KIT_REGFILE)" TREE_SUMMARY=build/checks/clock_tree/dat_engine_$*.txt \
+	  $(OPENROAD) -no_init -exit scripts/clock_tree.tcl
+clock-tree-tile-%: clock-tree-engine-%
+	env TREE_LEVEL=dat_tile TREE_CORNER=$* TREE_DB=$(TREE_TILE_DB) TREE_SDC=$(TILE_SDC) \
+	  TREE_MACRO_LIBS="$(KIT_RAM) $(KIT_OUTBUF) $(ENGINE)/dat_engine_$*.lib" \
+	  TREE_ENGINE_SUMMARY=build/checks/clock_tree/dat_engine_$*.txt \
+	  TREE_SUMMARY=build/checks/clock_tree/dat_tile_$*.txt \
+	  $(OPENROAD) -no_init -exit scripts/clock_tree.tcl
+
+flat-timing-faults:
+	python3 tests/faults/flat_timing_missing_spef.py
+	$(OPENROAD) -python -exit tests/faults/clock_tree_long_net.py
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 # Every level is built to GDS first. A failing step does not stop the others,
 # and the target fails at the end if any of them failed.
-OWN_CHECKS := xprop
+OWN_CHECKS := xprop clock-tree flat-timing
 
 .PHONY: signoff
 signoff: engine-views tile-final

@@ -109,8 +109,9 @@ engine-place: engine-tap
 LEF_TECH       := $(ASAP7)/lef/asap7_tech_1x_201209.lef
 GDS_CELLS      := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CTS_BUFFERS    := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-FILL_CELLS     := DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
-                  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# Filler and decap of every Vt, since the filler must match its row's implant
+FILL_CELLS     := $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \
+                    FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 SETUP_MARGIN   ?= 5
 HOLD_MARGIN    ?= 10
 LAYER_ADJUST   ?= M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25

@@ -223,21 +223,18 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Resets
 # ----------------------------------------------------------------------------
 
-# OpenSTA stops at the clear pins unless told otherwise. Time through them,
-# so that the gated outputs below see rst_n at all.
-set ::sta_preset_clear_arcs_enabled 1
-
 # One core cycle of the mode, so that shift mode keeps room for the 4 ns
 # outside delay of the gated outputs
 set reset_delay $core_period
 
 # rst_n clears the core's reset synchronizer and the ring side's copy of
-# the core reset state asynchronously, and the cleared synchronizer gates
-# kv_ready, q_ready and out_valid after their port registers. The bound
-# takes rst_n to those clear pins within one core cycle, and to the three
-# outputs within one core cycle less their outside delay, so that no
-# transfer is taken in the cycle in which it falls. It has no clock, so it
-# has no hold check.
+# the core reset state asynchronously, and gates kv_ready, q_ready and
+# out_valid after their port registers directly. The bound takes rst_n to
+# those clear pins within one core cycle, and to the three outputs within
+# one core cycle less their outside delay, so that no transfer is taken in
+# the cycle in which it falls. It has no clock, so it has no hold check.
+# The timer stops at the clear pins, as it does by default, because the
+# direct gate and not the synchronizer carries the fall to the outputs.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [concat [get_ports {kv_ready q_ready out_valid}] [all_registers -async_pins]] $reset_delay
 set_false_path -hold -from [get_ports rst_n]
 

@@ -309,9 +309,11 @@ they hold cross, through two-flop synchronizers.
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
 a synchronizer in their own domain. Every other flop has a synchronous reset,
 because the kit's scan flops have none. ``kv_ready``, ``q_ready`` and
-``out_valid`` are gated after their port registers by the asynchronously
-cleared core reset synchronizer, so no transfer is taken in the cycle in which
-``rst_n`` falls. That path has a ``set_max_delay``. The reset of one domain
+``out_valid`` are gated after their port registers by ``rst_n`` itself and
+by an asynchronously cleared reset synchronizer of their own, so no transfer
+is taken in the cycle in which ``rst_n`` falls and none before its release
+has been synchronized. The path from ``rst_n`` to these outputs has a
+``set_max_delay`` of one period less their 370 ps outside delay. The reset of one domain
 alone and the ring crossing are specified in the interface document.
 
 6. Floorplan
@@ -366,8 +368,10 @@ tracks. ``rst_n`` and the gated pins ``kv_ready``, ``q_ready`` and
 ``out_valid`` stand at the middle of their edges, over the channel between
 the engine columns, because the path from ``rst_n`` to ``kv_ready`` and
 ``q_ready`` spans the tile's height within 463 ps (one period less the
-370 ps output budget) and needs repeaters along the channel. Each gated pin
-takes its reset from a synchronizer of its own, placed beside it. The tile's starting utilization is about 70% and is not a target,
+370 ps output budget) and needs repeaters along the channel. The direct
+``rst_n`` term of the gate keeps the synchronizer's clear-to-output delay
+(about 220 ps at SS) off that path. The gate, its port register and its
+synchronizer are held beside the pin during global placement. The tile's starting utilization is about 70% and is not a target,
 because the outline follows from the engines, the channels and the bands.
 
 7. Power grid and IR budget
@@ -429,6 +433,48 @@ repeaters between the top's register and the engine's after uncertainty.
 
 Every flop except the synchronizers' is a scan flop. Chains hold at most
 1,500 flops and never mix clocks. Clock gates are kit ICG cells behind a
-wrapper, with their test enable on ``test_mode``. The memory BIST controller
+wrapper, with their test enable on ``test_mode``.
+
+The flow replaces each ``DFFHQN`` flop by the ``SDFH`` flop of the same
+drive and Vt after synthesis and stitches the chains by location after
+global placement. ``SDFH`` has only an inverting output, so every flop
+inverts the shifted data, and a chain of odd length returns the scan input
+inverted. The scan enable reaches every ``SE`` pin through a buffer tree,
+and it is timed over the 10 ns shift period. The chains are listed below.
+
+=========  ==============  ========  =======  =========================
+Level      Scan bits       Clock     Chains   Flops per chain
+=========  ==============  ========  =======  =========================
+Engine     0 to 5          core      6        1,345 or 1,346
+Tile       6h to 6h + 5    core      24       engine h's chains
+Tile       24 to 26        core      3        the top's core flops
+Tile       27              ring      1        the ring node's flops
+=========  ==============  ========  =======  =========================
+
+9.1 Clock trees
+---------------
+
+Each level has a tree of LVT buffers (``BUFx4`` to ``BUFx12``) whose wires
+are estimated on M5. The SRAMs' clock pins hang on the leaf net of their own
+clock nearest to them, so that they are clocked with the registers around
+them. At the tile, each engine's ``clk`` pin hangs on the output of the
+tree's first buffer, because the engine's own tree adds its insertion delay
+behind the pin. The tree targets below hold at SS and FF in func mode.
+
+==============================  ========  ========  =========
+Figure                          Engine    Tile      Tile ring
+==============================  ========  ========  =========
+Latency at flops, maximum       400 ps    500 ps    500 ps
+Skew between flops              80 ps     80 ps     500 ps
+SRAM clock pins from flop mean  100 ps    100 ps
+Engine flops from tile flops              41.7 ps
+==============================  ========  ========  =========
+
+The engine's 400 ps allows the insertion of a tree over 8,000 flops on this
+kit, and the tile's 500 ps allows the engine's arrival at its pin plus its
+own insertion. The 80 ps of skew is a tenth of the period. The engine's flops
+must lie within 5% of the period of the tile's flops, since every engine
+port is registered on both sides and an offset between the two trees comes
+out of the 475 ps wire share or out of hold. The memory BIST controller
 runs March C- over all 35 macros at core speed (Section 6 of the interface
 document).

@@ -59,7 +59,7 @@ proc clock_leaves {net} {
       }
       set inst   [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend nets [$out getNet]
@@ -74,6 +74,33 @@ proc clock_leaves {net} {
     }
   }
   return $leaves
+}
+
+# The output of the tree's first buffer, past any buffer that repair put on
+# the port's net before the tree was built
+proc tree_root {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set next {}
+    foreach sink [$net getITerms] {
+      set inst [$sink getInst]
+      if {[$sink isOutputSignal] || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          set next [$out getNet]
+        }
+      }
+      if {[string match clkbuf* [$inst getName]]} {
+        return $next
+      }
+    }
+    if {$next eq {}} {
+      break
+    }
+    set net $next
+  }
+  return $net
 }
 
 proc net_driver_location {net} {
@@ -102,15 +129,7 @@ foreach entry $macro_clocks {
     }
   }
   if {$on_root} {
-    foreach sink [$net getITerms] {
-      if {![$sink isOutputSignal] && [string match clkbuf* [[$sink getInst] getName]]} {
-        foreach out [[$sink getInst] getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            set target [$out getNet]
-          }
-        }
-      }
-    }
+    set target [tree_root $net]
   } else {
     set box [$iterm getBBox]
     set x [$box xCenter]

@@ -19,7 +19,7 @@ global_connect
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $reports/8_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $::env(TOP_LAYER) \
+detailed_route -output_drc $reports/8_route_drc.rpt \
   -save_guide_updates -verbose 1
 check_antennas -report_file $reports/8_antenna.rpt
 

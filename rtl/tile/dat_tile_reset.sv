@@ -78,11 +78,13 @@ module dat_tile_reset (
   end
 
   // Port gating
-  // The synchronizer output falls with rst_n, so these pins drop in the
-  // cycle of the reset and no transfer is taken at the next edge. The north
+  // rst_n gates these pins directly, so they drop in the cycle of the reset
+  // and no transfer is taken at the next edge, and the synchronizers hold
+  // them low until the release has been synchronized. The direct term keeps
+  // the synchronizer's clear-to-output delay off the path from the south
+  // rst_n pin to the north pins, which spans the tile's height. The north
   // and south ports have synchronizers of their own, placed at their pins,
-  // because the core synchronizer's output drives the whole core and the
-  // path from rst_n to the north pins already spans the tile's height.
+  // because the core synchronizer's output drives the whole core.
   logic north_port_rst_n;
   logic south_port_rst_n;
 
@@ -98,8 +100,8 @@ module dat_tile_reset (
     .sync_rst_n  (south_port_rst_n)
   );
 
-  assign kv_ready  = kv_ready_reg & north_port_rst_n;
-  assign q_ready   = q_ready_reg & north_port_rst_n;
-  assign out_valid = out_valid_reg & south_port_rst_n;
+  assign kv_ready  = kv_ready_reg & north_port_rst_n & rst_n;
+  assign q_ready   = q_ready_reg & north_port_rst_n & rst_n;
+  assign out_valid = out_valid_reg & south_port_rst_n & rst_n;
 
 endmodule
