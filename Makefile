@@ -112,11 +112,22 @@ flat-timing-faults:
 	$(OPENROAD) -python -exit tests/faults/clock_tree_long_net.py
 
 # ============================================================================
+# Virus power ratio, SLVT share and macro power
+# ============================================================================
+.PHONY: power-ratio power-ratio-faults
+power-ratio: engine-final tile-final
+	python3 scripts/power_ratio.py --stage 6_final --out build/checks/power_ratio
+
+# Reads the activity that the last power-ratio run left behind
+power-ratio-faults:
+	python3 tests/faults/power_ratio_swapped.py --stage 6_final --out build/checks/power_ratio
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 # Every level is built to GDS first. A failing step does not stop the others,
 # and the target fails at the end if any of them failed.
-OWN_CHECKS := xprop clock-tree flat-timing
+OWN_CHECKS := xprop clock-tree flat-timing power-ratio
 
 .PHONY: signoff
 signoff: engine-views tile-final
