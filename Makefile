@@ -78,6 +78,23 @@ xprop-faults: engine-final tile-final
 	  --out build/checks/xprop_faults/engine_filling --expect-unknown u_engine0.mbist_idle
 
 # ============================================================================
+# Scan shift
+# ============================================================================
+.PHONY: scan-shift scan-shift-engine scan-shift-tile scan-shift-faults
+scan-shift: scan-shift-engine scan-shift-tile
+
+scan-shift-engine: engine-final
+	python3 scripts/scan_shift.py --level dat_engine --work build/checks/scan_shift/dat_engine --threads 2 \
+	  $(ENGINE_FINAL)
+
+scan-shift-tile: engine-final tile-final
+	python3 scripts/scan_shift.py --level dat_tile --work build/checks/scan_shift/dat_tile --threads 2 \
+	  $(TILE_FINAL) $(ENGINE_FINAL)
+
+scan-shift-faults: engine-final
+	python3 tests/faults/scan_broken_cases.py --netlist $(ENGINE_FINAL) --work build/checks/scan_shift/faults
+
+# ============================================================================
 # Flat timing and clock trees
 # ============================================================================
 # Flat timing reads the netlists and parasitics that signoff's own runs of
@@ -127,7 +144,7 @@ power-ratio-faults:
 # ============================================================================
 # Every level is built to GDS first. A failing step does not stop the others,
 # and the target fails at the end if any of them failed.
-OWN_CHECKS := xprop clock-tree flat-timing power-ratio
+OWN_CHECKS := xprop scan-shift clock-tree flat-timing power-ratio
 
 .PHONY: signoff
 signoff: engine-views tile-final

@@ -117,7 +117,7 @@ HOLD_MARGIN    ?= 10
 LAYER_ADJUST   ?= M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 
 define backend
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final
 $(1)-cts: $(1)-place
 	@$$(STAMP) --stamp $(2)/6_cts.sha256 --log $(2)/logs/6_cts.log \
 	  --inputs $(2)/5_place.odb $(4) flow/cts.tcl flow/timing.tcl flow/setup.tcl \
@@ -144,11 +144,22 @@ $(1)-route: $(1)-grt
 	    OUT_DB=$(2)/8_route.odb REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/drt.tcl
 
-$(1)-final: $(1)-route
-	@$$(STAMP) --stamp $(2)/9_final.sha256 --log $(2)/logs/9_final.log \
-	  --inputs $(2)/8_route.odb $(4) flow/final.tcl flow/timing.tcl flow/setup.tcl \
-	  --outputs $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v \
+# Hold slack moves once the routes are extracted, so the last misses are
+# repaired on the routed database.
+$(1)-eco: $(1)-route
+	@$$(STAMP) --stamp $(2)/8_eco.sha256 --log $(2)/logs/8_eco.log \
+	  --inputs $(2)/8_route.odb $(4) flow/eco.tcl flow/timing.tcl flow/setup.tcl \
+	  --outputs $(2)/8_eco.odb \
 	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/8_route.odb SDC=$(4) \
+	    FILL_CELLS="$$(FILL_CELLS)" HOLD_MARGIN=$$(HOLD_MARGIN) \
+	    OUT_DB=$(2)/8_eco.odb REPORT_DIR=$(2)/reports \
+	    $$(OPENROAD) -exit flow/eco.tcl
+
+$(1)-final: $(1)-eco
+	@$$(STAMP) --stamp $(2)/9_final.sha256 --log $(2)/logs/9_final.log \
+	  --inputs $(2)/8_eco.odb $(4) flow/final.tcl flow/timing.tcl flow/setup.tcl \
+	  --outputs $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v \
+	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/8_eco.odb SDC=$(4) \
 	    OUT_DIR=$(2) REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/final.tcl
 	@$$(STAMP) --stamp $(2)/9_gds.sha256 --log $(2)/logs/9_gds.log \

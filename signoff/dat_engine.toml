@@ -75,4 +75,4 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the flow inserts the scan flops and chains after synthesis, and the RTL has the scan ports with outputs tied low; test_mode only opens the clock gates for scan shift, which no functional run enters, and the scan shift simulation is a later stage"
+reason = "the flow swaps the flops for scan flops and stitches the chains after synthesis, and the RTL has the scan ports with outputs tied low; test_mode only opens the clock gates for scan shift, which no functional run enters; scripts/scan_shift.py shifts data through every chain of the final netlist"

@@ -1,0 +1,80 @@
+# ============================================================================
+# eco.tcl : hold repair on the routed database
+# ============================================================================
+source flow/setup.tcl
+set block   [ord::get_db_block]
+set reports $::env(REPORT_DIR)
+file mkdir $reports
+source flow/timing.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+
+# ----------------------------------------------------------------------------
+# Timing on the extracted routes
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set before [corner_slacks]
+foreach line $before {
+  puts "eco: before $line"
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Cells that repair adds or legalization moves lose their nets' wires, so
+# that the incremental routes reach them again.
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+detailed_placement {*}$::legalize_args
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose -report_file_name $reports/8_eco_check_placement.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1
+check_antennas -report_file $reports/8_eco_antenna.rpt
+write_db $::env(OUT_DB)
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set summary [open $reports/8_eco_summary.rpt w]
+foreach line $before {
+  puts $summary "before $line"
+}
+foreach line [corner_slacks] {
+  puts $summary "after  $line"
+  puts "eco: after $line"
+}
+puts $summary "rerouted nets [dict size $touched]"
+close $summary
