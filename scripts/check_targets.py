@@ -895,7 +895,12 @@ def check_scan(block, error):
 
     if not ports:
         problems.append("no scan_in port")
-    loose = [inst for inst in flops if inst.getId() not in on_chain and not is_synchronizer(inst.getName())]
+    masters = {master.getName() for lib in block.getDataBase().getLibs() for master in lib.getMasters()}
+    # Flops without a scan twin are counted by scan_twin_placed instead.
+    twinless = {inst.getId() for inst in flops if not SCAN_FLOP.match(inst.getMaster().getName())
+                and scan_twin(inst.getMaster().getName()) not in masters}
+    accounted = on_chain | twinless
+    loose = [inst for inst in flops if inst.getId() not in accounted and not is_synchronizer(inst.getName())]
     if loose:
         problems.append("%d flops on no chain, e.g. %s" % (len(loose), clean_name(loose[0].getName())))
     lengths = []

@@ -10,7 +10,6 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-WORK = os.path.join("build", "h_checks", "faults")
 FAULT_DIR = os.path.join("tests", "faults")
 TIMEOUT = 900
 
@@ -117,10 +116,10 @@ def check(level, folder):
     return statuses, code
 
 
-def snapshot(level, source):
+def snapshot(level, source, work):
     # The flow may rewrite its databases during the run, so the clean set is
     # copied once, with its times.
-    folder = os.path.join(WORK, level, "clean")
+    folder = os.path.join(work, level, "clean")
     if os.path.isdir(os.path.join(ROOT, folder)):
         shutil.rmtree(os.path.join(ROOT, folder))
     os.makedirs(os.path.join(ROOT, folder))
@@ -175,6 +174,8 @@ def main():
     parser.add_argument("levels", nargs="*", default=["dat_engine", "dat_tile"])
     parser.add_argument("--only", nargs="*", default=None, help="fault names to run")
     parser.add_argument("--source", help="folder of the level's files, instead of build/LEVEL")
+    parser.add_argument("--work", default=os.path.join("build", "checks", "target_faults"),
+                        help="folder for the damaged copies")
     args = parser.parse_args()
     os.chdir(ROOT)
     problems = 0
@@ -182,7 +183,7 @@ def main():
     for level in args.levels:
         print("=== %s" % level)
         bases = {}
-        clean = snapshot(level, args.source)
+        clean = snapshot(level, args.source, args.work)
         statuses, code = check(level, clean)
         if statuses is None:
             print("ERROR   clean run of %s did not finish (exit %s), see %s/check.log" % (level, code, clean))
@@ -197,7 +198,7 @@ def main():
 
         rows = [row for row in FAULTS if row[0] == level and (args.only is None or row[1] in args.only)]
         if any(row[2] == "stitched" for row in rows):
-            folder = os.path.join(WORK, level, "stitched")
+            folder = os.path.join(args.work, level, "stitched")
             linked_copy(clean, folder)
             path = target_file(folder, "placed")
             built = path is not None and damage("scan_chains.py", ["--first", "0", "--mix", "-1"], path,
@@ -220,10 +221,11 @@ def main():
                 print("NOT-RUN %-18s %-18s no %s base copy" % (name, item, base))
                 problems += 1
                 continue
-            # Every fault starts from the clean copy. The stitched faults
-            # stitch their own chains and are judged against the stitched copy.
+            # Every fault starts from the clean copy. The chain faults are
+            # judged against the stitched copy, which is the clean one where
+            # the flow has stitched chains already.
             base_statuses = bases[base][1]
-            folder = os.path.join(WORK, level, name)
+            folder = os.path.join(args.work, level, name)
             linked_copy(clean, folder)
             path = target_file(folder, kind)
             if path is None:

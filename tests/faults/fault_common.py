@@ -46,18 +46,20 @@ def find_inst(block, pattern):
 
 
 def clear_around(block, box, margin):
-    # Cells in the box grown by the margin are removed, so that a moved or
+    # Cells in the box grown by the margin are unplaced, so that a moved or
     # turned macro leaves its halo clean and only the intended item fails.
+    # They are kept in the netlist, because removing them would cut the scan
+    # chains that run through them.
     x1, y1, x2, y2 = box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin
-    removed = 0
-    for inst in list(block.getInsts()):
-        if inst.getMaster().isBlock():
+    cleared = 0
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock() or not inst.isPlaced():
             continue
         cell = inst.getBBox()
         if cell.xMin() < x2 and x1 < cell.xMax() and cell.yMin() < y2 and y1 < cell.yMax():
-            odb.dbInst_destroy(inst)
-            removed += 1
-    return removed
+            inst.setPlacementStatus("UNPLACED")
+            cleared += 1
+    return cleared
 
 
 def done(message):

@@ -12,13 +12,13 @@ db, block = fault.load(args.db)
 macro = fault.find_inst(block, args.macro)
 
 # The lower left corner stays, and cells under the new footprint and its halo
-# are removed. A fixed macro is released for the move and fixed again.
+# are unplaced. A fixed macro is released for the move and fixed again.
 x, y = macro.getBBox().xMin(), macro.getBBox().yMin()
 status = macro.getPlacementStatus()
 macro.setPlacementStatus("PLACED")
 macro.setOrient(args.orient)
 macro.setLocation(x, y)
 macro.setPlacementStatus(status)
-removed = fault.clear_around(block, macro.getBBox(), fault.dbu(block, args.halo))
+cleared = fault.clear_around(block, macro.getBBox(), fault.dbu(block, args.halo))
 fault.save(db, args.db)
-fault.done("%s turned to %s, %d cells cleared" % (macro.getName(), args.orient, removed))
+fault.done("%s turned to %s, %d cells unplaced" % (macro.getName(), args.orient, cleared))
