@@ -100,28 +100,30 @@ scan-shift-faults: engine-final
 # Flat timing reads the netlists and parasitics that signoff's own runs of
 # both levels write, so it runs after them.
 TREE_CORNERS   := SS FF
+SIGNOFF_OUT    ?= build/signoff
 TREE_ENGINE_DB ?= $(ENGINE)/6_final.odb
 TREE_TILE_DB   ?= $(TILE)/6_final.odb
 
 .PHONY: flat-timing clock-tree flat-timing-faults
 flat-timing:
 	python3 scripts/flat_timing.py --out build/checks/flat_timing --jobs 2 --threads 4 \
-	  --tile-netlist build/signoff/dat_tile/layout/final.v \
-	  --engine-netlist build/signoff/dat_engine/layout/final.v \
-	  --tile-spef 'build/signoff/dat_tile/parasitics/{corner}.spef' \
-	  --engine-spef 'build/signoff/dat_engine/parasitics/{corner}.spef'
+	  --tile-netlist $(SIGNOFF_OUT)/dat_tile/layout/final.v \
+	  --engine-netlist $(SIGNOFF_OUT)/dat_engine/layout/final.v \
+	  --tile-spef '$(SIGNOFF_OUT)/dat_tile/parasitics/{corner}.spef' \
+	  --engine-spef '$(SIGNOFF_OUT)/dat_engine/parasitics/{corner}.spef'
 
 clock-tree: $(addprefix clock-tree-tile-,$(TREE_CORNERS))
 clock-tree-engine-%:
 	@mkdir -p build/checks/clock_tree
 	env TREE_LEVEL=dat_engine TREE_CORNER=$* TREE_DB=$(TREE_ENGINE_DB) TREE_SDC=$(ENGINE_SDC) \
 	  TREE_MACRO_LIBS="$(KIT_RAM) $(KIT_REGFILE)" TREE_SUMMARY=build/checks/clock_tree/dat_engine_$*.txt \
+	  TREE_SPEF=$(SIGNOFF_OUT)/dat_engine/parasitics/$*.spef \
 	  $(OPENROAD) -no_init -exit scripts/clock_tree.tcl
 clock-tree-tile-%: clock-tree-engine-%
 	env TREE_LEVEL=dat_tile TREE_CORNER=$* TREE_DB=$(TREE_TILE_DB) TREE_SDC=$(TILE_SDC) \
 	  TREE_MACRO_LIBS="$(KIT_RAM) $(KIT_OUTBUF) $(ENGINE)/dat_engine_$*.lib" \
 	  TREE_ENGINE_SUMMARY=build/checks/clock_tree/dat_engine_$*.txt \
-	  TREE_SUMMARY=build/checks/clock_tree/dat_tile_$*.txt \
+	  TREE_SUMMARY=build/checks/clock_tree/dat_tile_$*.txt TREE_SPEF=$(SIGNOFF_OUT)/dat_tile/parasitics/$*.spef \
 	  $(OPENROAD) -no_init -exit scripts/clock_tree.tcl
 
 flat-timing-faults:

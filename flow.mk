@@ -114,7 +114,8 @@ FILL_CELLS     := $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DE
                     FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 SETUP_MARGIN   ?= 5
 HOLD_MARGIN    ?= 10
-LAYER_ADJUST   ?= M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+engine_LAYER_ADJUST ?= M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+tile_LAYER_ADJUST   ?= M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 
 define backend
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final
@@ -132,7 +133,7 @@ $(1)-grt: $(1)-cts
 	  --inputs $(2)/6_cts.odb $(4) flow/grt.tcl flow/timing.tcl flow/setup.tcl \
 	  --outputs $(2)/7_grt.odb \
 	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/6_cts.odb SDC=$(4) \
-	    LAYER_ADJUSTMENTS="$$(LAYER_ADJUST)" SETUP_MARGIN=$$(SETUP_MARGIN) HOLD_MARGIN=$$(HOLD_MARGIN) \
+	    LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUST)" SETUP_MARGIN=$$(SETUP_MARGIN) HOLD_MARGIN=$$(HOLD_MARGIN) \
 	    OUT_DB=$(2)/7_grt.odb REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/grt.tcl
 
@@ -144,22 +145,23 @@ $(1)-route: $(1)-grt
 	    OUT_DB=$(2)/8_route.odb REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/drt.tcl
 
-# Hold slack moves once the routes are extracted, so the last misses are
-# repaired on the routed database.
+# Hold repair on the extracted routed database. It is not part of the chain
+# to GDS yet: on the engine its incremental detailed route started over a
+# million violations (R07).
 $(1)-eco: $(1)-route
 	@$$(STAMP) --stamp $(2)/8_eco.sha256 --log $(2)/logs/8_eco.log \
 	  --inputs $(2)/8_route.odb $(4) flow/eco.tcl flow/timing.tcl flow/setup.tcl \
 	  --outputs $(2)/8_eco.odb \
 	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/8_route.odb SDC=$(4) \
-	    FILL_CELLS="$$(FILL_CELLS)" HOLD_MARGIN=$$(HOLD_MARGIN) \
+	    FILL_CELLS="$$(FILL_CELLS)" HOLD_MARGIN=$$(HOLD_MARGIN) LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUST)" \
 	    OUT_DB=$(2)/8_eco.odb REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/eco.tcl
 
-$(1)-final: $(1)-eco
+$(1)-final: $(1)-route
 	@$$(STAMP) --stamp $(2)/9_final.sha256 --log $(2)/logs/9_final.log \
-	  --inputs $(2)/8_eco.odb $(4) flow/final.tcl flow/timing.tcl flow/setup.tcl \
+	  --inputs $(2)/8_route.odb $(4) flow/final.tcl flow/timing.tcl flow/setup.tcl \
 	  --outputs $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v \
-	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/8_eco.odb SDC=$(4) \
+	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/8_route.odb SDC=$(4) \
 	    OUT_DIR=$(2) REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/final.tcl
 	@$$(STAMP) --stamp $(2)/9_gds.sha256 --log $(2)/logs/9_gds.log \
@@ -276,7 +278,8 @@ tile-place: tile-tap
 	    --width 300 --lef $(LEF_CELLS) $(LEF_RAM) $(LEF_OUTBUF) $(ENGINE)/dat_engine.lef
 
 $(eval $(call backend,tile,$(TILE),$(TILE_ENV),$(TILE_SDC),\
-  TOP_LAYER=M7 MACRO_CLOCK_PINS="clk" ROOT_MACROS="dat_engine",\
+  TOP_LAYER=M7 MACRO_CLOCK_PINS="clk" ROOT_MACROS="dat_engine" HOLD_KEEP_SETUP=1 \
+  ALLOW_CONGESTION=1 ROUTE_END_ITERATION=10,\
   $(ENGINE)/6_final.gds,$(LEF_RAM) $(LEF_OUTBUF) $(ENGINE)/dat_engine.lef))
 
 tile-views: $(addprefix tile-views-,$(CORNERS))

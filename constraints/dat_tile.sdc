@@ -196,6 +196,11 @@ if {$mode eq "flow"} {
   # cycle, they would be repaired for a case that no mode has.
   set_multicycle_path -setup 12 -from $test_inputs
   set_multicycle_path -hold  11 -from $test_inputs
+
+  # The test controls are timed against core_clk, so their paths into the
+  # ring chain's flops would meet the core-to-ring crossing bound. No mode
+  # times them there: every sign-off mode holds both by case analysis.
+  set_false_path -from $test_inputs -to [get_clocks ring_clk]
 }
 
 # ----------------------------------------------------------------------------

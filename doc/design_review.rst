@@ -199,3 +199,43 @@ them is a failing test; each is either specified now or left as it stands.
      - ``out_head`` and ``out_last`` change while ``out_valid`` is low, and a
        mutant that loads them in every cycle survives.
      - Specified: both are defined only while ``out_valid`` is high.
+
+3. Weaknesses found in implementation
+=====================================
+
+The first pass to GDS found the weaknesses listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - ID
+     - Case
+     - Outcome
+   * - I-1
+     - The path from ``rst_n`` on the south edge to ``kv_ready`` and
+       ``q_ready`` on the north edge ran through the port synchronizer's
+       clear-to-output arc (about 220 ps at SS) and missed its 463 ps bound
+       by 37.8 ps after placement with scan.
+     - ``rst_n`` gates the three pins directly as well, so the fall reaches
+       them without the synchronizer's arc, and the synchronizer holds them
+       low until the release is synchronized (spec 5). Bench, coverage and
+       mutants pass as before.
+   * - I-2
+     - The virus draws 1.184 times the workload's standard-cell power in the
+       engine after its clock tree, under the 1.3 the block owner asks for.
+       The clock takes about half of the cell power, and it is the same in
+       both runs.
+     - Open. More gating of registers that idle in the workload, or a clock
+       tree with less power, would raise the ratio.
+   * - I-3
+     - The two lowest read-data pins of the upper K banks lie where the
+       upper macro abuts the lower one, so their wires cannot keep M4
+       spacing to the lower macro (two violations), and the M2 rails touch
+       the accumulator macros' obstruction (eight shorts).
+     - Open. A gap between the stacked macros and rails cut at the
+       accumulators need the engine to be placed and routed again.
+   * - I-4
+     - The tile's clock tree puts its flops between about 340 and 560 ps at
+       FF, and hold repair stops at its buffer cap with hold missed.
+     - Open (R08).

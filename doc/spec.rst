@@ -374,6 +374,27 @@ the engine columns, because the path from ``rst_n`` to ``kv_ready`` and
 synchronizer are held beside the pin during global placement. The tile's starting utilization is about 70% and is not a target,
 because the outline follows from the engines, the channels and the bands.
 
+6.3 Outlines at RTL freeze
+--------------------------
+
+The outlines below follow from the synthesized netlists of the frozen RTL.
+Starting utilization is the cells' and macros' area over the core area.
+
+=========  ====================  ===========  ==========  ==========  ===========
+Level      Outline               Die area     Cells       Macros      Starting
+=========  ====================  ===========  ==========  ==========  ===========
+Engine     139.536 x 169.290 um  23,622 um2   6,487 um2   6,554 um2   56.0%
+Tile       292.464 x 500.580 um  146,402 um2  2,391 um2   99,658 um2  70.1%
+=========  ====================  ===========  ==========  ==========  ===========
+
+The engine's core is sized to 56% (23,290 um2 of core inside a 0.54 um
+margin). At 56% the tile would need a core of about 182,200 um2. Its outline
+is set instead by the four engines in a 2 x 2 array, the channels of at most
+10 um between them and the two bands, whose height follows from the 84 um
+macros, so the tile starts at 70.1%. A larger tile would widen the channels
+beyond 10 um or leave empty band area, and its own cells take less than 3% of
+the outline.
+
 7. Power grid and IR budget
 ===========================
 

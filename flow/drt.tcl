@@ -19,7 +19,12 @@ global_connect
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $reports/8_route_drc.rpt \
+# ROUTE_END_ITERATION bounds the router's time on a congested level.
+set route_args {}
+if {[info exists ::env(ROUTE_END_ITERATION)]} {
+  set route_args [list -droute_end_iter $::env(ROUTE_END_ITERATION)]
+}
+detailed_route -output_drc $reports/8_route_drc.rpt {*}$route_args \
   -save_guide_updates -verbose 1
 check_antennas -report_file $reports/8_antenna.rpt
 

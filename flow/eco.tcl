@@ -10,6 +10,9 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # ----------------------------------------------------------------------------
 # Timing on the extracted routes
@@ -54,7 +57,9 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental
+# The incremental route sees the other nets' guides at full width, so a
+# little congestion is left to the detailed router.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_eco_congestion.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect

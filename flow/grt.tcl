@@ -18,7 +18,13 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-global_route -congestion_iterations 100 -congestion_report_file $reports/7_congestion.rpt -verbose
+# ALLOW_CONGESTION lets a congested level go on to detailed routing, which
+# then shows where the overflow lands as violations.
+set congestion_args {-congestion_iterations 100}
+if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
+  set congestion_args {-congestion_iterations 30 -allow_congestion}
+}
+global_route {*}$congestion_args -congestion_report_file $reports/7_congestion.rpt -verbose
 estimate_parasitics -global_routing
 foreach line [corner_slacks] {
   puts "grt: before repair $line"
@@ -30,9 +36,12 @@ foreach line [corner_slacks] {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -allow_setup_violations -max_buffer_percent 40
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_args]} message]} {
+  puts "grt: NOTE hold repair stopped early: $message"
+}
 detailed_placement {*}$::legalize_args
-global_route -end_incremental -congestion_report_file $reports/7_congestion_incremental.rpt
+global_route -end_incremental {*}[lrange $congestion_args 2 end] \
+  -congestion_report_file $reports/7_congestion_incremental.rpt
 repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose -report_file_name $reports/7_check_placement.rpt
 global_connect

@@ -37,3 +37,11 @@ proc corner_slacks {} {
   }
   return $lines
 }
+
+# Hold repair settings of the level
+proc hold_repair_args {} {
+  if {[info exists ::env(HOLD_KEEP_SETUP)] && $::env(HOLD_KEEP_SETUP)} {
+    return [list -max_buffer_percent 15]
+  }
+  return [list -allow_setup_violations -max_buffer_percent 40]
+}
