@@ -22,7 +22,7 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 # then shows where the overflow lands as violations.
 set congestion_args {-congestion_iterations 100}
 if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
-  set congestion_args {-congestion_iterations 30 -allow_congestion}
+  set congestion_args {-congestion_iterations 5 -allow_congestion}
 }
 global_route {*}$congestion_args -congestion_report_file $reports/7_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -33,16 +33,20 @@ foreach line [corner_slacks] {
 # ----------------------------------------------------------------------------
 # Repair on the global routes
 # ----------------------------------------------------------------------------
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_args]} message]} {
-  puts "grt: NOTE hold repair stopped early: $message"
+# GRT_REPAIR = 0 leaves a congested level's first pass unrepaired here, since
+# repair on overflowing routes chases detours that detailed routing changes.
+if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_args]} message]} {
+    puts "grt: NOTE hold repair stopped early: $message"
+  }
+  detailed_placement {*}$::legalize_args
+  global_route -end_incremental {*}[lrange $congestion_args 2 end] \
+    -congestion_report_file $reports/7_congestion_incremental.rpt
+  repair_antennas -iterations 5 -ratio_margin 20
 }
-detailed_placement {*}$::legalize_args
-global_route -end_incremental {*}[lrange $congestion_args 2 end] \
-  -congestion_report_file $reports/7_congestion_incremental.rpt
-repair_antennas -iterations 5 -ratio_margin 20
 check_placement -verbose -report_file_name $reports/7_check_placement.rpt
 global_connect
 estimate_parasitics -global_routing

@@ -63,3 +63,37 @@ with ideal wires. Its hold figures above are therefore not sign-off's. A hold
 ECO on the routed database (flow/eco.tcl) inserted the repair's buffers but
 its incremental detailed route started with more than a million violations
 and was stopped. It is kept as a target outside the chain to GDS.
+
+Sign-off of the routed engine
+=============================
+
+``signoff run signoff/dat_engine.toml`` on this database (run ``so-e1``,
+63 minutes at ``-j 3``) ended ``SIGNOFF FAIL``. Its real misses are listed
+below; every other failing item was a row of ``signoff/pending`` written
+before the layout existed, under which nothing failed any more.
+
+==========================  ===============================================
+Check                       Result
+==========================  ===============================================
+slack                       setup -15.1 ps (func and bist, SS, 4 endpoints),
+                            hold -5.1 ps (SS, TT) and -7.1 ps (FF) on
+                            ``scan_in[3]``; shift setup +5.5 ns
+clocks                      slew 79.8 ps at TT on 36 of 8,072 pins (60 ps);
+                            port skew 32.8 ps, skew 60.1 ps, latency 261 ps
+electrical                  9 pins at 0.3256 ns against 0.32 ns at FF
+routing                     2 M4 spacing, 8 shorts (VDD rail to macro)
+mutants                     25 of 30 (83.3%), 13 of 20 control (65%)
+record                      no row yet in ``runs/signoff.csv``
+ir                          0.195% (1.36 mV), limit 0.4%: pass
+power                       32.1 mW at the virus: clock 7.0, macros 11.1
+drc, lvs                    pass (0 violations in the judged rules)
+gatesim                     pass, synthesized and final netlists, 32 runs
+                            each, ``bist`` included
+equiv, rtl, crossings       pass (scan held at 0, as ``[[inserted]]`` says)
+==========================  ===============================================
+
+The engine's mutants had not been run in CI before, where only the tile's
+were; the survivors are in the finalize, control, PV lane and saturate
+units. The IR maps (``dat_engine_ir_VDD.png``, ``dat_engine_ir_VSS.png``,
+full colour at 0.4%) show the drop spread evenly over the logic, with the
+highest values between the accumulator macros.

@@ -8,10 +8,10 @@ Run table
 
 Every run that decided something is listed below, failed ones too. Timing is
 at the SS corner with 5% OCV, a 10% derate on the macros' typical-only views
-and 25 ps setup uncertainty, with ideal clocks, since no run has a clock tree
-yet. Hold is not repaired before the clock tree, so its figure is only a
-reading. Overflow and DRC counts need global and detailed routing, which no
-run has reached.
+and 25 ps setup uncertainty. Up to R06 the clocks are ideal and hold is only
+a reading. From R07 on, hold is at FF after the clock tree, and the routed
+figures are signoff's own (run ``so-e1``). DRC counts are the router's
+violations.
 
 =====  ==========  =====  ============  =========  ==========  =========  ========  =====  ==========  ===========================
 Run    Level       Lanes  Stage         WNS (ps)   TNS (ps)    Hold (ps)  Overflow  DRC    Cells um2   Record
@@ -23,4 +23,10 @@ R04    dat_tile    2      power grid    n/a        n/a         n/a        n/a   
 R05    dat_engine  2      placement     +3.9       0           n/a        n/a       n/a    6,700       ``r05_engine_area.rst``
 R06    dat_tile    2      placement     -25.6      -25.6       n/a        n/a       n/a    2,903       ``r06_tile_place.rst``
 R06b   dat_tile    2      placement     +2.6       0           n/a        n/a       n/a    2,895       ``r06_tile_place.rst``
+R07a   dat_engine  2      placement     -37.0      -54,736     n/a        n/a       n/a    7,430       ``r07_engine_to_gds.rst``
+R07b   dat_engine  2      global route  +2.7       0           +6.9       0         n/a    n/a         ``r07_engine_to_gds.rst``
+R07c   dat_engine  2      GDS, so-e1    -15.1      -45.9       -7.1       0         2      7,915       ``r07_engine_to_gds.rst``
+R08a   dat_tile    2      clock tree    -34.4      n/a         -117.4     n/a       n/a    n/a         ``r08_tile_first_pass.rst``
+R08b   dat_tile    2      global route  -1,824.6   n/a         -1,012.2   4,050     n/a    n/a         ``r08_tile_first_pass.rst``
+R08c   dat_tile    2      global route  -142.2     n/a         -174.1     22,555    n/a    n/a         ``r08_tile_first_pass.rst``
 =====  ==========  =====  ============  =========  ==========  =========  ========  =====  ==========  ===========================

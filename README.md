@@ -12,56 +12,70 @@ BIST for all 35 SRAM macros. The specification is in `doc/spec.rst`, the
 ports and registers in `doc/interface.rst`, and the review findings in
 `doc/design_review.rst`.
 
-![placed tile: engines light grey, landing and output buffers dark, KV ingress blue, output path orange](runs/dat_tile.png)
+![routed engine: K and V banks dark at the west edge, accumulators dark at the south, units coloured](runs/dat_engine.png)
 
 ## Status
 
-The design is **not signed off**: no level has been routed yet. The targets
-and what has been measured against them are listed below. Each figure names
-its run: `ci` is a rehearsal of `.ci/run` on a clean clone of commit
-`b3c1e29` (RTL as in `0a9b7ce`), and R-numbers are the records in `runs/`.
-The tile's placement (R06) is from commit `e4618c1`, whose only RTL change
-keeps the reset synchronizers apart.
+The design is **not signed off**. This landing takes both levels through
+scan, clock trees and routing for the first time. The engine reached GDS and
+one whole `signoff run` (R07); the tile reached the stages listed in R08.
+The RTL is frozen (below). Each figure names its run: R-numbers are the
+records in `runs/`, `so-e1` is the whole sign-off run of the routed engine
+(commit `3b4e3fa`'s flow, RTL as in `3b4e3fa`), and `ci` a CI rehearsal.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock setup at SS, engine | WNS >= 0 at 833 ps | +3.9 ps, TNS 0, after placement (ideal clocks, no routing) | R05, ci |
-| Core clock setup at SS, tile | WNS >= 0 at 833 ps | +2.6 ps, TNS 0, after placement (ideal clocks, no routing) | R06 |
-| Hold at FF | >= 0 | not measured: no clock tree yet | |
-| Ring clock 100 MHz, 4 ns port budgets | constrained | `signoff --early`: sdc, constrained, exceptions pass | ci |
-| Modes func, shift, bist | SDC per mode | `signoff --early` passes in every mode at both levels | ci |
-| BIST passes in simulation | on the final netlist | passes on RTL with stuck-bit faults flagged; final netlist not built | ci |
-| I/O delays kv 400, q 330, out 370 ps | in the SDC | `signoff --early` sdc passes | ci |
-| SLVT share | <= 32% of cells | engine 0.0% synthesized, 0.1% placed | ci |
+| Engine setup at SS | WNS >= 0 at 833 ps | -15.1 ps on 4 endpoints (func, bist); shift +5.5 ns | so-e1 |
+| Engine hold | >= 0 at SS, TT, FF | -5.1 ps (SS), -7.1 ps (FF) on `scan_in[3]`; 2 endpoints | so-e1 |
+| Engine clock slew at TT | <= 60 ps | 79.8 ps at 36 of 8,072 clock pins | so-e1 |
+| Engine skew at port registers | 5% of the period | 32.8 ps port skew, 60.1 ps over all flops | so-e1 |
+| Engine static IR at virus power | <= 0.4% | 0.195% (1.36 mV), maps in `runs/dat_engine_ir_*.png` | so-e1 |
+| Engine power at virus | n/a | 32.1 mW, of which macros 11.1 mW and clock 7.0 mW | so-e1 |
+| Engine DRC, LVS, equivalence, RTL match | clean | pass | so-e1 |
+| Engine routing | no violation | 2 M4 spacing at stacked banks, 8 rail shorts at accumulators | so-e1 |
+| BIST on the final netlist | passes | engine's final netlist: all 32 gate-level runs pass (8 runs, 4 starts) | so-e1 |
+| Tile timing | WNS >= 0 | placement -33.1 ps; after the tree -34.4 ps setup, -117.4 ps hold at FF | R08 |
+| Tile routing | no overflow | 4,050 overflowing edges at global route | R08 |
+| Static IR, top | <= 2.0% at virus power | 1.53% VDD, 1.41% VSS on the floorplan at a 0.2 toggle rate (estimate) | R06 |
+| Virus power over workload | >= 1.3 | 1.184 in the engine after its clock tree (placement parasitics) | `scripts/power_ratio.py` |
+| SLVT share | <= 32% of cells | 0.1% engine, 0.01% tile | `scripts/power_ratio.py` |
+| Macro power | 10.0 mW engine, 45.0 mW tile | 10.00 and 45.00 mW from the configuration | `scripts/power_ratio.py` |
+| Scan chains | <= 1,500 flops, no clock mixing | engine 6 chains of 1,345 or 1,346, shift simulation passes | `make scan-shift-engine` |
+| Clock tree, engine | 400 ps latency, 80 ps skew | SS: 300.6 to 362.9 ps, skew 62.3 ps | `make clock-tree` (placement parasitics) |
 | Engine starting utilization | 56% | 56.0% | ci |
 | Top channels | <= 10 um | 9.92 um widest | R06 |
-| Pin edges, macro orientation | as specified | 0 misplaced pins, 0 macros turned 90 degrees | R04, ci |
-| Static IR, top | <= 2.0% at virus power | 1.53% VDD, 1.41% VSS on the floorplan, at a 0.2 toggle rate (estimate) | R06 |
-| Static IR, engine | <= 0.4% at virus power | not measured | |
-| Virus power over workload | >= 1.3 | not measured | |
-| Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.19 - 128 = 0.19 at 2 lanes | ci |
-| Cells per engine | <= 50,000 (locked) | 49,209 (8,072 flops) | R05, ci |
-| Top's own cells | <= 28,000 (locked) | 15,799 (4,486 flops) | R06 |
-| Bench, mutants | 85% and 70% | 29 of 30 and 19 of 20 caught | ci |
-| Coverage | 90% lines and branches | 99.8% and 99.6% | ci |
+| Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.19 - 128 = 0.19 at 2 lanes | so-e1 |
+| Bench, mutants at the tile | 85% and 70% | pass | ci |
+| Mutants at the engine | 85% and 70% | 25 of 30 and 13 of 20 | so-e1 |
+| Coverage | 90% lines and branches | 99.8% and 99.6% at the tile, 100% at the engine | ci, so-e1 |
 
-What is closed: the specification, interface and review table; the reference
-model and its vectors; the RTL of both levels at full size with 2 PV lanes;
-the testbench with its mutant bar; constraints for every mode; the flow
-through placement and views at both levels; the own target checks with their
-fault runs.
+What is closed: the specification, interface and review tables; the model;
+the RTL of both levels (frozen); the testbench; constraints for every mode;
+the flow from synthesis to GDS with scan, clock trees, routing and fill; the
+engine's GDS, LEF and timing views for each corner; the own checks listed
+under Test command, each seen to fail on a planted fault.
 
-What is open, each in `signoff/pending` or in the table above: the thin
-placed margins of both levels (+3.9 ps and +2.6 ps, reached with
-`repair_timing`); scan insertion, clock trees,
-routing, GDS and every check that needs them; hold; the virus power ratio and
-the IR maps at virus power; the scan shift and four-state simulations; flat
-timing of the assembled tile; the BIST run on the final netlist. Until scan
-is stitched, the engines' `scan_out` pins have no timing arcs, and the tile's
-placement lists them as allowed unconstrained endpoints. At 2 lanes the
-landing buffer writes in about 75% of the virus run's cycles, not at the full
-port rate. The design review (`doc/design_review.rst`, Section 2) lists the
-findings of verification and how each was settled.
+What is open is listed in `signoff/pending`, one row a miss, and in the
+design review's Section 3: the engine's near misses (setup, hold, clock slew,
+nine slews at FF, two spacing violations and eight rail shorts), the
+engine's mutant bars, the virus-to-workload ratio, and the tile, whose
+channels overflow at global route and whose clock tree leaves hold badly
+missed. The tile has no whole sign-off run yet, so its IR map at virus power,
+flat timing of the assembled tile and the tile's scan shift and four-state
+runs on its final netlist are still to be done.
+
+## RTL freeze
+
+The RTL is frozen at this landing. Its last changes were the direct
+`rst_n` gate of the ready and valid pins (design review I-1) and, before
+it, the keep attributes of the reset synchronizers. Later RTL changes need a
+reason from a report, a review or a failing test. The outlines that follow
+from the frozen netlists are derived in the specification (Section 6.3).
+
+| Level | Outline | Die area | Starting utilization |
+|---|---|---|---|
+| `dat_engine` | 139.536 x 169.290 um | 23,622 um2 | 56.0% |
+| `dat_tile` | 292.464 x 500.580 um | 146,402 um2 | 70.1% (56% would need about 182,200 um2 of core, see Section 6.3) |
 
 ## Layout of the repository
 
@@ -72,9 +86,9 @@ findings of verification and how each was settled.
 | `model/` | bit-accurate Python model, float reference, vector generator and model tests |
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
 | `constraints/` | SDC by level, with the modes func, shift and bist |
-| `flow/`, `flow.mk` | synthesis, floorplan, power grid, taps, placement and views (OpenROAD Tcl and Python on OpenDB) |
+| `flow/`, `flow.mk` | synthesis, floorplan, power grid, taps, placement with scan, clock tree, routing, fill, GDS and views (OpenROAD Tcl and Python on OpenDB) |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
-| `scripts/` | the project's own target checks |
+| `scripts/` | the project's own checks (targets, scan shift, four-state, flat timing, clock trees, power ratio, IR maps) |
 | `doc/` | specification, interface, design review |
 | `runs/` | run table, run records, layout pictures and report excerpts |
 
@@ -93,6 +107,21 @@ make ci
 ```
 
 It runs the model tests, `signoff run --only lock,design,bench` on both
-levels with mutants at the tile, the engine flow through placement, and
-`signoff run --early` on both levels. `make signoff` runs the whole sign-off
-of both levels; it needs the routed databases, which are not built yet.
+levels with coverage and mutants at the tile, the engine flow through
+placement with scan, the target checks, and `signoff run --early` on both
+levels.
+
+`make signoff` builds both levels to GDS (engine views one corner a session)
+and runs `signoff run` on both, then the project's own checks:
+
+| Target | Check |
+|---|---|
+| `xprop` | four-state Icarus run of the gate-level tile: no control output unknown after reset |
+| `scan-shift` | shifts data through every chain of the final netlists (Verilator) |
+| `clock-tree` | latency and skew at both levels against the specification's tree targets |
+| `flat-timing` | the assembled tile from both levels' final netlists and parasitics, every mode, SS and FF |
+| `power-ratio` | virus over workload standard-cell power, SLVT share, macro power |
+
+Each has a fault run (`xprop-faults`, `scan-shift-faults`, `flat-timing-faults`,
+`power-ratio-faults`, `check-faults`) that must see it fail. `ir_map.py`
+draws the IR maps from a sign-off run's voltages.
