@@ -222,8 +222,9 @@ The first pass to GDS found the weaknesses listed below.
        low until the release is synchronized (spec 5). Bench, coverage and
        mutants pass as before.
    * - I-2
-     - The virus draws 1.184 times the workload's standard-cell power in the
-       engine after its clock tree, under the 1.3 the block owner asks for.
+     - The virus draws 1.171 times the workload's standard-cell power in the
+       routed engine (1.184 after its clock tree, 1.256 placed), under the
+       1.3 the block owner asks for.
        The clock takes about half of the cell power, and it is the same in
        both runs.
      - Open. More gating of registers that idle in the workload, or a clock

@@ -37,7 +37,7 @@ records in `runs/`, `so-e1` is the whole sign-off run of the routed engine
 | Tile timing | WNS >= 0 | placement -33.1 ps; after the tree -34.4 ps setup, -117.4 ps hold at FF | R08 |
 | Tile routing | no overflow | 4,050 overflowing edges at global route | R08 |
 | Static IR, top | <= 2.0% at virus power | 1.53% VDD, 1.41% VSS on the floorplan at a 0.2 toggle rate (estimate) | R06 |
-| Virus power over workload | >= 1.3 | 1.184 in the engine after its clock tree (placement parasitics) | `scripts/power_ratio.py` |
+| Virus power over workload | >= 1.3 | engine 1.171 (routed: 21.64 against 18.48 mW), tile's own cells 1.285 (placed) | `scripts/power_ratio.py` |
 | SLVT share | <= 32% of cells | 0.1% engine, 0.01% tile | `scripts/power_ratio.py` |
 | Macro power | 10.0 mW engine, 45.0 mW tile | 10.00 and 45.00 mW from the configuration | `scripts/power_ratio.py` |
 | Scan chains | <= 1,500 flops, no clock mixing | engine 6 chains of 1,345 or 1,346, shift simulation passes | `make scan-shift-engine` |
