@@ -279,7 +279,7 @@ tile-place: tile-tap
 
 $(eval $(call backend,tile,$(TILE),$(TILE_ENV),$(TILE_SDC),\
   TOP_LAYER=M7 MACRO_CLOCK_PINS="clk" ROOT_MACROS="dat_engine" HOLD_KEEP_SETUP=1 \
-  ALLOW_CONGESTION=1 ROUTE_END_ITERATION=10,\
+  ALLOW_CONGESTION=1 GRT_REPAIR=0 ROUTE_END_ITERATION=1,\
   $(ENGINE)/6_final.gds,$(LEF_RAM) $(LEF_OUTBUF) $(ENGINE)/dat_engine.lef))
 
 tile-views: $(addprefix tile-views-,$(CORNERS))

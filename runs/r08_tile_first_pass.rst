@@ -95,3 +95,9 @@ but shorter detours, and the estimated timing is -142.2 ps (setup, SS) and
 -174.1 ps (hold, FF), the clock tree's misses with little added. The fix is in the floorplan: keep cells out of the channels (soft
 placement blockages), give the horizontal KV and query traffic room (wider
 bands or channels at the crossing), and balance the tree.
+
+The first try of that route, bounded to 10 iterations, ended its first
+iteration with 56,057 violations after 14 minutes, which put the whole route
+past the time left for the run. It was stopped, and the route was bounded to
+its first iterations instead (``ROUTE_END_ITERATION``), whose result counts
+66,893 violations after the first.

@@ -21,7 +21,11 @@ scan, clock trees and routing for the first time. The engine reached GDS and
 one whole `signoff run` (R07); the tile reached the stages listed in R08.
 The RTL is frozen (below). Each figure names its run: R-numbers are the
 records in `runs/`, `so-e1` is the whole sign-off run of the routed engine
-(commit `3b4e3fa`'s flow, RTL as in `3b4e3fa`), and `ci` a CI rehearsal.
+(commit `3b4e3fa`'s flow, RTL as in `3b4e3fa`), and `ci` the rehearsal of
+`.ci/run` on a clean clone of commit `bb4a99c` (27 minutes at 4 threads,
+exit 0: model tests, both levels' design and bench, the tile's coverage and
+mutants, the engine placed with scan, 16 of 16 target items, and the early
+runs of both levels).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -40,7 +44,8 @@ records in `runs/`, `so-e1` is the whole sign-off run of the routed engine
 | Virus power over workload | >= 1.3 | engine 1.171 (routed: 21.64 against 18.48 mW), tile's own cells 1.285 (placed) | `scripts/power_ratio.py` |
 | SLVT share | <= 32% of cells | 0.1% engine, 0.01% tile | `scripts/power_ratio.py` |
 | Macro power | 10.0 mW engine, 45.0 mW tile | 10.00 and 45.00 mW from the configuration | `scripts/power_ratio.py` |
-| Scan chains | <= 1,500 flops, no clock mixing | engine 6 chains of 1,345 or 1,346, shift simulation passes | `make scan-shift-engine` |
+| Scan chains | <= 1,500 flops, no clock mixing | 28 chains shift correctly in the tile's placed netlist with the routed engines: 24 engine chains of 1,345 or 1,346, three of 1,435 and the ring's 165 | `scripts/scan_shift.py` |
+| No control output unknown after reset | 0 | 0 of 101 signals unknown on cycles 1 to 200 (placed tile, routed engines, Icarus) | `scripts/xprop.py` |
 | Clock tree, engine | 400 ps latency, 80 ps skew | SS: 300.6 to 362.9 ps, skew 62.3 ps | `make clock-tree` (placement parasitics) |
 | Engine starting utilization | 56% | 56.0% | ci |
 | Top channels | <= 10 um | 9.92 um widest | R06 |
