@@ -13,6 +13,7 @@ ports and registers in `doc/interface.rst`, and the review findings in
 `doc/design_review.rst`.
 
 ![routed engine: K and V banks dark at the west edge, accumulators dark at the south, units coloured](runs/dat_engine.png)
+![placed tile with scan: engines light grey, KV ingress blue, output path orange, cells in the channels between the engines](runs/dat_tile.png)
 
 ## Status
 
