@@ -240,3 +240,15 @@ The first pass to GDS found the weaknesses listed below.
      - The tile's clock tree puts its flops between about 340 and 560 ps at
        FF, and hold repair stops at its buffer cap with hold missed.
      - Open (R08).
+   * - I-5
+     - With the direct ``rst_n`` term of I-1, ``kv_ready`` and ``q_ready``
+       also fed the port logic that counts transfers, so ``rst_n`` reached
+       the data inputs of ``u_kv.port_taken`` and ``u_query.port_taken``
+       through gates only. signoff's crossings check of the routed tile
+       reported both as synchronizers with a first stage that feeds other
+       logic.
+     - The port logic now counts transfers with the ready gated by the port
+       synchronizer alone, and only the pins take the direct ``rst_n`` term.
+       Both fall together when ``rst_n`` falls, so the cycle behaviour is
+       unchanged. The tile's layout of this landing was built before this
+       change (R08).

@@ -99,5 +99,45 @@ bands or channels at the crossing), and balance the tree.
 The first try of that route, bounded to 10 iterations, ended its first
 iteration with 56,057 violations after 14 minutes, which put the whole route
 past the time left for the run. It was stopped, and the route was bounded to
-its first iterations instead (``ROUTE_END_ITERATION``), whose result counts
-66,893 violations after the first.
+its first iterations instead (``ROUTE_END_ITERATION``). Its two iterations
+took 41 minutes and left 66,893 and then 6,711 violations, still falling
+fast, so a full route of this placement may well converge once the channels
+are relieved. The final stage extracted the routed tile and wrote the GDS
+with the routed engine's layout merged in (172,684 instances with filler).
+The flow's own extracted view reads +119.8 ps setup at SS and -73.5 ps
+(SS) and -53.7 ps (FF) hold; the sign-off run of this database is the
+tile's first (``so-t1``).
+
+Sign-off of the routed tile
+===========================
+
+``signoff run signoff/dat_tile.toml -j 8`` on this database (``so-t1``) had
+judged the checks below when this record was written.
+
+==========================  ===============================================
+Check                       Result
+==========================  ===============================================
+slack                       setup -172.9 ps (SS, 316 endpoints in the
+                            register file), hold -287.7 ps (SS) and
+                            -277.7 ps (FF); shift setup met
+clocks                      port skew 73.2 ps on 706 of 976 port registers
+                            (41.7 ps allowed)
+electrical                  up to 208 slews over 0.32 ns, worst 2.1 ns on
+                            the reset synchronizers' tie-high SETN pins
+ir                          1.31% VDD, 1.59% VSS at virus power with each
+                            engine at its own run's 32.1 mW: pass (2.0%)
+power                       pass (engines counted at 32.12 mW each)
+crossings                   rst_n reaches two port_taken flops through the
+                            direct gate (design review I-5, fixed in RTL)
+lvs                         the mirrored engines are 1.212 um off: the
+                            engine's GDS is wider than its abstract
+gatesim                     every run fails on engine 2's weight_latency
+                            assertion with the tile as gates
+equiv, structure, grid      pass
+==========================  ===============================================
+
+The hold misses follow from the tree: the worst capture path runs through
+two long repair wires (81 and 194 ps) to a leaf buffer of the register file,
+about 280 ps after the launching flop's clock. The IR maps
+(``dat_tile_ir_VDD.png``, ``dat_tile_ir_VSS.png``, full colour at 2.0%)
+show only the tile's own supply pins; the engines' inside is their own run's.

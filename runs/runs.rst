@@ -29,4 +29,5 @@ R07c   dat_engine  2      GDS, so-e1    -15.1      -45.9       -7.1       0     
 R08a   dat_tile    2      clock tree    -34.4      n/a         -117.4     n/a       n/a    n/a         ``r08_tile_first_pass.rst``
 R08b   dat_tile    2      global route  -1,824.6   n/a         -1,012.2   4,050     n/a    n/a         ``r08_tile_first_pass.rst``
 R08c   dat_tile    2      global route  -142.2     n/a         -174.1     22,555    n/a    n/a         ``r08_tile_first_pass.rst``
+R08d   dat_tile    2      GDS (flow)    +119.8     n/a         -53.7      22,555    6,711  n/a         ``r08_tile_first_pass.rst``
 =====  ==========  =====  ============  =========  ==========  =========  ========  =====  ==========  ===========================

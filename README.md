@@ -22,7 +22,10 @@ scan, clock trees and routing for the first time. The engine reached GDS and
 one whole `signoff run` (R07); the tile reached the stages listed in R08.
 The RTL is frozen (below). Each figure names its run: R-numbers are the
 records in `runs/`, `so-e1` is the whole sign-off run of the routed engine
-(commit `3b4e3fa`'s flow, RTL as in `3b4e3fa`), and `ci` the rehearsal of
+(commit `3b4e3fa`'s flow, RTL as in `3b4e3fa`), `so-t1` the tile's first
+sign-off run on its R08 database (flow of `725e9a5`, RTL as in `3b4e3fa`;
+the run had not finished every check when this landing was made, and what
+it had not judged is listed in `signoff/pending`), and `ci` the rehearsal of
 `.ci/run` on a clean clone of commit `bb4a99c` (27 minutes at 4 threads,
 exit 0: model tests, both levels' design and bench, the tile's coverage and
 mutants, the engine placed with scan, 16 of 16 target items, and the early
@@ -39,9 +42,13 @@ runs of both levels).
 | Engine DRC, LVS, equivalence, RTL match | clean | pass | so-e1 |
 | Engine routing | no violation | 2 M4 spacing at stacked banks, 8 rail shorts at accumulators | so-e1 |
 | BIST on the final netlist | passes | engine's final netlist: all 32 gate-level runs pass (8 runs, 4 starts) | so-e1 |
-| Tile timing | WNS >= 0 | placement -33.1 ps; after the tree -34.4 ps setup, -117.4 ps hold at FF | R08 |
-| Tile routing | no overflow | 4,050 overflowing edges at global route | R08 |
-| Static IR, top | <= 2.0% at virus power | 1.53% VDD, 1.41% VSS on the floorplan at a 0.2 toggle rate (estimate) | R06 |
+| Tile setup | WNS >= 0 at 833 ps | -172.9 ps at SS on 316 endpoints (register file) | so-t1 |
+| Tile hold | >= 0 | -287.7 ps (SS), -277.7 ps (FF), up to 1,220 endpoints | so-t1 |
+| Tile skew at port registers | 41.7 ps | 73.2 ps on 706 of 976 port registers | so-t1 |
+| Tile routing | no overflow, no violation | 22,555 overflowing edges; route stopped at 6,711 violations | R08 |
+| Static IR, top, at virus power | <= 2.0% | 1.31% VDD, 1.59% VSS (engines at their own run's 32.1 mW), maps in `runs/dat_tile_ir_*.png` | so-t1 |
+| Tile LVS | clean | not traced: the mirrored engines stand 1.212 um off in the GDS | so-t1 |
+| Tile gate-level bench | passes | fails: engine 2's `weight_latency` assertion with the tile as gates, cause not found | so-t1 |
 | Virus power over workload | >= 1.3 | engine 1.171 (routed: 21.64 against 18.48 mW), tile's own cells 1.285 (placed) | `scripts/power_ratio.py` |
 | SLVT share | <= 32% of cells | 0.1% engine, 0.01% tile | `scripts/power_ratio.py` |
 | Macro power | 10.0 mW engine, 45.0 mW tile | 10.00 and 45.00 mW from the configuration | `scripts/power_ratio.py` |
@@ -65,10 +72,11 @@ What is open is listed in `signoff/pending`, one row a miss, and in the
 design review's Section 3: the engine's near misses (setup, hold, clock slew,
 nine slews at FF, two spacing violations and eight rail shorts), the
 engine's mutant bars, the virus-to-workload ratio, and the tile, whose
-channels overflow at global route and whose clock tree leaves hold badly
-missed. The tile has no whole sign-off run yet, so its IR map at virus power,
-flat timing of the assembled tile and the tile's scan shift and four-state
-runs on its final netlist are still to be done.
+channels overflow at global route, whose clock tree leaves hold badly missed,
+whose mirrored engines do not match in LVS and whose gate-level bench fails
+on an engine assertion. The top's static IR at virus power passes (1.59%
+against 2.0%). Flat timing of the assembled tile has not been run, because
+it reads the tile's finished sign-off run.
 
 ## RTL freeze
 
