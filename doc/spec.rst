@@ -313,7 +313,9 @@ because the kit's scan flops have none. ``kv_ready``, ``q_ready`` and
 by an asynchronously cleared reset synchronizer of their own, so no transfer
 is taken in the cycle in which ``rst_n`` falls and none before its release
 has been synchronized. The path from ``rst_n`` to these outputs has a
-``set_max_delay`` of one period less their 370 ps outside delay. The reset of one domain
+``set_max_delay`` of one period less their 370 ps outside delay. The port
+logic counts transfers with the ready gated by the synchronizer alone, so
+that ``rst_n`` reaches no flop's data input except through a synchronizer. The reset of one domain
 alone and the ring crossing are specified in the interface document.
 
 6. Floorplan

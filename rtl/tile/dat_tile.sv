@@ -57,6 +57,8 @@ module dat_tile (
   logic kv_ready_reg;
   logic q_ready_reg;
   logic out_valid_reg;
+  logic kv_ready_taken;
+  logic q_ready_taken;
 
   dat_tile_reset u_reset (
     .clk              (clk),
@@ -75,7 +77,9 @@ module dat_tile (
     .out_valid_reg    (out_valid_reg),
     .kv_ready         (kv_ready),
     .q_ready          (q_ready),
-    .out_valid        (out_valid)
+    .out_valid        (out_valid),
+    .kv_ready_taken   (kv_ready_taken),
+    .q_ready_taken    (q_ready_taken)
   );
 
   // ==========================================================================
@@ -155,7 +159,7 @@ module dat_tile (
     .test_mode         (test_mode),
     .hold              (hold_ports),
     .kv_valid          (kv_valid),
-    .kv_ready_pin      (kv_ready),
+    .kv_ready_pin      (kv_ready_taken),
     .kv_data           (kv_data),
     .kv_scale          (kv_scale),
     .kv_ready_reg      (kv_ready_reg),
@@ -182,7 +186,7 @@ module dat_tile (
     .test_mode          (test_mode),
     .hold               (hold_ports),
     .q_valid            (q_valid),
-    .q_ready_pin        (q_ready),
+    .q_ready_pin        (q_ready_taken),
     .q_data             (q_data),
     .q_ready_reg        (q_ready_reg),
     .engine_q_valid     (engine_q_valid),

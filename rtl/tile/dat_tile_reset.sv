@@ -18,7 +18,9 @@ module dat_tile_reset (
   input  logic out_valid_reg,
   output logic kv_ready,
   output logic q_ready,
-  output logic out_valid
+  output logic out_valid,
+  output logic kv_ready_taken,
+  output logic q_ready_taken
 );
 
   // Own domains
@@ -85,6 +87,10 @@ module dat_tile_reset (
   // rst_n pin to the north pins, which spans the tile's height. The north
   // and south ports have synchronizers of their own, placed at their pins,
   // because the core synchronizer's output drives the whole core.
+  //
+  // The port logic counts transfers with the ready gated by the synchronizer
+  // alone, so that rst_n reaches no flop's data input except through a
+  // synchronizer. Both fall together when rst_n falls.
   logic north_port_rst_n;
   logic south_port_rst_n;
 
@@ -100,8 +106,11 @@ module dat_tile_reset (
     .sync_rst_n  (south_port_rst_n)
   );
 
-  assign kv_ready  = kv_ready_reg & north_port_rst_n & rst_n;
-  assign q_ready   = q_ready_reg & north_port_rst_n & rst_n;
+  assign kv_ready_taken = kv_ready_reg & north_port_rst_n;
+  assign q_ready_taken  = q_ready_reg & north_port_rst_n;
+
+  assign kv_ready  = kv_ready_taken & rst_n;
+  assign q_ready   = q_ready_taken & rst_n;
   assign out_valid = out_valid_reg & south_port_rst_n & rst_n;
 
 endmodule

@@ -81,8 +81,11 @@ it reads the tile's finished sign-off run.
 ## RTL freeze
 
 The RTL is frozen at this landing. Its last changes were the direct
-`rst_n` gate of the ready and valid pins (design review I-1) and, before
-it, the keep attributes of the reset synchronizers. Later RTL changes need a
+`rst_n` gate of the ready and valid pins (design review I-1) and, called for
+by the tile's crossings check, the port logic's count of transfers with the
+ready gated by the synchronizer alone (I-5). With I-5 the tile's design,
+bench (12 of 12 runs), coverage and mutants pass; the tile's layout of this
+landing (R08, so-t1) was built from the RTL before I-5. Later RTL changes need a
 reason from a report, a review or a failing test. The outlines that follow
 from the frozen netlists are derived in the specification (Section 6.3).
 
