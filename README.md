@@ -49,12 +49,13 @@ runs of both levels).
 | Static IR, top, at virus power | <= 2.0% | 1.31% VDD, 1.59% VSS (engines at their own run's 32.1 mW), maps in `runs/dat_tile_ir_*.png` | so-t1 |
 | Tile LVS | clean | not traced: the mirrored engines stand 1.212 um off in the GDS | so-t1 |
 | Tile gate-level bench | passes | fails: engine 2's `weight_latency` assertion with the tile as gates, cause not found | so-t1 |
-| Virus power over workload | >= 1.3 | engine 1.171 (routed: 21.64 against 18.48 mW), tile's own cells 1.285 (placed) | `scripts/power_ratio.py` |
+| Virus power over workload | >= 1.3 | engine 1.171 (21.64 against 18.48 mW), tile's own cells 1.153 (7.63 against 6.62 mW), both routed | `scripts/power_ratio.py` on R07/R08 |
 | SLVT share | <= 32% of cells | 0.1% engine, 0.01% tile | `scripts/power_ratio.py` |
 | Macro power | 10.0 mW engine, 45.0 mW tile | 10.00 and 45.00 mW from the configuration | `scripts/power_ratio.py` |
-| Scan chains | <= 1,500 flops, no clock mixing | 28 chains shift correctly in the tile's placed netlist with the routed engines: 24 engine chains of 1,345 or 1,346, three of 1,435 and the ring's 165 | `scripts/scan_shift.py` |
-| No control output unknown after reset | 0 | 0 of 101 signals unknown on cycles 1 to 200 (placed tile, routed engines, Icarus) | `scripts/xprop.py` |
-| Clock tree, engine | 400 ps latency, 80 ps skew | SS: 300.6 to 362.9 ps, skew 62.3 ps | `make clock-tree` (placement parasitics) |
+| Scan chains | <= 1,500 flops, no clock mixing | 28 chains shift correctly in the final netlists of both levels: 24 engine chains of 1,345 or 1,346, three of 1,435 and the ring's 165 | `scripts/scan_shift.py` on R07/R08 |
+| No control output unknown after reset | 0 | 0 of 101 signals unknown on cycles 1 to 200 (final netlists of both levels, Icarus) | `scripts/xprop.py` on R07/R08 |
+| Clock tree, engine | 400 ps latency, 80 ps skew | SS: 300.6 to 362.9 ps, skew 62.3 ps | `scripts/clock_tree.tcl` (placement parasitics) |
+| Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | SS: 537.1 to 929.7 ps, skew 392.5 ps, engines 21.9 to 83.5 ps off | `scripts/clock_tree.tcl` (so-t1 parasitics) |
 | Engine starting utilization | 56% | 56.0% | ci |
 | Top channels | <= 10 um | 9.92 um widest | R06 |
 | Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.19 - 128 = 0.19 at 2 lanes | so-e1 |
