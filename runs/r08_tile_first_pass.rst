@@ -133,6 +133,12 @@ lvs                         the mirrored engines are 1.212 um off: the
                             engine's GDS is wider than its abstract
 gatesim                     every run fails on engine 2's weight_latency
                             assertion with the tile as gates
+rtl                         56 of 4,713 registers differ from the RTL, all
+                            in ``u_out.u_square``; the final netlist equals
+                            the synthesized one (equiv passes)
+routing                     36 of 40 items fail (the stopped route)
+antenna, parasitics,        pass
+corners
 equiv, structure, grid      pass
 ==========================  ===============================================
 

@@ -49,6 +49,7 @@ runs of both levels).
 | Static IR, top, at virus power | <= 2.0% | 1.31% VDD, 1.59% VSS (engines at their own run's 32.1 mW), maps in `runs/dat_tile_ir_*.png` | so-t1 |
 | Tile LVS | clean | not traced: the mirrored engines stand 1.212 um off in the GDS | so-t1 |
 | Tile gate-level bench | passes | fails: engine 2's `weight_latency` assertion with the tile as gates, cause not found | so-t1 |
+| Tile netlist against RTL | equal | 56 of 4,713 registers differ, all in `u_out.u_square`; final equals synthesized | so-t1 |
 | Virus power over workload | >= 1.3 | engine 1.171 (21.64 against 18.48 mW), tile's own cells 1.153 (7.63 against 6.62 mW), both routed | `scripts/power_ratio.py` on R07/R08 |
 | SLVT share | <= 32% of cells | 0.1% engine, 0.01% tile | `scripts/power_ratio.py` |
 | Macro power | 10.0 mW engine, 45.0 mW tile | 10.00 and 45.00 mW from the configuration | `scripts/power_ratio.py` |
@@ -74,8 +75,9 @@ design review's Section 3: the engine's near misses (setup, hold, clock slew,
 nine slews at FF, two spacing violations and eight rail shorts), the
 engine's mutant bars, the virus-to-workload ratio, and the tile, whose
 channels overflow at global route, whose clock tree leaves hold badly missed,
-whose mirrored engines do not match in LVS and whose gate-level bench fails
-on an engine assertion. The top's static IR at virus power passes (1.59%
+whose mirrored engines do not match in LVS, whose gate-level bench fails
+on an engine assertion and whose synthesized netlist differs from the RTL
+in 56 registers of the RMS square unit. The top's static IR at virus power passes (1.59%
 against 2.0%). Flat timing of the assembled tile has not been run, because
 it reads the tile's finished sign-off run.
 
