@@ -55,7 +55,7 @@ runs of both levels).
 | Macro power | 10.0 mW engine, 45.0 mW tile | 10.00 and 45.00 mW from the configuration | `scripts/power_ratio.py` |
 | Scan chains | <= 1,500 flops, no clock mixing | 28 chains shift correctly in the final netlists of both levels: 24 engine chains of 1,345 or 1,346, three of 1,435 and the ring's 165 | `scripts/scan_shift.py` on R07/R08 |
 | No control output unknown after reset | 0 | 0 of 101 signals unknown on cycles 1 to 200 (final netlists of both levels, Icarus) | `scripts/xprop.py` on R07/R08 |
-| Clock tree, engine | 400 ps latency, 80 ps skew | SS: 300.6 to 362.9 ps, skew 62.3 ps | `scripts/clock_tree.tcl` (placement parasitics) |
+| Clock tree, engine | 400 ps latency, 80 ps skew | SS: 250.9 to 325.6 ps, skew 74.7 ps | `scripts/clock_tree.tcl` (so-e1 parasitics) |
 | Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | SS: 537.1 to 929.7 ps, skew 392.5 ps, engines 21.9 to 83.5 ps off | `scripts/clock_tree.tcl` (so-t1 parasitics) |
 | Engine starting utilization | 56% | 56.0% | ci |
 | Top channels | <= 10 um | 9.92 um widest | R06 |
