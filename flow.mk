@@ -116,6 +116,17 @@ SETUP_MARGIN   ?= 5
 HOLD_MARGIN    ?= 10
 engine_LAYER_ADJUST ?= M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 tile_LAYER_ADJUST   ?= M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1
+# Global route flags and repair mode of each level (flow/grt.tcl). The tile's
+# router laid the nets that cross an engine on M2 and M3 (R11); resistance-aware
+# layer assignment lifts them. Its incremental repair stopped with GRT-0228
+# (R11), so the tile repairs on the first routes and routes again.
+engine_GRT_ARGS     ?=
+tile_GRT_ARGS       ?= -resistance_aware -critical_nets_percentage 20
+engine_GRT_REPAIR   ?= 1
+tile_GRT_REPAIR     ?= reroute
+# Blocks whose pin-edge rails lose their stacks above M3 (flow/pdn_edge.tcl)
+engine_PDN_EDGE     ?=
+tile_PDN_EDGE       ?= dat_engine
 
 define backend
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final
@@ -130,10 +141,11 @@ $(1)-cts: $(1)-place
 
 $(1)-grt: $(1)-cts
 	@$$(STAMP) --stamp $(2)/7_grt.sha256 --log $(2)/logs/7_grt.log \
-	  --inputs $(2)/6_cts.odb $(4) flow/grt.tcl flow/timing.tcl flow/setup.tcl \
+	  --inputs $(2)/6_cts.odb $(4) flow/grt.tcl flow/pdn_edge.tcl flow/timing.tcl flow/setup.tcl \
 	  --outputs $(2)/7_grt.odb \
 	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/6_cts.odb SDC=$(4) \
 	    LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUST)" SETUP_MARGIN=$$(SETUP_MARGIN) HOLD_MARGIN=$$(HOLD_MARGIN) \
+	    GRT_ARGS="$$($(1)_GRT_ARGS)" GRT_REPAIR="$$($(1)_GRT_REPAIR)" PDN_EDGE_MASTERS="$$($(1)_PDN_EDGE)" \
 	    OUT_DB=$(2)/7_grt.odb REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/grt.tcl
 
@@ -150,7 +162,7 @@ $(1)-route: $(1)-grt
 # million violations (R07).
 $(1)-eco: $(1)-route
 	@$$(STAMP) --stamp $(2)/8_eco.sha256 --log $(2)/logs/8_eco.log \
-	  --inputs $(2)/8_route.odb $(4) flow/eco.tcl flow/timing.tcl flow/setup.tcl \
+	  --inputs $(2)/8_route.odb $(4) flow/eco.tcl flow/extract.tcl flow/timing.tcl flow/setup.tcl \
 	  --outputs $(2)/8_eco.odb \
 	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/8_route.odb SDC=$(4) \
 	    FILL_CELLS="$$(FILL_CELLS)" HOLD_MARGIN=$$(HOLD_MARGIN) LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUST)" \
@@ -159,7 +171,7 @@ $(1)-eco: $(1)-route
 
 $(1)-final: $(1)-route
 	@$$(STAMP) --stamp $(2)/9_final.sha256 --log $(2)/logs/9_final.log \
-	  --inputs $(2)/8_route.odb $(4) flow/final.tcl flow/timing.tcl flow/setup.tcl \
+	  --inputs $(2)/8_route.odb $(4) flow/final.tcl flow/extract.tcl flow/timing.tcl flow/setup.tcl \
 	  --outputs $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v \
 	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/8_route.odb SDC=$(4) \
 	    OUT_DIR=$(2) REPORT_DIR=$(2)/reports \
@@ -282,7 +294,7 @@ tile-place: tile-tap
 $(eval $(call backend,tile,$(TILE),$(TILE_ENV),$(TILE_SDC),\
   TOP_LAYER=M7 HEADROOM_LAYER=M8 MACRO_CLOCK_PINS="clk" MACRO_CLOCK_KEEP="dat_engine" HOLD_KEEP_SETUP=1 \
   CTS_ARGS="-distance_between_buffers 150 -sink_clustering_size 30 -sink_clustering_max_diameter 60" \
-  ALLOW_CONGESTION=30 GRT_REPAIR=0 ROUTE_END_ITERATION=40,\
+  ALLOW_CONGESTION=30 ROUTE_END_ITERATION=40,\
   $(ENGINE)/6_final.gds,$(LEF_RAM) $(LEF_OUTBUF) $(ENGINE)/dat_engine.lef))
 
 tile-views: $(addprefix tile-views-,$(CORNERS))

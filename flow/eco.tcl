@@ -17,7 +17,8 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 # ----------------------------------------------------------------------------
 # Timing on the extracted routes
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+source flow/extract.tcl
+extract_routed $reports/8_eco_before.spef
 set before [corner_slacks]
 foreach line $before {
   puts "eco: before $line"
@@ -72,7 +73,7 @@ detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1
 check_antennas -report_file $reports/8_eco_antenna.rpt
 write_db $::env(OUT_DB)
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed $reports/8_eco_after.spef
 set summary [open $reports/8_eco_summary.rpt w]
 foreach line $before {
   puts $summary "before $line"

@@ -32,10 +32,11 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # The SDC is read on the extracted wires, so that its port delays count from
 # the register that sign-off picks. Extraction runs again to time its loads.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+source flow/extract.tcl
+extract_routed $reports/9_final.spef
 set ::parasitics_ready 1
 source flow/timing.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_routed $reports/9_final.spef
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 \
   > $reports/9_setup_paths.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/9_hold_paths.rpt

@@ -25,6 +25,15 @@ if {[info exists ::env(HEADROOM_LAYER)]} {
 }
 
 # ----------------------------------------------------------------------------
+# Supply stacks on pin edges
+# ----------------------------------------------------------------------------
+# PDN_EDGE_MASTERS, where set, names blocks whose pin edges get the rail
+# stacks cut above M3 (flow/pdn_edge.tcl).
+if {[info exists ::env(PDN_EDGE_MASTERS)] && $::env(PDN_EDGE_MASTERS) ne ""} {
+  source flow/pdn_edge.tcl
+}
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 # ALLOW_CONGESTION, a count of iterations, lets a congested level go on to
@@ -33,7 +42,12 @@ set congestion_args {-congestion_iterations 100}
 if {[info exists ::env(ALLOW_CONGESTION)] && $::env(ALLOW_CONGESTION)} {
   set congestion_args [list -congestion_iterations $::env(ALLOW_CONGESTION) -allow_congestion]
 }
-global_route {*}$congestion_args -congestion_report_file $reports/7_congestion.rpt -verbose
+# GRT_ARGS adds router flags for a level. The tile's KV and clock nets that
+# cross an engine were laid on M2 and M3 by the router's default layer
+# assignment (160 to 260 um each, up to 500 ps of wire at SS, R11), with M5 to
+# M7 at 3 to 6% of their capacity; -resistance_aware lifts long nets.
+set grt_args [expr {[info exists ::env(GRT_ARGS)] ? $::env(GRT_ARGS) : {}}]
+global_route {*}$congestion_args {*}$grt_args -congestion_report_file $reports/7_congestion.rpt -verbose
 estimate_parasitics -global_routing
 foreach line [corner_slacks] {
   puts "grt: before repair $line"
@@ -45,7 +59,22 @@ foreach line [corner_slacks] {
 # GRT_REPAIR = 0 leaves a level unrepaired here. At the tile, repair on the
 # global routes stopped in the incremental router (GRT-0228, an edge usage
 # of 65535) at its first setup iteration.
-if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
+# GRT_REPAIR = reroute repairs on the global routes' parasitics without the
+# incremental router, legalizes, and routes every net again.
+if {[info exists ::env(GRT_REPAIR)] && $::env(GRT_REPAIR) eq "reroute"} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_args]} message]} {
+    puts "grt: NOTE hold repair stopped early: $message"
+  }
+  detailed_placement {*}$::legalize_args
+  foreach line [corner_slacks] {
+    puts "grt: after repair, before the second route $line"
+  }
+  grt::clear_route_guides
+  global_route {*}$congestion_args {*}$grt_args -congestion_report_file $reports/7_congestion_reroute.rpt
+  repair_antennas -iterations 5 -ratio_margin 20
+} elseif {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
