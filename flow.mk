@@ -127,6 +127,17 @@ tile_GRT_REPAIR     ?= reroute
 # Blocks whose pin-edge rails lose their stacks above M3 (flow/pdn_edge.tcl)
 engine_PDN_EDGE     ?=
 tile_PDN_EDGE       ?= dat_engine
+# Timing repair on the routed database (flow/eco.tcl) ahead of the final
+# stage, with setup repair too, and a level's own edits
+engine_ECO          ?=
+tile_ECO            ?= 1
+engine_ECO_SETUP    ?=
+tile_ECO_SETUP      ?= 1
+engine_ECO_TCL      ?=
+tile_ECO_TCL        ?=
+# Threads of the detailed route, where they differ from FLOW_THREADS
+engine_ROUTE_THREADS ?=
+tile_ROUTE_THREADS   ?= 14
 
 define backend
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final
@@ -153,27 +164,28 @@ $(1)-route: $(1)-grt
 	@$$(STAMP) --stamp $(2)/8_route.sha256 --log $(2)/logs/8_route.log \
 	  --inputs $(2)/7_grt.odb flow/drt.tcl flow/setup.tcl \
 	  --outputs $(2)/8_route.odb \
-	  -- env $(3) $(5) INPUT_DB=$(2)/7_grt.odb FILL_CELLS="$$(FILL_CELLS)" \
+	  -- env $(3) $(5) INPUT_DB=$(2)/7_grt.odb FILL_CELLS="$$(FILL_CELLS)" ROUTE_THREADS="$$($(1)_ROUTE_THREADS)" \
 	    OUT_DB=$(2)/8_route.odb REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/drt.tcl
 
-# Hold repair on the extracted routed database. It is not part of the chain
-# to GDS yet: on the engine its incremental detailed route started over a
-# million violations (R07).
+# Timing repair on the extracted routed database. A level with $(1)_ECO set
+# takes it into the chain to GDS. On the engine (R07) its incremental detailed
+# route started over a million violations, so the engine goes without.
 $(1)-eco: $(1)-route
 	@$$(STAMP) --stamp $(2)/8_eco.sha256 --log $(2)/logs/8_eco.log \
-	  --inputs $(2)/8_route.odb $(4) flow/eco.tcl flow/extract.tcl flow/timing.tcl flow/setup.tcl \
+	  --inputs $(2)/8_route.odb $(4) flow/eco.tcl flow/extract.tcl flow/timing.tcl flow/setup.tcl $$($(1)_ECO_TCL) \
 	  --outputs $(2)/8_eco.odb \
 	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/8_route.odb SDC=$(4) \
-	    FILL_CELLS="$$(FILL_CELLS)" HOLD_MARGIN=$$(HOLD_MARGIN) LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUST)" \
+	    FILL_CELLS="$$(FILL_CELLS)" SETUP_MARGIN=$$(SETUP_MARGIN) HOLD_MARGIN=$$(HOLD_MARGIN) \
+	    LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUST)" ECO_SETUP="$$($(1)_ECO_SETUP)" ECO_TCL="$$($(1)_ECO_TCL)" \
 	    OUT_DB=$(2)/8_eco.odb REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/eco.tcl
 
-$(1)-final: $(1)-route
+$(1)-final: $(1)-$(if $($(1)_ECO),eco,route)
 	@$$(STAMP) --stamp $(2)/9_final.sha256 --log $(2)/logs/9_final.log \
-	  --inputs $(2)/8_route.odb $(4) flow/final.tcl flow/extract.tcl flow/timing.tcl flow/setup.tcl \
+	  --inputs $(2)/$(if $($(1)_ECO),8_eco,8_route).odb $(4) flow/final.tcl flow/extract.tcl flow/timing.tcl flow/setup.tcl \
 	  --outputs $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v \
-	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/8_route.odb SDC=$(4) \
+	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/$(if $($(1)_ECO),8_eco,8_route).odb SDC=$(4) \
 	    OUT_DIR=$(2) REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/final.tcl
 	@$$(STAMP) --stamp $(2)/9_gds.sha256 --log $(2)/logs/9_gds.log \

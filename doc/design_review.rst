@@ -283,3 +283,25 @@ The passes to GDS found the weaknesses listed below.
        specification sets no minimum reset length.
      - Open. The specification should state the minimum reset pulse, or
        the reset synchronizers should stretch a short pulse.
+   * - I-10
+     - On R11's routed tile, the nets that cross an engine lay on M2 and M3
+       (1,034 nets with more than 100 um on M2 to M4, up to 260 um of M3
+       each), while M5 to M7 were 3 to 6% used. One KV data net had 500 ps
+       of wire at SS, and a clock net to a KV slice's clock gate 570 ps;
+       sign-off read -534.8 ps setup and -398.8 ps hold at SS.
+     - The global router assigns layers by resistance (R12). On R11's tree
+       its estimate went from -544.4 to -119.5 ps setup at SS and from
+       -556.9 to -88.2 ps hold at FF before any repair.
+   * - I-11
+     - The flow's final stage read +72.6 ps setup on R11, where sign-off
+       read -534.8 ps: the extraction it ran never reached the timer, and
+       every driver was timed without its wire.
+     - The extracted SPEF is read back for each corner, and a loaded net
+       without parasitics stops the stage. On R11 the stage then reads
+       -534.8 ps setup and -398.8 ps hold at SS, as sign-off does.
+   * - I-12
+     - All 93 router violations of R11 were signals against the M5 pad of a
+       VSS rail's via stack, on the first rail outside an engine's pin edge,
+       where the engine's M5 pins end 0.09 to 0.18 um away.
+     - Those 104 stacks are cut above M3 and their M3 pads stretched to the
+       same net's stack one rail further out (R12).

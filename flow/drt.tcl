@@ -8,6 +8,12 @@ file mkdir $reports
 
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 
+# ROUTE_THREADS, where set, gives detailed routing a thread count of its own
+# (the tile's route is most of its run and runs alone).
+if {[info exists ::env(ROUTE_THREADS)] && $::env(ROUTE_THREADS) ne ""} {
+  set_thread_count $::env(ROUTE_THREADS)
+}
+
 # ----------------------------------------------------------------------------
 # Decap and filler
 # ----------------------------------------------------------------------------

@@ -1,27 +1,37 @@
 # ============================================================================
-# eco.tcl : hold repair on the routed database
+# eco.tcl : timing repair on the routed database
 # ============================================================================
 source flow/setup.tcl
 set block   [ord::get_db_block]
 set reports $::env(REPORT_DIR)
 file mkdir $reports
-source flow/timing.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# ----------------------------------------------------------------------------
+# Timing on the extracted routes
+# ----------------------------------------------------------------------------
+# As in final.tcl: the SDC is read on the extracted wires, then the loads
+# are extracted again.
+source flow/extract.tcl
+extract_routed $reports/8_eco_before.spef
+set ::parasitics_ready 1
+source flow/timing.tcl
+extract_routed $reports/8_eco_before.spef
+set before [corner_slacks]
+foreach line $before {
+  puts "eco: before $line"
+}
 
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-
-# ----------------------------------------------------------------------------
-# Timing on the extracted routes
-# ----------------------------------------------------------------------------
-source flow/extract.tcl
-extract_routed $reports/8_eco_before.spef
-set before [corner_slacks]
-foreach line $before {
-  puts "eco: before $line"
+# The headroom layer of grt.tcl, so that the incremental routes keep M7 open
+# over the engines
+if {[info exists ::env(HEADROOM_LAYER)]} {
+  set_routing_layers -signal M2-$::env(HEADROOM_LAYER) -clock M4-$::env(TOP_LAYER)
+  set_global_routing_layer_adjustment $::env(HEADROOM_LAYER) 1.0
 }
 
 # ----------------------------------------------------------------------------
@@ -35,7 +45,19 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+# ECO_TCL, where set, edits the database first (a level's own clock edits);
+# it lists in ::eco_nets the nets whose wires it invalidates.
+set ::eco_nets {}
+if {[info exists ::env(ECO_TCL)] && $::env(ECO_TCL) ne ""} {
+  source $::env(ECO_TCL)
+}
+# ECO_SETUP repairs setup before hold.
+if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+}
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_args]} message]} {
+  puts "eco: NOTE hold repair stopped early: $message"
+}
 detailed_placement {*}$::legalize_args
 
 set touched {}
@@ -49,6 +71,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name $::eco_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 dict for {name net} $touched {

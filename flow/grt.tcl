@@ -64,12 +64,22 @@ foreach line [corner_slacks] {
 if {[info exists ::env(GRT_REPAIR)] && $::env(GRT_REPAIR) eq "reroute"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+  foreach line [corner_slacks] {
+    puts "grt: after setup repair $line"
+  }
+  # Hold is repaired on the placement estimate: on the global routes every
+  # hold buffer reran the router on the dirty nets (FastRoute from
+  # est::EstimateParasitics::updateParasitics), and two attempts on R11's
+  # tree left the first report line of 1,060 endpoints unchanged for about
+  # 10 minutes. Hold paths are short; the ECO stage judges them again on
+  # extracted wires.
+  estimate_parasitics -placement
   if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_args]} message]} {
     puts "grt: NOTE hold repair stopped early: $message"
   }
   detailed_placement {*}$::legalize_args
   foreach line [corner_slacks] {
-    puts "grt: after repair, before the second route $line"
+    puts "grt: after repair, placement estimate, before the second route $line"
   }
   grt::clear_route_guides
   global_route {*}$congestion_args {*}$grt_args -congestion_report_file $reports/7_congestion_reroute.rpt
