@@ -52,7 +52,7 @@ if {[info exists ::env(ECO_TCL)] && $::env(ECO_TCL) ne ""} {
   source $::env(ECO_TCL)
 }
 # ECO_SETUP repairs setup before hold.
-if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
+if {[info exists ::env(ECO_SETUP)] && [string is true -strict $::env(ECO_SETUP)]} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 }
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_args]} message]} {
