@@ -135,6 +135,13 @@ engine_ECO_SETUP    ?=
 tile_ECO_SETUP      ?= 1
 engine_ECO_TCL      ?=
 tile_ECO_TCL        ?=
+# Hold in the ECO: the resizer's repair, or one batch of buffer chains
+# (flow/hold_batch.tcl), with a BUFx2 credited 11 ps at FF and charged 30 ps
+# at SS (R11's hold buffers: 12 to 15 ps at FF, up to 62 ps at SS behind a
+# slow input)
+engine_ECO_HOLD     ?=
+tile_ECO_HOLD       ?= batch
+HOLD_BATCH          := HOLD_BATCH_CELL=BUFx2_ASAP7_75t_R HOLD_BATCH_STEP=11 HOLD_BATCH_COST=30
 # Threads of the detailed route, where they differ from FLOW_THREADS
 engine_ROUTE_THREADS ?=
 tile_ROUTE_THREADS   ?= 14
@@ -173,11 +180,13 @@ $(1)-route: $(1)-grt
 # route started over a million violations, so the engine goes without.
 $(1)-eco: $(1)-route
 	@$$(STAMP) --stamp $(2)/8_eco.sha256 --log $(2)/logs/8_eco.log \
-	  --inputs $(2)/8_route.odb $(4) flow/eco.tcl flow/extract.tcl flow/timing.tcl flow/setup.tcl $$($(1)_ECO_TCL) \
+	  --inputs $(2)/8_route.odb $(4) flow/eco.tcl flow/extract.tcl flow/hold_batch.tcl flow/timing.tcl flow/setup.tcl \
+	    $$($(1)_ECO_TCL) \
 	  --outputs $(2)/8_eco.odb \
 	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/8_route.odb SDC=$(4) \
 	    FILL_CELLS="$$(FILL_CELLS)" SETUP_MARGIN=$$(SETUP_MARGIN) HOLD_MARGIN=$$(HOLD_MARGIN) \
 	    LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUST)" ECO_SETUP="$$($(1)_ECO_SETUP)" ECO_TCL="$$($(1)_ECO_TCL)" \
+	    ECO_HOLD="$$($(1)_ECO_HOLD)" $$(HOLD_BATCH) \
 	    OUT_DB=$(2)/8_eco.odb REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/eco.tcl
 

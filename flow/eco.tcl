@@ -55,7 +55,11 @@ if {[info exists ::env(ECO_TCL)] && $::env(ECO_TCL) ne ""} {
 if {[info exists ::env(ECO_SETUP)] && [string is true -strict $::env(ECO_SETUP)]} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 }
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_args]} message]} {
+# ECO_HOLD = batch inserts hold buffers by flow/hold_batch.tcl instead of
+# the resizer's hold repair.
+if {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "batch"} {
+  source flow/hold_batch.tcl
+} elseif {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_args]} message]} {
   puts "eco: NOTE hold repair stopped early: $message"
 }
 detailed_placement {*}$::legalize_args

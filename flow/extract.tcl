@@ -9,14 +9,7 @@ proc extract_routed {spef} {
   set platform $::env(FLOW_HOME)/platforms/asap7
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
-  set scenes [sta::scenes]
-  if {[llength $scenes] > 1} {
-    foreach scene $scenes {
-      read_spef -corner $scene $spef
-    }
-  } else {
-    read_spef $spef
-  }
+  read_extracted $spef
   # Every driver must be annotated, else the slack is a wire-less reading.
   set report [file rootname $spef]_annotation.rpt
   report_parasitic_annotation -report_unannotated > $report
@@ -56,4 +49,16 @@ proc extract_routed {spef} {
     error "extract: [llength $loaded] drivers of loaded nets have no extracted parasitics, such as [lindex $loaded 0] ($report)"
   }
   puts "extract: every loaded driver annotated; $open_drivers drivers without loads"
+}
+
+# Reads an extracted SPEF for each loaded corner
+proc read_extracted {spef} {
+  set scenes [sta::scenes]
+  if {[llength $scenes] > 1} {
+    foreach scene $scenes {
+      read_spef -corner $scene $spef
+    }
+  } else {
+    read_spef $spef
+  }
 }

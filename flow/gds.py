@@ -46,6 +46,22 @@ for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_") \
             and not cell.name.endswith("_DEF_FILL"):
         cell.clear()
+
+# A hardened block's GDS carries via cells of its own stream, and pdngen gives
+# the tile's and the engine's vias the same names with other enclosures
+# (R11: VIA_VIA45_1_2_58_58). Read into the same layout, the block's shapes
+# were added to the top's cell of that name, and the block was no longer drawn
+# as in its library. The top's via cells that a GDS also names are renamed.
+def_vias = {cell.name: cell.cell_index() for cell in layout.each_cell()
+            if cell.name.startswith("VIA_") or cell.name.endswith("_DEF_FILL")}
+for path in args.gds:
+    scan = db.Layout()
+    scan.read(path)
+    for cell in scan.each_cell():
+        if cell.name in def_vias:
+            new_name = "%s_%s" % (args.design, cell.name)
+            print("gds: %s also names %s; the top's cell becomes %s" % (path, cell.name, new_name))
+            layout.rename_cell(def_vias.pop(cell.name), new_name)
 for path in args.gds:
     layout.read(path)
 
