@@ -134,7 +134,11 @@ tile_ECO            ?= 1
 engine_ECO_SETUP    ?=
 tile_ECO_SETUP      ?= 1
 engine_ECO_TCL      ?=
-tile_ECO_TCL        ?=
+tile_ECO_TCL        ?= flow/eco_tile.tcl
+# Strong drivers of clock nets that span ECO_SPAN_UM and stand farther than
+# ECO_STRAP_UM from an M7 strap move beside one (flow/eco_tile.tcl)
+ECO_STRAP_UM        := 2.5
+ECO_SPAN_UM         := 60
 # Hold in the ECO: the resizer's repair, or one batch of buffer chains
 # (flow/hold_batch.tcl), with a BUFx2 credited 11 ps at FF and charged 30 ps
 # at SS (R11's hold buffers: 12 to 15 ps at FF, up to 62 ps at SS behind a
@@ -186,7 +190,7 @@ $(1)-eco: $(1)-route
 	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/8_route.odb SDC=$(4) \
 	    FILL_CELLS="$$(FILL_CELLS)" SETUP_MARGIN=$$(SETUP_MARGIN) HOLD_MARGIN=$$(HOLD_MARGIN) \
 	    LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUST)" ECO_SETUP="$$($(1)_ECO_SETUP)" ECO_TCL="$$($(1)_ECO_TCL)" \
-	    ECO_HOLD="$$($(1)_ECO_HOLD)" $$(HOLD_BATCH) \
+	    ECO_HOLD="$$($(1)_ECO_HOLD)" $$(HOLD_BATCH) ECO_STRAP_UM=$$(ECO_STRAP_UM) ECO_SPAN_UM=$$(ECO_SPAN_UM) \
 	    OUT_DB=$(2)/8_eco.odb REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/eco.tcl
 

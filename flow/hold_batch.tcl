@@ -11,6 +11,30 @@
 # HOLD_BATCH_CELL     the hold buffer
 # HOLD_BATCH_STEP     hold delay credited per buffer at the fast corner, ps
 # HOLD_BATCH_COST     setup delay charged per buffer at the slow corner, ps
+# One buffer between a load pin and its net, placed on the load, made in
+# OpenDB: insert_buffer stopped with a segmentation fault in
+# odb::dbBlock::makeNewInstName on the tile (R11 trial).
+proc hold_batch_buffer {iterm} {
+  set block [ord::get_db_block]
+  while {[$block findInst hold_eco_$::hold_batch_count] ne "NULL"
+         || [$block findNet net_hold_eco_$::hold_batch_count] ne "NULL"} {
+    incr ::hold_batch_count
+  }
+  set name hold_eco_$::hold_batch_count
+  set buffer [odb::dbInst_create $block $::hold_batch_master $name]
+  set net [odb::dbNet_create $block net_$name]
+  $net setSigType SIGNAL
+  set load [$iterm getInst]
+  $buffer setLocation {*}[$load getLocation]
+  $buffer setPlacementStatus PLACED
+  set old [$iterm getNet]
+  $iterm disconnect
+  [$buffer findITerm A] connect $old
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lappend ::eco_nets [$old getName] [$net getName]
+}
+
 proc hold_batch_round {round margin cell step cost} {
   set paths [sta::find_timing_paths -path_delay min -group_path_count 10000000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -49,7 +73,7 @@ proc hold_batch_round {round margin cell step cost} {
       continue
     }
     for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $cell -load_pins [list $pin]
+      hold_batch_buffer [sta::sta_to_db_pin $pin]
       incr inserted
     }
   }
@@ -63,6 +87,11 @@ if {[llength $cell] == 0} {
   error "hold_batch: no cell $::env(HOLD_BATCH_CELL)"
 }
 set cell [lindex $cell 0]
+set ::hold_batch_master [[ord::get_db] findMaster $::env(HOLD_BATCH_CELL)]
+if {$::hold_batch_master eq "NULL"} {
+  error "hold_batch: no master $::env(HOLD_BATCH_CELL)"
+}
+set ::hold_batch_count 0
 for {set round 1} {$round <= 3} {incr round} {
   if {[hold_batch_round $round $::env(HOLD_MARGIN) $cell $::env(HOLD_BATCH_STEP) \
         $::env(HOLD_BATCH_COST)] == 0} {
