@@ -139,6 +139,11 @@ tile_ECO_TCL        ?= flow/eco_tile.tcl
 # ECO_STRAP_UM from an M7 strap move beside one (flow/eco_tile.tcl)
 ECO_STRAP_UM        := 2.5
 ECO_SPAN_UM         := 60
+# Port registers more than ECO_PORT_EARLY_PS before their mean get a clock
+# buffer (flow/eco_tile.tcl)
+ECO_PORT_EARLY_PS   := 30
+ECO_PORT_DELAY_PS   := 30
+ECO_PORT_BUFFER     := BUFx4_ASAP7_75t_L
 # Hold in the ECO: the resizer's repair, or one batch of buffer chains
 # (flow/hold_batch.tcl), with a BUFx2 credited 11 ps at FF and charged 30 ps
 # at SS (R11's hold buffers: 12 to 15 ps at FF, up to 62 ps at SS behind a
@@ -191,6 +196,8 @@ $(1)-eco: $(1)-route
 	    FILL_CELLS="$$(FILL_CELLS)" SETUP_MARGIN=$$(SETUP_MARGIN) HOLD_MARGIN=$$(HOLD_MARGIN) \
 	    LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUST)" ECO_SETUP="$$($(1)_ECO_SETUP)" ECO_TCL="$$($(1)_ECO_TCL)" \
 	    ECO_HOLD="$$($(1)_ECO_HOLD)" $$(HOLD_BATCH) ECO_STRAP_UM=$$(ECO_STRAP_UM) ECO_SPAN_UM=$$(ECO_SPAN_UM) \
+	    ECO_PORT_EARLY_PS=$$(ECO_PORT_EARLY_PS) ECO_PORT_DELAY_PS=$$(ECO_PORT_DELAY_PS) \
+	    ECO_PORT_BUFFER=$$(ECO_PORT_BUFFER) \
 	    OUT_DB=$(2)/8_eco.odb REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/eco.tcl
 

@@ -131,3 +131,215 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "eco_tile: $moved of $checked strong drivers of long clock nets moved beside the M7 straps"
+
+# ----------------------------------------------------------------------------
+# Port registers' clock arrival
+# ----------------------------------------------------------------------------
+# Sign-off holds the registers on port paths within 41.7 ps (5% of the
+# period) of their mean clock arrival at every corner. On R11's routes they
+# spread from -76.5 ps to +55 ps about the mean at SS, 196 of 976 over, the
+# early ones nearly all output registers under u_out. The tree builder
+# balanced them with the other sinks, not among themselves.
+#
+# Here the port registers of core_clk are found from the timing graph (every
+# register that a data input reaches, every register that reaches a data
+# output; scan, test and reset ports left out), their arrival is read at the
+# slow corner, and the registers that arrive more than ECO_PORT_EARLY_PS
+# before the mean get one ECO_PORT_BUFFER between their leaf net and their
+# clock pins, one buffer for each leaf net, placed at their centre. A late
+# register's delay buffer comes out as described below; ECO_PORT_DELAY_PS is
+# the delay credited to one such buffer.
+proc port_registers {} {
+  set registers {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|test_mode|scan_)} $name]} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      set paths [sta::find_timing_paths -from $port -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+      foreach path $paths {
+        set pin [get_property $path endpoint]
+        if {![get_property $pin is_port]} {
+          dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+        }
+      }
+    } else {
+      set paths [sta::find_timing_paths -to $port -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 100000 -unique_paths_to_endpoint]
+      foreach path $paths {
+        set pin [get_property $path startpoint]
+        if {![get_property $pin is_port]} {
+          dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+set ::eco_removed {}
+set clock_pins {}
+foreach name [port_registers] {
+  set pin [get_pins -quiet $name/CLK]
+  if {$pin eq ""} {
+    continue
+  }
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne "core_clk"} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "eco_tile: no clock arrival at $name/CLK"
+  }
+  dict set clock_pins $name $arrival
+}
+if {[dict size $clock_pins] == 0} {
+  error "eco_tile: no port register of core_clk found"
+}
+set sum 0.0
+dict for {name arrival} $clock_pins {
+  set sum [expr {$sum + $arrival}]
+}
+set mean [expr {$sum / [dict size $clock_pins]}]
+set arrivals [lsort -real [dict values $clock_pins]]
+puts [format "eco_tile: %d port registers of core_clk, clock arrival %.1f to %.1f ps, mean %.1f ps" \
+  [dict size $clock_pins] [lindex $arrivals 0] [lindex $arrivals end] $mean]
+
+# Late registers, more than ECO_PORT_EARLY_PS after the mean: a delay buffer
+# that the tree builder put ahead of their clock gate or leaf (a delaybuf_*)
+# is taken out, its loads joined to its input net, where no port
+# register under it then falls more than ECO_PORT_EARLY_PS before the mean.
+proc clock_path {iterm} {
+  # Instances from the clock pin back towards the root, nearest first
+  set path {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq {}} {
+      break
+    }
+    lappend path $driver
+    set input {}
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [[$pin getMTerm] getName] in {A CLK}} {
+        set input $pin
+      }
+    }
+    if {$input eq {}} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $path
+}
+
+set under {}
+dict for {name arrival} $clock_pins {
+  foreach inst [clock_path [sta::sta_to_db_pin [get_pins $name/CLK]]] {
+    dict lappend under [$inst getName] $name
+  }
+}
+# Arrivals as the removals so far leave them
+set shifted $clock_pins
+set removed 0
+dict for {name arrival} $clock_pins {
+  if {[dict get $shifted $name] <= $mean + $::env(ECO_PORT_EARLY_PS)} {
+    continue
+  }
+  foreach inst [clock_path [sta::sta_to_db_pin [get_pins $name/CLK]]] {
+    set inst_name [$inst getName]
+    if {![string match delaybuf_* $inst_name] || [dict exists $::eco_removed $inst_name]} {
+      continue
+    }
+    set out_net [[$inst findITerm Y] getNet]
+    set in_net  [[$inst findITerm A] getNet]
+    set loads {}
+    foreach it [$out_net getITerms] {
+      if {[$it isInputSignal]} {
+        lappend loads $it
+      }
+    }
+    if {[llength $loads] == 0 || [llength [$out_net getBTerms]] > 0} {
+      continue
+    }
+    # Every port register under it stays within the early bound
+    set ok 1
+    foreach other [dict get $under $inst_name] {
+      if {[dict get $shifted $other] - $::env(ECO_PORT_DELAY_PS) < $mean - $::env(ECO_PORT_EARLY_PS)} {
+        set ok 0
+      }
+    }
+    if {!$ok} {
+      continue
+    }
+    foreach load $loads {
+      $load disconnect
+      $load connect $in_net
+    }
+    lappend ::eco_nets [$in_net getName]
+    puts "eco_tile: $inst_name taken out ahead of [llength $loads] loads\
+([llength [dict get $under $inst_name]] port registers under it)"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    dict set ::eco_removed $inst_name 1
+    foreach other [dict get $under $inst_name] {
+      dict set shifted $other [expr {[dict get $shifted $other] - $::env(ECO_PORT_DELAY_PS)}]
+    }
+    incr removed
+    break
+  }
+}
+puts "eco_tile: $removed delay buffers taken out ahead of late port registers"
+
+# Early registers by the leaf net on their clock pin
+set groups {}
+dict for {name arrival} $shifted {
+  if {$arrival >= $mean - $::env(ECO_PORT_EARLY_PS)} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $name/CLK]]
+  dict lappend groups [[$iterm getNet] getName] $iterm
+}
+set port_master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+if {$port_master eq "NULL"} {
+  error "eco_tile: no master $::env(ECO_PORT_BUFFER)"
+}
+set count 0
+dict for {net_name iterms} $groups {
+  set leaf [$block findNet $net_name]
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sx $x
+    incr sy $y
+  }
+  set name eco_port_clk_$count
+  while {[$block findInst $name] ne "NULL" || [$block findNet net_$name] ne "NULL"} {
+    incr count
+    set name eco_port_clk_$count
+  }
+  set buffer [odb::dbInst_create $block $port_master $name]
+  set net [odb::dbNet_create $block net_$name]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $leaf
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend ::eco_nets $net_name [$net getName]
+  puts "eco_tile: $name delays [llength $iterms] early port registers of $net_name"
+  incr count
+}
+puts "eco_tile: [dict size $groups] leaf nets with early port registers, $count buffers"
