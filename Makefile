@@ -130,6 +130,12 @@ flat-timing-faults:
 	python3 tests/faults/flat_timing_missing_spef.py
 	$(OPENROAD) -python -exit tests/faults/clock_tree_long_net.py
 
+# The final stage's extraction must stop on a routed net that lost its wires
+.PHONY: extract-faults
+extract-faults: engine-final
+	env $(ENGINE_ENV) INPUT_DB=$(ENGINE)/6_final.odb FAULT_SPEF=build/checks/faults/extract_unrouted.spef \
+	  $(OPENROAD) -exit tests/faults/extract_unrouted.tcl
+
 # The tile's stream without the engine's abstract must stop
 .PHONY: gds-faults
 gds-faults: tile-final
