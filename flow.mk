@@ -154,6 +154,11 @@ HOLD_BATCH          := HOLD_BATCH_CELL=BUFx2_ASAP7_75t_R HOLD_BATCH_STEP=11 HOLD
 # Threads of the detailed route, where they differ from FLOW_THREADS
 engine_ROUTE_THREADS ?=
 tile_ROUTE_THREADS   ?= 14
+# Bound on the detailed router's iterations (route and ECO). The tile's R12
+# route fell from 11,611 violations to 141 in its first 11 iterations (about
+# an hour) and then gained 10 to 20 an iteration at 4 to 8 minutes each.
+engine_ROUTE_END_ITER ?=
+tile_ROUTE_END_ITER   ?= 11
 
 define backend
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final
@@ -181,6 +186,7 @@ $(1)-route: $(1)-grt
 	  --inputs $(2)/7_grt.odb flow/drt.tcl flow/setup.tcl \
 	  --outputs $(2)/8_route.odb \
 	  -- env $(3) $(5) INPUT_DB=$(2)/7_grt.odb FILL_CELLS="$$(FILL_CELLS)" ROUTE_THREADS="$$($(1)_ROUTE_THREADS)" \
+	    ROUTE_END_ITERATION="$$($(1)_ROUTE_END_ITER)" \
 	    OUT_DB=$(2)/8_route.odb REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/drt.tcl
 
@@ -195,7 +201,8 @@ $(1)-eco: $(1)-route
 	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/8_route.odb SDC=$(4) \
 	    FILL_CELLS="$$(FILL_CELLS)" SETUP_MARGIN=$$(SETUP_MARGIN) HOLD_MARGIN=$$(HOLD_MARGIN) \
 	    LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUST)" ECO_SETUP="$$($(1)_ECO_SETUP)" ECO_TCL="$$($(1)_ECO_TCL)" \
-	    ECO_HOLD="$$($(1)_ECO_HOLD)" $$(HOLD_BATCH) ECO_STRAP_UM=$$(ECO_STRAP_UM) ECO_SPAN_UM=$$(ECO_SPAN_UM) \
+	    ECO_HOLD="$$($(1)_ECO_HOLD)" $$(HOLD_BATCH) ROUTE_END_ITERATION="$$($(1)_ROUTE_END_ITER)" \
+	    ROUTE_THREADS="$$($(1)_ROUTE_THREADS)" ECO_STRAP_UM=$$(ECO_STRAP_UM) ECO_SPAN_UM=$$(ECO_SPAN_UM) \
 	    ECO_PORT_EARLY_PS=$$(ECO_PORT_EARLY_PS) ECO_PORT_DELAY_PS=$$(ECO_PORT_DELAY_PS) \
 	    ECO_PORT_BUFFER=$$(ECO_PORT_BUFFER) \
 	    OUT_DB=$(2)/8_eco.odb REPORT_DIR=$(2)/reports \
@@ -326,7 +333,7 @@ tile-place: tile-tap
 $(eval $(call backend,tile,$(TILE),$(TILE_ENV),$(TILE_SDC),\
   TOP_LAYER=M7 HEADROOM_LAYER=M8 MACRO_CLOCK_PINS="clk" MACRO_CLOCK_KEEP="dat_engine" HOLD_KEEP_SETUP=1 \
   CTS_ARGS="-distance_between_buffers 150 -sink_clustering_size 30 -sink_clustering_max_diameter 60" \
-  ALLOW_CONGESTION=30 ROUTE_END_ITERATION=40,\
+  ALLOW_CONGESTION=30,\
   $(ENGINE)/6_final.gds,$(LEF_RAM) $(LEF_OUTBUF) $(ENGINE)/dat_engine.lef))
 
 tile-views: $(addprefix tile-views-,$(CORNERS))

@@ -27,7 +27,7 @@ global_connect
 # ----------------------------------------------------------------------------
 # ROUTE_END_ITERATION bounds the router's time on a congested level.
 set route_args {}
-if {[info exists ::env(ROUTE_END_ITERATION)]} {
+if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""} {
   set route_args [list -droute_end_iter $::env(ROUTE_END_ITERATION)]
 }
 detailed_route -output_drc $reports/8_route_drc.rpt {*}$route_args \

@@ -101,7 +101,16 @@ check_placement -verbose -report_file_name $reports/8_eco_check_placement.rpt
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1
+# The level's bound on the router's iterations and its route threads apply
+# here too.
+set route_args {}
+if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""} {
+  set route_args [list -droute_end_iter $::env(ROUTE_END_ITERATION)]
+}
+if {[info exists ::env(ROUTE_THREADS)] && $::env(ROUTE_THREADS) ne ""} {
+  set_thread_count $::env(ROUTE_THREADS)
+}
+detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1 {*}$route_args
 check_antennas -report_file $reports/8_eco_antenna.rpt
 write_db $::env(OUT_DB)
 
