@@ -35,4 +35,12 @@ R10    dat_engine  2      GDS, so-e2    +19.2      0           +0.5       0     
 R11a   dat_tile    2      clock tree    -203.1     n/a         -123.2     n/a       n/a    n/a         ``r11_tile_second_pass.rst``
 R11b   dat_tile    2      global route  -544.4     n/a         -556.9     0         n/a    n/a         ``r11_tile_second_pass.rst``
 R11c   dat_tile    2      GDS (flow)    +72.6      n/a         -57.1      0         93     n/a         ``r11_tile_second_pass.rst``
+R11d   dat_tile    2      GDS, so-t2    -534.8     n/a         n/a        0         93     n/a         ``r12_tile_third_pass.rst``
+R12a   dat_tile    2      global route  -89.8      n/a         -10.5      0         n/a    n/a         ``r12_tile_third_pass.rst``
+R12b   dat_tile    2      GDS, so-t3    -131.05    -3,324      -16.7      0         116    n/a         ``r12_tile_third_pass.rst``
 =====  ==========  =====  ============  =========  ==========  =========  ========  =====  ==========  ===========================
+
+R11c's and earlier flow figures of routed layouts were read without the
+wires: the final stage's extraction never reached the timer (design review
+I-11). R11d is the same layout judged by sign-off. R12a is the global-route
+stage's estimate after its second route; R12b is sign-off's, hold at FF.

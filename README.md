@@ -13,23 +13,30 @@ ports and registers in `doc/interface.rst`, and the review findings in
 `doc/design_review.rst`.
 
 ![placed engine of R10: K and V banks dark at the west edge with a gap between the rows, accumulators dark at the south, units coloured](runs/dat_engine.png)
-![placed tile of R11: engines light grey, KV registers blue along the engines' north edges, output path orange](runs/dat_tile.png)
+![placed tile of R11, which R12 keeps: engines light grey, KV registers blue along the engines' north edges, output path orange](runs/dat_tile.png)
 
 ## Status
 
 The engine is **signed off**: `signoff run` on its second routed pass
 (R10) ended `SIGNOFF PASS` (run `so-e2`). The tile is **not signed off**.
-Its second pass (R11) routes with no global-route overflow on the signed-off
-engine, but its clock tree and timing are not closed (run `so-t2`). The RTL
-is frozen (below). Each figure names its run: R-numbers are the records in
-`runs/`, `so-e2` is the whole sign-off run of the R10 engine with
-`--record` (layout built by the engine flow of commit `10a22ab`, summary in
-`runs/so_e2_engine.txt`), `so-t2` the tile's sign-off of R11, of which only the function
-checks (lock, design, bench, coverage, mutants, size) and a timing part
-(parasitics, corners, slack; routing had not finished) ran before this
-landing, in runs of their own with --only; the other layout checks were not
-judged, and `ci` the rehearsal of `.ci/run` on a clean clone
-of commit `df5385f` (26 minutes at 4 threads, exit 0: model tests, both levels' design and bench, the tile's coverage and mutants, the engine placed with scan, 16 of 16 target items, and the early runs of both levels; later commits change only documents, records and `signoff/pending`).
+Its third pass (R12) starts from R11's clock tree with the causes of R11's
+misses fixed (design review I-10 to I-12): resistance-aware global routing,
+extraction that reaches the timer, supply via stacks cut at the engines'
+pin edges, and via cells renamed in the stream. Routed, it reads -131.0 ps
+setup and -17.2 ps hold at SS in sign-off (R11: -534.8 and -398.8), with
+116 router violations left after a route bounded at 11 iterations (run
+`so-t3`). The RTL is frozen (below). Each figure names its run: R-numbers
+are the records in `runs/`; `so-e2` is the whole sign-off run of the R10
+engine with `--record` (layout built by the engine flow of commit
+`10a22ab`, summary in `runs/so_e2_engine.txt`); `so-t2` the tile's sign-off
+of R11, run in parts with `--only` (function checks, a timing part, and a
+layout part in `runs/so_t2_r11_layout_part.txt`); `so-t3` the parts run on
+R12's routed tile without its ECO stage, built by the flow of commit
+`3604d86` (`make tile-final tile_ECO=`), excerpts in
+`runs/so_t3_r12_layout_part.txt`; and `ci` the rehearsal of `.ci/run` on a
+clean clone of commit `665fae6` (28 minutes at 4 threads, exit 0; later
+commits change the flow after placement, which `make ci` does not run,
+documents, records and `signoff/pending`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -46,21 +53,21 @@ of commit `df5385f` (26 minutes at 4 threads, exit 0: model tests, both levels' 
 | Coverage | 90% lines and branches | 100% and 100% at the engine; 99.8% and 99.6% at the tile | so-e2, so-t2 |
 | Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.125 - 128 = 0.125 at 2 lanes | so-e2 |
 | Tile function checks | pass | design, bench (12 of 12 runs), coverage 99.8% lines and 99.6% branches, mutants 93.3% and 95%, size (15,709 cells): pass | so-t2 (function part) |
-| Tile global route | no overflow | 0 overflowing edges (R08: 22,555) | R11 |
-| Tile detailed route | no violation | 93 router violations after 40 iterations, all on M5 (45 spacing, 44 shorts, 4 end-of-line); GDS written with the engines in place | R11 |
-| Tile setup | WNS >= 0 at 833 ps | -534.8 ps at SS on 537 of 10,679 endpoints; output ports -253.6 ps on 16 of 340 (the flow's own extraction read +72.6 ps) | so-t2 (timing part) |
-| Tile hold | >= 0 | -398.8 ps at SS on 317 endpoints; out_data[205] -2.7 ps at FF (the flow's own extraction read -75.0 ps) | so-t2 (timing part) |
-| Tile skew at port registers | 41.7 ps | not judged on R11; the tree stage spreads the tile's flops over about 260 ps | R11 |
-| Static IR, top, at virus power | <= 2.0% | 1.31% VDD, 1.59% VSS on the first pass (maps in `runs/dat_tile_ir_*.png`); not judged on R11 | so-t1 |
-| Tile LVS, DRC, gate-level bench, RTL match | clean | not judged on R11; the causes found on the first pass (engine GDS placement, assertion before reset, widened register arrays) are fixed (R09, R10) | so-t1 |
-| Virus power over workload | >= 1.3 | engine 1.171 (21.64 against 18.48 mW), tile's own cells 1.153 (7.63 against 6.62 mW), on the first pass; not run on R10 and R11 | `scripts/power_ratio.py` on R07/R08 |
+| Tile global route | no overflow | 0 overflowing edges on the first route (R08: 22,555); the second route after repair was not reported with its overflow | R12 |
+| Tile detailed route | no violation | 116 router violations after the bound of 11 iterations: 43 M6 shorts at the left engines' east edges, the rest on M2 to M4 near (111, 498) um at the north edge; none on M5 (R11: 93, all on M5) | R12, so-t3 |
+| Tile setup | WNS >= 0 at 833 ps | -131.05 ps at SS on 129 of 10,679 endpoints (u_bist.collar_select to KV slice 2), -8.8 ps at TT on 1; output ports -29.0 ps at SS on 7 of 340 (R11: -534.8 ps) | so-t3 |
+| Tile hold | >= 0 | -17.2 ps at SS (24 endpoints), -13.0 ps at TT (22), -16.7 ps at FF (36); output hold passes (R11: -398.8 ps) | so-t3 |
+| Tile skew at port registers | 41.7 ps | 46.4 ps at SS (2 of 976 registers over, u_out/u_scale/zero_2 early); TT and FF pass (R11: 76.5 ps, 196 over) | so-t3 |
+| Static IR, top, at virus power | <= 2.0% | 1.236% VDD (8.65 mV), 1.305% VSS (9.14 mV), maps in `runs/dat_tile_ir_*_so_t3.png` (R11: 2.79% and 3.38% at one clock buffer; first pass's maps in `runs/dat_tile_ir_*.png`) | so-t3 |
+| Tile LVS, DRC, gate-level bench, RTL match | clean | gate-level bench with BIST and RTL match pass on R11 and R12; LVS: the engine is drawn as in its library since the stream renames the top's via cells (R11 failed it), 13 shorts left, the router's; DRC: see below | so-t2, so-t3 |
+| Virus power over workload | >= 1.3 | engine 1.170 (21.597 against 18.461 mW, R10), tile's own cells 1.192 (7.436 against 6.237 mW, R11) | `scripts/power_ratio.py` on R10/R11 |
 | SLVT share | <= 32% of cells | 0.1% engine (R10, placed), 0.01% tile (R08) | `scripts/check_targets.py`, `scripts/power_ratio.py` |
 | Macro power | 10.0 mW engine, 45.0 mW tile | 10.00 and 45.00 mW from the configuration | `scripts/power_ratio.py` on R07/R08 |
-| Scan chains | <= 1,500 flops, no clock mixing | engine R10: 6 chains of 1,345 or 1,346 shift correctly in the final netlist; tile: 28 chains shifted on R08, not run on R11 | `scripts/scan_shift.py` |
-| No control output unknown after reset | 0 | 0 of 101 signals on R07/R08; not run on R10/R11 | `scripts/xprop.py` |
+| Scan chains | <= 1,500 flops, no clock mixing | engine R10: 6 chains of 1,345 or 1,346 shift correctly in the final netlist; tile: 28 chains (36,755 scan flops with the engines') shift correctly on R11 and R12 | `scripts/scan_shift.py` |
+| No control output unknown after reset | 0 | 0 of 101 signals on R11 and on R12 | `scripts/xprop.py` |
 | Clock tree, engine | 400 ps latency, 80 ps skew | SS: 246.8 to 297.0 ps, skew 50.1 ps; FF skew 43.2 ps: pass | `scripts/clock_tree.tcl` (so-e2 parasitics) |
-| Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | not run on R11 (it reads the tile's sign-off parasitics); at the tree stage, on placement wires, flops 509 to 769 ps and engines' pins within 41 ps of each other (R09, R11) | `scripts/clock_tree.tcl` |
-| Flat timing of the assembled tile | met at SS and FF in every mode | not run: it reads the tile's sign-off netlist and parasitics | `scripts/flat_timing.py` |
+| Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | fails on R12 at SS (so-t3 parasitics): flops 488.9 to 733.9 ps (skew 245.0 ps), engines' pins 408.9 to 477.4 ps, 73.2 to 141.7 ps from the flops' mean; landing-buffer SRAMs 104 to 108 ps off | `scripts/clock_tree.tcl` |
+| Flat timing of the assembled tile | met at SS and FF in every mode | R11: fails, -524.5 ps setup and -415.9 ps hold at SS, -462.2 ps hold at FF (func); not run on R12 | `scripts/flat_timing.py` |
 | Engine starting utilization | 56% | 56.0% | so-e2 |
 | Top channels | <= 10 um | 9.92 um widest | R11 |
 
@@ -71,14 +78,16 @@ engine, signed off, with its GDS, LEF and timing views for each corner; the
 own checks listed under Test command, each seen to fail on a planted fault.
 
 What is open is listed in `signoff/pending`, one row a miss, and in the
-design review's Section 3: the tile's clock tree, whose flops spread over
-about 260 ps at the tree stage and reach 1 ns on the global routes (I-4),
-and with it the tile's setup, hold and port skew; the tile's layout
-sign-off on R11 (routing, DRC, LVS, timing, IR, gate-level bench, RTL
-match), which no run has judged yet, and the own checks that read it (flat
-timing, the tile's clock tree, scan shift and four-state runs of R11); the
-virus-to-workload power ratio (I-2); and the minimum length of a core
-reset, which the specification does not state (I-9).
+design review's Section 3. At the tile: setup (-131.05 ps at SS), hold
+(-17.2 ps), output setup (-29.0 ps), port skew at SS (46.4 ps), clock slew
+at TT (109.4 ps) and 19 data slews on R12 as routed; the ECO stage that
+repairs them on the routed database (setup, batched hold buffers, port
+registers' clock arrival, clock drivers beside the straps) ran after this
+judgment and is not judged; 116 router violations and with them 13 LVS
+shorts; DRC not judged on R12 at this landing; no whole recorded run. The
+tile's clock tree (I-4): flops spread over 245 ps and the engines sit 73 to
+142 ps early. The virus-to-workload power ratio (I-2, 1.170 and 1.192) and
+the minimum length of a core reset (I-9) are open.
 
 ## RTL freeze
 
@@ -145,6 +154,7 @@ and runs `signoff run` on both, then the project's own checks:
 Each has a fault run (`xprop-faults`, `scan-shift-faults`, `flat-timing-faults`,
 `power-ratio-faults`, `check-faults`) that must see it fail, and
 `gds-faults` streams the tile without the engine's LEF, which must stop the
-stream. `ir_map.py` draws the IR maps from a sign-off run's voltages, and
+stream. `extract-faults` strips the wires of one routed net of the engine,
+which must stop the flow's extraction (`flow/extract.tcl`). `ir_map.py` draws the IR maps from a sign-off run's voltages, and
 `flow/picture.py --congestion` draws a global-route congestion report over
 the placed layout.
