@@ -224,7 +224,8 @@ The passes to GDS found the weaknesses listed below.
    * - I-2
      - The virus draws 1.171 times the workload's standard-cell power in the
        routed engine (1.184 after its clock tree, 1.256 placed), under the
-       1.3 the block owner asks for.
+       1.3 the block owner asks for; 1.170 in the signed-off engine R10 and
+       1.192 in R11's tile's own cells.
        The clock takes about half of the cell power, and it is the same in
        both runs.
      - Open. More gating of registers that idle in the workload, or a clock
@@ -243,8 +244,11 @@ The passes to GDS found the weaknesses listed below.
      - Open. The clock pin now stands in the middle of the south edge and
        the engines stay on the tree (R09), which brought the engines'
        pins within 41 ps of each other. The tree builder still spreads the
-       clock gates' subtrees over about 190 ps (R11); a trunk of the
-       project's own is the next step.
+       clock gates' subtrees over about 190 ps (R11); on R12's routes the
+       flops arrive between 488.9 and 733.9 ps at SS and the engines' pins
+       73 to 142 ps before their mean, and hold misses by 17.2 ps after
+       repair. A trunk of the project's own is the next step; the ECO stage
+       balances only the port registers.
    * - I-5
      - With the direct ``rst_n`` term of I-1, ``kv_ready`` and ``q_ready``
        also fed the port logic that counts transfers, so ``rst_n`` reached
