@@ -205,7 +205,8 @@ written, so none of it is judged.
 What was not checked
 ====================
 
-DRC of R12 had not finished at this landing. No whole sign-off run of the
+DRC of R12 was not judged: its run (``--only drc -j 4``) had written 57 of
+306 windows after 35 minutes and was stopped ahead of this landing. No whole sign-off run of the
 tile was made, so nothing is recorded in ``runs/signoff.csv`` for it. Flat
 timing of R12 had not finished. The second global route's overflow was not
 reported. The 43 M6 shorts at the engines' east edges and the cluster of

@@ -84,7 +84,7 @@ at TT (109.4 ps) and 19 data slews on R12 as routed; the ECO stage that
 repairs them on the routed database (setup, batched hold buffers, port
 registers' clock arrival, clock drivers beside the straps) ran after this
 judgment and is not judged; 116 router violations and with them 13 LVS
-shorts; DRC not judged on R12 at this landing; no whole recorded run. The
+shorts; DRC not judged on R12 (its run was stopped after 57 of 306 windows); no whole recorded run. The
 tile's clock tree (I-4): flops spread over 245 ps and the engines sit 73 to
 142 ps early. The virus-to-workload power ratio (I-2, 1.170 and 1.192) and
 the minimum length of a core reset (I-9) are open.
