@@ -180,7 +180,12 @@ parasitics fails at SS: the tile's flops arrive between 488.9 and
 408.9 and 477.4 ps, 73.2 to 141.7 ps before the flops' mean (41.7 allowed),
 and the landing-buffer SRAMs 104 to 108 ps after it (100 allowed). The
 four-state run (0 of 101 control signals unknown) and the scan shift
-through all 28 chains pass on R12's final netlist.
+through all 28 chains pass on R12's final netlist. Flat timing of the
+assembled tile (R12's sign-off netlist and parasitics with the engine's of
+so-e2) fails: -204.05 ps setup and -30.8 ps hold at SS, -25.7 ps setup and
+-57.3 ps hold at FF in func and bist, hold -35.8 ps at FF in shift; the
+worst setup paths run through the engines' pins (-122.3 to -204.1 ps at
+SS), where the abstracted timing of sign-off reads -131.05 ps overall.
 
 5 ECO stage
 ===========
@@ -207,7 +212,6 @@ What was not checked
 
 DRC of R12 was not judged: its run (``--only drc -j 4``) had written 57 of
 306 windows after 35 minutes and was stopped ahead of this landing. No whole sign-off run of the
-tile was made, so nothing is recorded in ``runs/signoff.csv`` for it. Flat
-timing of R12 had not finished. The second global route's overflow was not
+tile was made, so nothing is recorded in ``runs/signoff.csv`` for it. The second global route's overflow was not
 reported. The 43 M6 shorts at the engines' east edges and the cluster of
 violations near (111, 498) um were located but not fixed.

@@ -67,7 +67,7 @@ documents, records and `signoff/pending`).
 | No control output unknown after reset | 0 | 0 of 101 signals on R11 and on R12 | `scripts/xprop.py` |
 | Clock tree, engine | 400 ps latency, 80 ps skew | SS: 246.8 to 297.0 ps, skew 50.1 ps; FF skew 43.2 ps: pass | `scripts/clock_tree.tcl` (so-e2 parasitics) |
 | Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | fails on R12 at SS (so-t3 parasitics): flops 488.9 to 733.9 ps (skew 245.0 ps), engines' pins 408.9 to 477.4 ps, 73.2 to 141.7 ps from the flops' mean; landing-buffer SRAMs 104 to 108 ps off | `scripts/clock_tree.tcl` |
-| Flat timing of the assembled tile | met at SS and FF in every mode | R11: fails, -524.5 ps setup and -415.9 ps hold at SS, -462.2 ps hold at FF (func); not run on R12 | `scripts/flat_timing.py` |
+| Flat timing of the assembled tile | met at SS and FF in every mode | fails on R12: -204.05 ps setup and -30.8 ps hold at SS, -25.7 ps setup and -57.3 ps hold at FF (func, bist); shift meets setup, misses hold by 35.8 ps at FF; paths through the engines' pins are the worst (R11: -524.5 ps and -415.9 ps) | `scripts/flat_timing.py` on so-t3 and so-e2 parasitics |
 | Engine starting utilization | 56% | 56.0% | so-e2 |
 | Top channels | <= 10 um | 9.92 um widest | R11 |
 
