@@ -34,9 +34,11 @@ layout part in `runs/so_t2_r11_layout_part.txt`); `so-t3` the parts run on
 R12's routed tile without its ECO stage, built by the flow of commit
 `3604d86` (`make tile-final tile_ECO=`), excerpts in
 `runs/so_t3_r12_layout_part.txt`; and `ci` the rehearsal of `.ci/run` on a
-clean clone of commit `665fae6` (28 minutes at 4 threads, exit 0; later
-commits change the flow after placement, which `make ci` does not run,
-documents, records and `signoff/pending`).
+clean clone of commit `b163525` (24 minutes at 4 threads, exit 0: model
+tests, both levels' design and bench, the tile's coverage and mutants, the
+engine placed with scan, the target checks and the early runs of both
+levels; later commits change only documents, records and
+`signoff/pending`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
