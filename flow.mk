@@ -151,6 +151,9 @@ ECO_PORT_BUFFER     := BUFx4_ASAP7_75t_L
 engine_ECO_HOLD     ?=
 tile_ECO_HOLD       ?= batch
 HOLD_BATCH          := HOLD_BATCH_CELL=BUFx2_ASAP7_75t_R HOLD_BATCH_STEP=11 HOLD_BATCH_COST=30
+# The tile's tree builder settings (flow/cts.tcl). The builder's -balance_levels
+# is obsolete in this OpenROAD (CTS-0132) and left R13's tree as R11's.
+tile_CTS_ARGS       ?= -distance_between_buffers 150 -sink_clustering_size 30 -sink_clustering_max_diameter 60
 # Threads of the detailed route, where they differ from FLOW_THREADS
 engine_ROUTE_THREADS ?=
 tile_ROUTE_THREADS   ?= 14
@@ -332,8 +335,7 @@ tile-place: tile-tap
 
 $(eval $(call backend,tile,$(TILE),$(TILE_ENV),$(TILE_SDC),\
   TOP_LAYER=M7 HEADROOM_LAYER=M8 MACRO_CLOCK_PINS="clk" MACRO_CLOCK_KEEP="dat_engine" HOLD_KEEP_SETUP=1 \
-  CTS_ARGS="-distance_between_buffers 150 -sink_clustering_size 30 -sink_clustering_max_diameter 60" \
-  ALLOW_CONGESTION=30,\
+  CTS_ARGS="$(tile_CTS_ARGS)" ALLOW_CONGESTION=30,\
   $(ENGINE)/6_final.gds,$(LEF_RAM) $(LEF_OUTBUF) $(ENGINE)/dat_engine.lef))
 
 tile-views: $(addprefix tile-views-,$(CORNERS))

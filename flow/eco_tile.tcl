@@ -141,37 +141,87 @@ puts "eco_tile: $moved of $checked strong drivers of long clock nets moved besid
 # early ones nearly all output registers under u_out. The tree builder
 # balanced them with the other sinks, not among themselves.
 #
-# Here the port registers of core_clk are found from the timing graph (every
+# Here the port registers of core_clk are found from the netlist's cones (every
 # register that a data input reaches, every register that reaches a data
-# output; scan, test and reset ports left out), their arrival is read at the
-# slow corner, and the registers that arrive more than ECO_PORT_EARLY_PS
+# output; the clock, test, reset and scan-enable ports left out), their
+# arrival is read at the slow corner, and the registers that arrive more than ECO_PORT_EARLY_PS
 # before the mean get one ECO_PORT_BUFFER between their leaf net and their
 # clock pins, one buffer for each leaf net, placed at their centre. A late
 # register's delay buffer comes out as described below; ECO_PORT_DELAY_PS is
 # the delay credited to one such buffer.
+#
+# The cones are walked through the netlist in OpenDB. In the func mode the
+# scan inputs and outputs are timed too, so the registers at the chains'
+# ends are port registers as well; the search of R12 left the scan ports
+# out and found 971 registers where sign-off counted 976, among them
+# u_out/u_scale/zero_2, the early one. With scan_in and scan_out walked
+# (scan_en is left out, since it reaches every scan flop) the walk finds the
+# same 976 on R13's placement. The timer's get_fanin and get_fanout stopped
+# with a segmentation fault on the tile. A walk stops at a flop, which it
+# keeps, and at a clock gate or a macro, which it does not.
+proc cone_stop {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return skip
+  }
+  set name [$master getName]
+  if {[regexp {^(DFF|SDF)} $name]} {
+    return keep
+  }
+  if {[regexp {^ICG} $name]} {
+    return skip
+  }
+  return walk
+}
+
+proc signal_iterm {iterm} {
+  set type [[$iterm getMTerm] getSigType]
+  return [expr {$type ne "POWER" && $type ne "GROUND"}]
+}
+
 proc port_registers {} {
+  set block [ord::get_db_block]
   set registers {}
-  foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|test_mode|scan_)} $name]} {
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|test_mode|scan_en)$} $name]} {
       continue
     }
-    if {[get_property $port direction] eq "input"} {
-      set paths [sta::find_timing_paths -from $port -path_delay max -group_path_count 100000 \
-        -endpoint_path_count 1 -unique_paths_to_endpoint]
-      foreach path $paths {
-        set pin [get_property $path endpoint]
-        if {![get_property $pin is_port]} {
-          dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set seen [dict create [$net getName] 1]
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+      set current [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      foreach iterm [$current getITerms] {
+        if {![signal_iterm $iterm]} {
+          continue
         }
-      }
-    } else {
-      set paths [sta::find_timing_paths -to $port -path_delay max -group_path_count 100000 \
-        -endpoint_path_count 100000 -unique_paths_to_endpoint]
-      foreach path $paths {
-        set pin [get_property $path startpoint]
-        if {![get_property $pin is_port]} {
-          dict set registers [get_full_name [get_cells -of_objects $pin]] 1
+        # Forward from an input: the loads; back from an output: the driver
+        if {$input == [$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        switch [cone_stop $inst] {
+          keep { dict set registers [$inst getName] 1 }
+          skip { }
+          walk {
+            foreach next [$inst getITerms] {
+              if {![signal_iterm $next] || [$next isOutputSignal] != $input} {
+                continue
+              }
+              set next_net [$next getNet]
+              if {$next_net eq "NULL" || [dict exists $seen [$next_net getName]]} {
+                continue
+              }
+              dict set seen [$next_net getName] 1
+              lappend nets $next_net
+            }
+          }
         }
       }
     }
