@@ -247,8 +247,10 @@ The passes to GDS found the weaknesses listed below.
        clock gates' subtrees over about 190 ps (R11); on R12's routes the
        flops arrive between 488.9 and 733.9 ps at SS and the engines' pins
        73 to 142 ps before their mean, and hold misses by 17.2 ps after
-       repair. A trunk of the project's own is the next step; the ECO stage
-       balances only the port registers.
+       repair. The tree builder's ``-balance_levels`` is obsolete in this
+       OpenROAD (CTS-0132) and changed nothing on R13. A trunk of the
+       project's own is the next step; the ECO stage balances only the port
+       registers.
    * - I-5
      - With the direct ``rst_n`` term of I-1, ``kv_ready`` and ``q_ready``
        also fed the port logic that counts transfers, so ``rst_n`` reached

@@ -38,9 +38,14 @@ R11c   dat_tile    2      GDS (flow)    +72.6      n/a         -57.1      0     
 R11d   dat_tile    2      GDS, so-t2    -534.8     n/a         n/a        0         93     n/a         ``r12_tile_third_pass.rst``
 R12a   dat_tile    2      global route  -89.8      n/a         -10.5      0         n/a    n/a         ``r12_tile_third_pass.rst``
 R12b   dat_tile    2      GDS, so-t3    -131.05    -3,324      -16.7      0         116    n/a         ``r12_tile_third_pass.rst``
+R13a   dat_engine  2      GDS, so-e3    +19.2      0           +0.5       0         0      7,970       ``r13_rebuild.rst``
+R13b   dat_tile    2      global route  -89.8      n/a         -10.5      0         n/a    n/a         ``r13_rebuild.rst``
 =====  ==========  =====  ============  =========  ==========  =========  ========  =====  ==========  ===========================
 
 R11c's and earlier flow figures of routed layouts were read without the
 wires: the final stage's extraction never reached the timer (design review
 I-11). R11d is the same layout judged by sign-off. R12a is the global-route
 stage's estimate after its second route; R12b is sign-off's, hold at FF.
+R13 is the rebuild from an empty build folder: R13a is the engine signed
+off again (so-e3) with so-e2's figures, R13b the tile's global-route stage,
+which reads as R12a's.

@@ -18,7 +18,9 @@ ports and registers in `doc/interface.rst`, and the review findings in
 ## Status
 
 The engine is **signed off**: `signoff run` on its second routed pass
-(R10) ended `SIGNOFF PASS` (run `so-e2`). The tile is **not signed off**.
+(R10) ended `SIGNOFF PASS` (run `so-e2`), and again on the same flow
+rebuilt from an empty build folder (run `so-e3`, R13, summary in
+`runs/so_e3_engine.txt`), with so-e2's figures. The tile is **not signed off**.
 Its third pass (R12) starts from R11's clock tree with the causes of R11's
 misses fixed (design review I-10 to I-12): resistance-aware global routing,
 extraction that reaches the timer, supply via stacks cut at the engines'
@@ -33,8 +35,12 @@ of R11, run in parts with `--only` (function checks, a timing part, and a
 layout part in `runs/so_t2_r11_layout_part.txt`); `so-t3` the parts run on
 R12's routed tile without its ECO stage, built by the flow of commit
 `3604d86` (`make tile-final tile_ECO=`), excerpts in
-`runs/so_t3_r12_layout_part.txt`; and `ci` the rehearsal of `.ci/run` on a
-clean clone of commit `b163525` (24 minutes at 4 threads, exit 0: model
+`runs/so_t3_r12_layout_part.txt`; R13 the rebuild of both levels from an
+empty build folder (record `runs/r13_rebuild.rst`): the engine to GDS and
+so-e3, the tile to global route, where it reads as R12 did (-89.8 ps setup
+at SS, -10.5 ps hold at FF, stage for stage the same); the tile was not
+routed again; and `ci` the rehearsal of `.ci/run` on a clean clone of
+commit `6d2db98` (36 minutes at 3 threads with `JOBS=2`, exit 0: model
 tests, both levels' design and bench, the tile's coverage and mutants, the
 engine placed with scan, the target checks and the early runs of both
 levels; later commits change only documents, records and
@@ -42,7 +48,7 @@ levels; later commits change only documents, records and
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Engine sign-off | SIGNOFF PASS | PASS, 27 checks | so-e2 |
+| Engine sign-off | SIGNOFF PASS | PASS, 27 checks (so-e2); PASS, 28 checks on the rebuild (so-e3) | so-e2, so-e3 |
 | Engine setup at SS | WNS >= 0 at 833 ps | +19.2 ps (func, bist); shift +5.5 ns | so-e2 |
 | Engine hold | >= 0 at SS, TT, FF | +8.3 ps (SS), +6.0 ps (TT), +0.5 ps (FF) | so-e2 |
 | Engine clock slew at TT | <= 60 ps | 38.5 ps | so-e2 |
@@ -85,7 +91,10 @@ design review's Section 3. At the tile: setup (-131.05 ps at SS), hold
 at TT (109.4 ps) and 19 data slews on R12 as routed; the ECO stage that
 repairs them on the routed database (setup, batched hold buffers, port
 registers' clock arrival, clock drivers beside the straps) ran after this
-judgment and is not judged; 116 router violations and with them 13 LVS
+judgment and is not judged (its search for port registers now walks the
+netlist with the scan ports and finds the 976 that sign-off counts, with
+the early `u_out/u_scale/zero_2` that R12's search missed; run only on
+R13's placement); 116 router violations and with them 13 LVS
 shorts; DRC not judged on R12 (its run was stopped after 57 of 306 windows); no whole recorded run. The
 tile's clock tree (I-4): flops spread over 245 ps and the engines sit 73 to
 142 ps early. The virus-to-workload power ratio (I-2, 1.170 and 1.192) and
