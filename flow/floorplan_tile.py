@@ -2,6 +2,7 @@
 # floorplan_tile.py : dat_tile outline, engines, macros and pins
 # ============================================================================
 import fnmatch
+import odb
 import os
 import sys
 
@@ -91,6 +92,37 @@ for inst in landing + output_buffer:
     x1, y1, x2, y2 = fp.macro_box(block, inst)
     fp.blockage(block, (max(x1 - halo, 0), max(y1 - halo, 0),
                         min(x2 + halo, die_width), min(y2 + halo, die_height)))
+
+# ----------------------------------------------------------------------------
+# Engine edge strips
+# ----------------------------------------------------------------------------
+# The engine's abstract covers its core, not its outline, and its M6 supply
+# pins end at the core's edge. The router ran M6 in the uncovered strips and
+# shorted it to those pin ends (R12), so the strips are blocked on M6.
+for inst in engines:
+    master = inst.getMaster()
+    strip_layer = None
+    covered = None
+    for box in master.getObstructions():
+        layer = box.getTechLayer()
+        if layer is None or layer.getName() != "M6":
+            continue
+        strip_layer = layer
+        span = (box.xMin(), box.xMax())
+        covered = span if covered is None else (min(covered[0], span[0]), max(covered[1], span[1]))
+    if covered is None:
+        fp.fail("%s has no M6 obstruction" % master.getName())
+    outline = inst.getBBox()
+    mirrored = inst.getOrient() in ("MY", "R180")
+    for x_low, x_high in ((0, covered[0]), (covered[1], master.getWidth())):
+        if x_high <= x_low:
+            continue
+        if mirrored:
+            x_low, x_high = master.getWidth() - x_high, master.getWidth() - x_low
+        odb.dbObstruction_create(block, strip_layer, outline.xMin() + x_low, outline.yMin(),
+                                 outline.xMin() + x_high, outline.yMax())
+        print("floorplan: M6 strip     %-40s %8.3f %8.3f"
+              % (inst.getName(), (outline.xMin() + x_low) / scale, (outline.xMin() + x_high) / scale))
 
 # ----------------------------------------------------------------------------
 # Channels
