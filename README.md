@@ -17,34 +17,33 @@ ports and registers in `doc/interface.rst`, and the review findings in
 
 ## Status
 
-The engine is **signed off**: `signoff run` on its second routed pass
-(R10) ended `SIGNOFF PASS` (run `so-e2`), and again on the same flow
-rebuilt from an empty build folder (run `so-e3`, R13, summary in
-`runs/so_e3_engine.txt`), with so-e2's figures. The tile is **not signed off**.
-Its third pass (R12) starts from R11's clock tree with the causes of R11's
-misses fixed (design review I-10 to I-12): resistance-aware global routing,
-extraction that reaches the timer, supply via stacks cut at the engines'
-pin edges, and via cells renamed in the stream. Routed, it reads -131.0 ps
-setup and -17.2 ps hold at SS in sign-off (R11: -534.8 and -398.8), with
-116 router violations left after a route bounded at 11 iterations (run
-`so-t3`). The RTL is frozen (below). Each figure names its run: R-numbers
-are the records in `runs/`; `so-e2` is the whole sign-off run of the R10
-engine with `--record` (layout built by the engine flow of commit
-`10a22ab`, summary in `runs/so_e2_engine.txt`); `so-t2` the tile's sign-off
-of R11, run in parts with `--only` (function checks, a timing part, and a
-layout part in `runs/so_t2_r11_layout_part.txt`); `so-t3` the parts run on
-R12's routed tile without its ECO stage, built by the flow of commit
-`3604d86` (`make tile-final tile_ECO=`), excerpts in
-`runs/so_t3_r12_layout_part.txt`; R13 the rebuild of both levels from an
-empty build folder (record `runs/r13_rebuild.rst`): the engine to GDS and
-so-e3, the tile to global route, where it reads as R12 did (-89.8 ps setup
-at SS, -10.5 ps hold at FF, stage for stage the same); the tile was not
-routed again; and `ci` the rehearsal of `.ci/run` on a clean clone of
-commit `6d2db98` (36 minutes at 3 threads with `JOBS=2`, exit 0: model
-tests, both levels' design and bench, the tile's coverage and mutants, the
-engine placed with scan, the target checks and the early runs of both
-levels; later commits change only documents, records and
-`signoff/pending`).
+The engine was **signed off** on two builds: `signoff run` on its second
+routed pass (R10) ended `SIGNOFF PASS` (run `so-e2`), and again on the same
+flow rebuilt from an empty build folder (run `so-e3`, R13, summary in
+`runs/so_e3_engine.txt`), with so-e2's figures. Rebuilt once more on a
+replaced machine (R14), the same flow gave a different engine layout (flow:
++11.9 ps setup and +3.5 ps hold at FF, R13: +19.2 and +2.1), and its whole
+run `so-e4` misses hold at FF by 0.36 ps on one of 17,023 endpoints, so the
+engine as the build now holds it is **not signed off**. The tile is **not
+signed off**. Its fourth pass (R14, record `runs/r14_tile_fourth_pass.rst`) was
+built from an empty build folder by the flow of commit `18d67cc`, which
+blocks the engines' uncovered edge strips on M6, and finished without the
+ECO stage (`make tile-final tile_ECO=`). Its whole sign-off run `so-t4`
+(`signoff run signoff/dat_tile.toml -j 12 --record`, excerpt in
+`runs/so_t4_tile.txt`, figures in `runs/signoff.csv`) ended `SIGNOFF FAIL`:
+22 checks pass, setup misses by 104.4 ps and hold by 13.1 ps at SS, 26
+router violations are left (R12: 116), and DRC fails two grid rules. The
+flow as landed goes further than R14 and is not yet routed: the tile's own
+clock trunk (R15, record `runs/r15_tile_clock_trunk.rst`, judged to global
+route on R14's placement), V6 blocked in the engines' strips, split M9
+straps and V6 cut pitch in the grid, and the tile's ECO stage off by
+default. Each figure names its run: R-numbers are the records in `runs/`;
+`so-e2` is the whole sign-off run of the R10 engine with `--record`;
+`so-t3` the parts run on R12's routed tile; `so-t4` the whole run on R14;
+`so-e4p` the engine's parasitics part (`--only parasitics`) on R14's
+engine, read by the flat-timing and tree checks; `so-e4` the engine's whole
+run on R14's engine; and `ci` the rehearsal of `.ci/run` on a clean clone
+(see Test command).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -60,22 +59,22 @@ levels; later commits change only documents, records and
 | Mutants at the engine | 85% and 70% | 29 of 30 (96.7%) and 15 of 20 (75%) | so-e2 |
 | Coverage | 90% lines and branches | 100% and 100% at the engine; 99.8% and 99.6% at the tile | so-e2, so-t2 |
 | Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.125 - 128 = 0.125 at 2 lanes | so-e2 |
-| Tile function checks | pass | design, bench (12 of 12 runs), coverage 99.8% lines and 99.6% branches, mutants 93.3% and 95%, size (15,709 cells): pass | so-t2 (function part) |
-| Tile global route | no overflow | 0 overflowing edges on the first route (R08: 22,555); the second route after repair was not reported with its overflow | R12 |
-| Tile detailed route | no violation | 116 router violations after the bound of 11 iterations: 43 M6 shorts at the left engines' east edges, the rest on M2 to M4 near (111, 498) um at the north edge; none on M5 (R11: 93, all on M5) | R12, so-t3 |
-| Tile setup | WNS >= 0 at 833 ps | -131.05 ps at SS on 129 of 10,679 endpoints (u_bist.collar_select to KV slice 2), -8.8 ps at TT on 1; output ports -29.0 ps at SS on 7 of 340 (R11: -534.8 ps) | so-t3 |
-| Tile hold | >= 0 | -17.2 ps at SS (24 endpoints), -13.0 ps at TT (22), -16.7 ps at FF (36); output hold passes (R11: -398.8 ps) | so-t3 |
-| Tile skew at port registers | 41.7 ps | 46.4 ps at SS (2 of 976 registers over, u_out/u_scale/zero_2 early); TT and FF pass (R11: 76.5 ps, 196 over) | so-t3 |
-| Static IR, top, at virus power | <= 2.0% | 1.236% VDD (8.65 mV), 1.305% VSS (9.14 mV), maps in `runs/dat_tile_ir_*_so_t3.png` (R11: 2.79% and 3.38% at one clock buffer; first pass's maps in `runs/dat_tile_ir_*.png`) | so-t3 |
-| Tile LVS, DRC, gate-level bench, RTL match | clean | gate-level bench with BIST and RTL match pass on R11 and R12; LVS: the engine is drawn as in its library since the stream renames the top's via cells (R11 failed it), 13 shorts left, the router's; DRC: see below | so-t2, so-t3 |
+| Tile function checks | pass | design, bench (12 of 12 runs), coverage 99.8% lines and 99.6% branches, mutants 93.3% and 95% (two survivors, listed below), size (15,709 cells), equivalence, crossings: pass | so-t4 |
+| Tile global route | no overflow | 0 overflowing edges on the first route, R14 and R15 | R14, R15 |
+| Tile detailed route | no violation | 26 router violations after the bound of 11 iterations: 23 on M6 at the engines' edge-strip blockage (via pads to M7), 3 on M2 and M3 near (111, 498) um; 8 supply shorts of SRAM-edge rails (R12: 116) | R14, so-t4 |
+| Tile setup | WNS >= 0 at 833 ps | -104.4 ps at SS on 242 of 10,679 endpoints (u_bist.collar_select to KV slice 2), TT passes; output ports -27.3 ps at SS on 4 of 340 (R12: -131.05); the trunk tree reads -40.4 ps at global route (R15) | so-t4, R15 |
+| Tile hold | >= 0 | -13.1 ps at SS (3 endpoints), -6.6 ps at TT (4), -11.4 ps at FF (6); output hold passes | so-t4 |
+| Tile skew at port registers | 41.7 ps | 49.6 ps at SS (25 of 976 registers over); TT and FF pass | so-t4 |
+| Static IR, top, at virus power | <= 2.0% | 1.300% VSS (9.10 mV), 0.712% VDD, maps in `runs/dat_tile_ir_*_so_t4.png` (so-t3's in `runs/dat_tile_ir_*_so_t3.png`, first pass's in `runs/dat_tile_ir_*.png`) | so-t4 |
+| Tile LVS, DRC, gate-level bench, RTL match | clean | gate-level bench with BIST (16 of 16) and RTL match pass; LVS: 2 shorts, the router's (R12: 13); DRC on 306 of 1,530 windows: V6.S.1-2-3 42,579 markers in the grid's M2-to-M7 via arrays, M9.W.5 6 on the 16 um bump straps (both changed in the flow as landed, not yet run) | so-t4 |
 | Virus power over workload | >= 1.3 | engine 1.170 (21.597 against 18.461 mW, R10), tile's own cells 1.192 (7.436 against 6.237 mW, R11) | `scripts/power_ratio.py` on R10/R11 |
 | SLVT share | <= 32% of cells | 0.1% engine (R10, placed), 0.01% tile (R08) | `scripts/check_targets.py`, `scripts/power_ratio.py` |
 | Macro power | 10.0 mW engine, 45.0 mW tile | 10.00 and 45.00 mW from the configuration | `scripts/power_ratio.py` on R07/R08 |
-| Scan chains | <= 1,500 flops, no clock mixing | engine R10: 6 chains of 1,345 or 1,346 shift correctly in the final netlist; tile: 28 chains (36,755 scan flops with the engines') shift correctly on R11 and R12 | `scripts/scan_shift.py` |
-| No control output unknown after reset | 0 | 0 of 101 signals on R11 and on R12 | `scripts/xprop.py` |
+| Scan chains | <= 1,500 flops, no clock mixing | engine R10: 6 chains of 1,345 or 1,346 shift correctly in the final netlist; tile: 28 chains (36,755 scan flops with the engines') shift correctly on R11, R12 and R14 (longest 1,434) | `scripts/scan_shift.py` |
+| No control output unknown after reset | 0 | 0 of 101 signals on R11, R12 and R14 | `scripts/xprop.py` |
 | Clock tree, engine | 400 ps latency, 80 ps skew | SS: 246.8 to 297.0 ps, skew 50.1 ps; FF skew 43.2 ps: pass | `scripts/clock_tree.tcl` (so-e2 parasitics) |
-| Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | fails on R12 at SS (so-t3 parasitics): flops 488.9 to 733.9 ps (skew 245.0 ps), engines' pins 408.9 to 477.4 ps, 73.2 to 141.7 ps from the flops' mean; landing-buffer SRAMs 104 to 108 ps off | `scripts/clock_tree.tcl` |
-| Flat timing of the assembled tile | met at SS and FF in every mode | fails on R12: -204.05 ps setup and -30.8 ps hold at SS, -25.7 ps setup and -57.3 ps hold at FF (func, bist); shift meets setup, misses hold by 35.8 ps at FF; paths through the engines' pins are the worst (R11: -524.5 ps and -415.9 ps) | `scripts/flat_timing.py` on so-t3 and so-e2 parasitics |
+| Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | fails on R14 (so-t4 parasitics): SS registers 498.8 to 754.3 ps (skew 255.5 ps), engines 67.3 to 129.0 ps late; FF skew 193.2 ps. The trunk (R15, placement estimate): SS 551 to 641 ps (skew 89.5 ps), engines within 7.4 ps; every FF limit met | `scripts/clock_tree.tcl` |
+| Flat timing of the assembled tile | met at SS and FF in every mode | fails on R14: -172.36 ps setup and -24.16 ps hold at SS, +2.23 ps setup and -53.92 ps hold at FF (func, bist); shift misses hold by 15.53 ps at FF; the paths through engine 0's pins are the worst (R12: -204.05 and -57.3 ps) | `scripts/flat_timing.py` on so-t4 and so-e4p parasitics |
 | Engine starting utilization | 56% | 56.0% | so-e2 |
 | Top channels | <= 10 um | 9.92 um widest | R11 |
 
@@ -86,19 +85,21 @@ engine, signed off, with its GDS, LEF and timing views for each corner; the
 own checks listed under Test command, each seen to fail on a planted fault.
 
 What is open is listed in `signoff/pending`, one row a miss, and in the
-design review's Section 3. At the tile: setup (-131.05 ps at SS), hold
-(-17.2 ps), output setup (-29.0 ps), port skew at SS (46.4 ps), clock slew
-at TT (109.4 ps) and 19 data slews on R12 as routed; the ECO stage that
-repairs them on the routed database (setup, batched hold buffers, port
-registers' clock arrival, clock drivers beside the straps) ran after this
-judgment and is not judged (its search for port registers now walks the
-netlist with the scan ports and finds the 976 that sign-off counts, with
-the early `u_out/u_scale/zero_2` that R12's search missed; run only on
-R13's placement); 116 router violations and with them 13 LVS
-shorts; DRC not judged on R12 (its run was stopped after 57 of 306 windows); no whole recorded run. The
-tile's clock tree (I-4): flops spread over 245 ps and the engines sit 73 to
-142 ps early. The virus-to-workload power ratio (I-2, 1.170 and 1.192) and
-the minimum length of a core reset (I-9) are open.
+design review's Section 3. At the tile, on R14 (so-t4): setup (-104.4 ps
+at SS), hold (-13.1 ps), output setup (-27.3 ps), port skew at SS
+(49.6 ps), clock slew at TT (120.6 ps), 23 data slews, 26 router
+violations with 2 LVS shorts and 8 supply shorts at the SRAMs' lowest rows,
+two DRC rules of the grid (V6 spacing, M9 width), and the levels check,
+which ran before the engine's own run on this build. The tile's clock tree
+(I-4) is the main cause of its timing misses: on R14 the engines' registers
+stand 67 to 129 ps after the tile's. The trunk of R15 answers it at FF and
+for the engines, but not yet for latency and skew at SS, and is not routed.
+The ECO stage's detailed route takes the whole tile and is off. Two
+mutants survive the tile's bench in so-t4 and still need a test that
+catches them: `u_engine0.u_qk.last_parity` stuck at 0 (the engine's query
+release select) and `u_out.u_norm.rest[16]` stuck at 1. The
+virus-to-workload power ratio (I-2, 1.170 and 1.192) and the minimum length
+of a core reset (I-9) are open.
 
 ## RTL freeze
 
