@@ -154,6 +154,21 @@ HOLD_BATCH          := HOLD_BATCH_CELL=BUFx2_ASAP7_75t_R HOLD_BATCH_STEP=11 HOLD
 # The tile's tree builder settings (flow/cts.tcl). The builder's -balance_levels
 # is obsolete in this OpenROAD (CTS-0132) and left R13's tree as R11's.
 tile_CTS_ARGS       ?= -distance_between_buffers 150 -sink_clustering_size 30 -sink_clustering_max_diameter 60
+# The tile's own clock trunk and balancing (flow/clock_trunk.tcl,
+# flow/clock_balance.tcl), off where empty. Gates take their x4 twin, the
+# trunk BUFx16f stages at most 100 um apart, and the balancing BUFx4 steps of
+# about 25 ps at SS.
+tile_CLOCK_TRUNK    ?= 1
+TRUNK_ENV           := TRUNK_PORT=clk TRUNK_OTHER_PORTS=ring_clk TRUNK_ENGINE=dat_engine \
+                       TRUNK_BUFFER=BUFx16f_ASAP7_75t_L TRUNK_STEP_UM=100 \
+                       TRUNK_REGION_BUFFER=BUFx12f_ASAP7_75t_L TRUNK_DELAY_BUFFER=BUFx4_ASAP7_75t_L \
+                       TRUNK_GATE_PATTERN=ICGx1_* TRUNK_GATE_FROM=ICGx1 TRUNK_GATE_TO=ICGx4 \
+                       TRUNK_TOLERANCE_PS=10 TRUNK_PS_PER_UM=0.3
+engine_CTS_INPUTS    =
+engine_CTS_ENV       =
+tile_CTS_INPUTS      = $(if $(tile_CLOCK_TRUNK),flow/clock_trunk.tcl flow/clock_balance.tcl \
+                         $(ENGINE)/clock_tree_SS.txt)
+tile_CTS_ENV         = $(if $(tile_CLOCK_TRUNK),$(TRUNK_ENV) TRUNK_ENGINE_SUMMARY=$(ENGINE)/clock_tree_SS.txt)
 # Threads of the detailed route, where they differ from FLOW_THREADS
 engine_ROUTE_THREADS ?=
 tile_ROUTE_THREADS   ?= 14
@@ -167,9 +182,9 @@ define backend
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final
 $(1)-cts: $(1)-place
 	@$$(STAMP) --stamp $(2)/6_cts.sha256 --log $(2)/logs/6_cts.log \
-	  --inputs $(2)/5_place.odb $(4) flow/cts.tcl flow/timing.tcl flow/setup.tcl \
+	  --inputs $(2)/5_place.odb $(4) flow/cts.tcl flow/timing.tcl flow/setup.tcl $$($(1)_CTS_INPUTS) \
 	  --outputs $(2)/6_cts.odb \
-	  -- env $(3) $(5) CORNERS="SS FF" INPUT_DB=$(2)/5_place.odb SDC=$(4) CTS_BUFFERS="$$(CTS_BUFFERS)" \
+	  -- env $(3) $(5) $$($(1)_CTS_ENV) CORNERS="SS FF" INPUT_DB=$(2)/5_place.odb SDC=$(4) CTS_BUFFERS="$$(CTS_BUFFERS)" \
 	    SETUP_MARGIN=$$(SETUP_MARGIN) HOLD_MARGIN=$$(HOLD_MARGIN) \
 	    OUT_DB=$(2)/6_cts.odb REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/cts.tcl
@@ -242,7 +257,18 @@ engine-blackbox: engine-place
 	    $(OPENROAD) -exit flow/views.tcl
 
 # One session a corner, so that each model keeps its own corner's delays
-engine-views: $(addprefix engine-views-,$(CORNERS))
+engine-views: $(addprefix engine-views-,$(CORNERS)) engine-insertion
+
+# The engine's clock insertion at SS, by which the tile's trunk leads the
+# engines' clock pins
+.PHONY: engine-insertion
+engine-insertion: engine-final
+	@$(STAMP) --stamp $(ENGINE)/insertion.sha256 --log $(ENGINE)/logs/insertion.log \
+	  --inputs $(ENGINE)/6_final.odb $(ENGINE_SDC) scripts/clock_tree.tcl $(KIT_RAM) $(KIT_REGFILE) \
+	  --outputs $(ENGINE)/clock_tree_SS.txt \
+	  -- env TREE_LEVEL=dat_engine TREE_CORNER=SS TREE_DB=$(ENGINE)/6_final.odb TREE_SDC=$(ENGINE_SDC) \
+	    TREE_MACRO_LIBS="$(KIT_RAM) $(KIT_REGFILE)" TREE_SUMMARY=$(ENGINE)/clock_tree_SS.txt \
+	    $(OPENROAD) -no_init -exit scripts/clock_tree.tcl
 engine-views-%: engine-final
 	@$(STAMP) --stamp $(ENGINE)/views_$*.sha256 --log $(ENGINE)/logs/views_$*.log \
 	  --inputs $(ENGINE)/6_final.odb $(ENGINE_SDC) flow/views.tcl flow/setup.tcl \

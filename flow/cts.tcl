@@ -41,10 +41,17 @@ puts "cts: [llength $macro_clocks] macro clock pins taken off the clock nets"
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# TRUNK_PORT, where set, has the level's own trunk and region roots built
+# first (flow/clock_trunk.tcl), and the builder fills only their nets.
+set trunk_args {}
+if {[info exists ::env(TRUNK_PORT)]} {
+  source flow/clock_trunk.tcl
+  set trunk_args [list -clk_nets $trunk_clk_nets]
+}
 set buffers $::env(CTS_BUFFERS)
 clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
-  {*}[expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
+  {*}[expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}] {*}$trunk_args
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -178,6 +185,10 @@ foreach entry $macro_clocks {
       }
     }
   }
+}
+
+if {[info exists ::env(TRUNK_PORT)]} {
+  source flow/clock_balance.tcl
 }
 
 # ----------------------------------------------------------------------------

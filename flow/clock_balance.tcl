@@ -1,0 +1,261 @@
+# ============================================================================
+# clock_balance.tcl : tile clock gates, regions and engines balanced
+# ============================================================================
+# Sourced by cts.tcl once the tree builder has filled the trunk's regions
+# (flow/clock_trunk.tcl). The builder times each clock gate as a plain sink,
+# so the gated registers trail by the gate and its subtree, the regions
+# differ by their height on the trunk, and the engines' registers trail
+# their clock pins by the engines' own insertion. Each is set right here at
+# the slow corner, in that order.
+
+dict for {plain name} $trunk_renamed {
+  [$block findNet $plain] rename $name
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The engine's insertion from its clock port to its registers' mean, as the
+# engine's tree check reads it on the engine's routed database
+set engine_insertion ""
+set channel [open $::env(TRUNK_ENGINE_SUMMARY)]
+foreach line [split [read $channel] "\n"] {
+  if {[lindex $line 0] eq "core_clk.insertion"} {
+    set engine_insertion [lindex $line 1]
+  }
+}
+close $channel
+if {![string is double -strict $engine_insertion]} {
+  error "clock_balance: $::env(TRUNK_ENGINE_SUMMARY) gives no core_clk.insertion"
+}
+puts "clock_balance: engine insertion $engine_insertion ps"
+
+set delay_master [[ord::get_db] findMaster $::env(TRUNK_DELAY_BUFFER)]
+if {$delay_master eq "NULL"} {
+  error "clock_balance: no buffer $::env(TRUNK_DELAY_BUFFER)"
+}
+
+proc arrival {inst pin} {
+  set value [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+  if {![string is double -strict $value] || $value > 1e6} {
+    error "clock_balance: no clock arrival at [$inst getName]/$pin"
+  }
+  return $value
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc mean {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / max(1, [llength $values])}]
+}
+
+# Buffers, gates and registers below a net, with the nets of the buffers
+proc tree_below {net} {
+  set buffers {}
+  set gates {}
+  set registers {}
+  set nets [list $net]
+  set tree_nets {}
+  while {[llength $nets] > 0} {
+    set current [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend tree_nets $current
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        lappend buffers $inst
+        lappend nets [output_net $inst]
+      } elseif {[regexp {^ICG} $master]} {
+        lappend gates $inst
+      } elseif {[regexp {^(DFF|SDF)} $master]} {
+        lappend registers $inst
+      }
+    }
+  }
+  return [list $tree_nets $buffers $gates $registers]
+}
+
+proc register_arrivals {registers} {
+  return [lmap inst $registers {arrival $inst CLK}]
+}
+
+proc gated_registers {gate} {
+  lassign [tree_below [output_net $gate]] nets buffers gates registers
+  return $registers
+}
+
+# One delay buffer ahead of an instance's clock input
+proc delay_ahead {inst pin name} {
+  global block delay_master
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $delay_master $name]
+  set location [$inst getLocation]
+  $buffer setLocation [lindex $location 0] [lindex $location 1]
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType CLOCK
+  foreach buffer_iterm [$buffer getITerms] {
+    set mterm [$buffer_iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      $buffer_iterm connect $net
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      $buffer_iterm connect $new_net
+    }
+  }
+  $iterm disconnect
+  $iterm connect $new_net
+}
+
+# Delay buffers ahead of a root until the mean of its registers comes within
+# TRUNK_TOLERANCE_PS of the target
+proc delay_to {inst pin target registers prefix} {
+  set added 0
+  while {$added < 40} {
+    set now [mean [register_arrivals $registers]]
+    if {$now >= $target - $::env(TRUNK_TOLERANCE_PS)} {
+      break
+    }
+    delay_ahead $inst $pin ${prefix}_$added
+    estimate_parasitics -placement
+    incr added
+  }
+  return $added
+}
+
+set scale [$block getDbUnitsPerMicron]
+set region_names {south middle north}
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# A gate moves up its region's tree to the net whose arrival, plus the
+# gate's own delay to its registers, best meets the mean of the region's
+# plain registers. Nearness counts too, since the move adds wire.
+foreach name $region_names {
+  set root [$block findInst clk_region_$name]
+  lassign [tree_below [output_net $root]] nets buffers gates registers
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set plain [mean [register_arrivals $registers]]
+  set candidates [list [list [output_net $root] [arrival $root Y] [$root getLocation]]]
+  foreach buffer $buffers {
+    lappend candidates [list [output_net $buffer] [arrival $buffer Y] [$buffer getLocation]]
+  }
+  foreach gate $gates {
+    set gated [gated_registers $gate]
+    set own [expr {[mean [register_arrivals $gated]] - [arrival $gate CLK]}]
+    set wanted [expr {$plain - $own}]
+    lassign [$gate getLocation] gate_x gate_y
+    set best {}
+    foreach candidate $candidates {
+      lassign $candidate net net_arrival location
+      set distance [expr {(abs([lindex $location 0] - $gate_x) + abs([lindex $location 1] - $gate_y)) / double($scale)}]
+      set cost [expr {abs($net_arrival - $wanted) + $::env(TRUNK_PS_PER_UM) * $distance}]
+      if {$best eq {} || $cost < [lindex $best 1]} {
+        set best [list $net $cost]
+      }
+    }
+    set clock_iterm [$gate findITerm CLK]
+    set before [$clock_iterm getNet]
+    set target [lindex $best 0]
+    if {[$target getName] ne [$before getName]} {
+      $clock_iterm disconnect
+      $clock_iterm connect $target
+    }
+    puts [format "clock_balance: gate %-45s %6.1f ps own, wanted at %6.1f, on %s" \
+      [$gate getName] $own $wanted [$target getName]]
+  }
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+# The latest region sets the target, and the others get delay buffers
+# between their trunk tap and their root.
+set region_registers {}
+set region_means {}
+foreach name $region_names {
+  set root [$block findInst clk_region_$name]
+  lassign [tree_below [output_net $root]] nets buffers gates registers
+  foreach gate $gates {
+    lappend registers {*}[gated_registers $gate]
+  }
+  dict set region_registers $name $registers
+  dict set region_means $name [mean [register_arrivals $registers]]
+}
+# An engine row that already sits late on the trunk raises the target, so
+# that its registers meet the tile's.
+set target 0.0
+dict for {name value} $region_means {
+  set target [expr {max($target, $value)}]
+}
+foreach row {lower upper} {
+  set driver [$block findInst clk_engines_$row]
+  set pins {}
+  foreach iterm [[output_net $driver] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend pins [$iterm getInst]
+    }
+  }
+  dict set engine_rows $row $pins
+  set engine_mean [expr {[mean [lmap engine $pins {arrival $engine clk}]] + $engine_insertion}]
+  puts [format "clock_balance: engines %-5s registers at %6.1f ps before balancing" $row $engine_mean]
+  set target [expr {max($target, $engine_mean)}]
+}
+foreach name $region_names {
+  set root [$block findInst clk_region_$name]
+  set added [delay_to $root A $target [dict get $region_registers $name] clk_delay_$name]
+  puts [format "clock_balance: region %-7s %6.1f ps, %2d delay buffers, now %6.1f ps (target %6.1f)" \
+    $name [dict get $region_means $name] $added \
+    [mean [register_arrivals [dict get $region_registers $name]]] $target]
+}
+
+# ----------------------------------------------------------------------------
+# Engines
+# ----------------------------------------------------------------------------
+# An engine's registers trail its clock pin by the engine's insertion, so
+# its pin is set that much ahead of the tile's registers.
+set all_registers {}
+foreach name $region_names {
+  lappend all_registers {*}[dict get $region_registers $name]
+}
+set tile_mean [mean [register_arrivals $all_registers]]
+set pin_target [expr {$tile_mean - $engine_insertion}]
+foreach row {lower upper} {
+  set driver [$block findInst clk_engines_$row]
+  set pins [dict get $engine_rows $row]
+  set added 0
+  while {$added < 40} {
+    set now [mean [lmap engine $pins {arrival $engine clk}]]
+    if {$now >= $pin_target - $::env(TRUNK_TOLERANCE_PS)} {
+      break
+    }
+    delay_ahead $driver A clk_delay_engines_${row}_$added
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "clock_balance: engines %-5s pins at %6.1f ps after %2d delay buffers (target %6.1f)" \
+    $row $now $added $pin_target]
+}
+detailed_placement {*}$::legalize_args
+estimate_parasitics -placement
