@@ -98,7 +98,10 @@ for inst in landing + output_buffer:
 # ----------------------------------------------------------------------------
 # The engine's abstract covers its core, not its outline, and its M6 supply
 # pins end at the core's edge. The router ran M6 in the uncovered strips and
-# shorted it to those pin ends (R12), so the strips are blocked on M6.
+# shorted it to those pin ends (R12), so the strips are blocked on M6. It then
+# dropped M7 wires onto M6 there, whose via pads broke into the blockage
+# (R14), so the strips are blocked on V6 too.
+cut_layer = block.getDataBase().getTech().findLayer("V6")
 for inst in engines:
     master = inst.getMaster()
     strip_layer = None
@@ -119,9 +122,10 @@ for inst in engines:
             continue
         if mirrored:
             x_low, x_high = master.getWidth() - x_high, master.getWidth() - x_low
-        odb.dbObstruction_create(block, strip_layer, outline.xMin() + x_low, outline.yMin(),
-                                 outline.xMin() + x_high, outline.yMax())
-        print("floorplan: M6 strip     %-40s %8.3f %8.3f"
+        for layer in (strip_layer, cut_layer):
+            odb.dbObstruction_create(block, layer, outline.xMin() + x_low, outline.yMin(),
+                                     outline.xMin() + x_high, outline.yMax())
+        print("floorplan: M6/V6 strip     %-40s %8.3f %8.3f"
               % (inst.getName(), (outline.xMin() + x_low) / scale, (outline.xMin() + x_high) / scale))
 
 # ----------------------------------------------------------------------------
