@@ -128,9 +128,11 @@ tile_GRT_REPAIR     ?= reroute
 engine_PDN_EDGE     ?=
 tile_PDN_EDGE       ?= dat_engine
 # Timing repair on the routed database (flow/eco.tcl) ahead of the final
-# stage, with setup repair too, and a level's own edits
+# stage, with setup repair too, and a level's own edits. Off at the tile for
+# now: its detailed route took the whole tile for a full route (R14), 483,158
+# violations at 40% of the first iteration, and was stopped.
 engine_ECO          ?=
-tile_ECO            ?= 1
+tile_ECO            ?=
 engine_ECO_SETUP    ?=
 tile_ECO_SETUP      ?= 1
 engine_ECO_TCL      ?=
