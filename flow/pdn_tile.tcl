@@ -20,7 +20,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
 # ----------------------------------------------------------------------------
 # Top grid
 # ----------------------------------------------------------------------------
-# M9 straps as wide as a bump pad run under each 50 um bump column, VDD and
+# M9 straps across a bump pad's width run under each 50 um bump column, VDD and
 # VSS in alternate columns, so every M9 strap meets only bumps of its own net.
 set bump_pitch 50.0
 set pad_width  16.0
@@ -33,11 +33,23 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 0.9   -pitch 5.0  -offset 1.0
+# The deck allows M9 no wider than 2 um, so each pad's strap is drawn as
+# three straps of 1.8 um across the pad's width, the middle one under the
+# pad's centre. pdngen dropped every second strap when they stood closer
+# (seven or five across the pad).
 # pdngen takes the offset to the first strap's centre.
-add_pdn_stripe -grid top -layer M9 -width $pad_width -spacing [expr {$bump_pitch - $pad_width}] \
-  -pitch [expr {2 * $bump_pitch}] -offset $m9_offset -starts_with POWER
+set m9_strips 3
+set m9_width  1.8
+set m9_step   [expr {($pad_width - $m9_width) / ($m9_strips - 1)}]
+for {set strip 0} {$strip < $m9_strips} {incr strip} {
+  set offset [expr {$m9_offset + ($strip - ($m9_strips - 1) / 2) * $m9_step}]
+  add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
+    -pitch [expr {2 * $bump_pitch}] -offset $offset -starts_with POWER
+}
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The default arrays of the rails' via stacks set V6 cuts 34 nm apart, and
+# the deck wants 45 nm (V6.S.1-2-3).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 # The default via arrays above M6 break the deck's cut spacing.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
