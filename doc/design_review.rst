@@ -248,9 +248,12 @@ The passes to GDS found the weaknesses listed below.
        flops arrive between 488.9 and 733.9 ps at SS and the engines' pins
        73 to 142 ps before their mean, and hold misses by 17.2 ps after
        repair. The tree builder's ``-balance_levels`` is obsolete in this
-       OpenROAD (CTS-0132) and changed nothing on R13. A trunk of the
-       project's own is the next step; the ECO stage balances only the port
-       registers.
+       OpenROAD (CTS-0132) and changed nothing on R13. The tile now has a
+       clock trunk of its own (``flow/clock_trunk.tcl``,
+       ``flow/clock_balance.tcl``, R15): on R14's placement it brings the
+       skew at SS from 275 to 90 ps and the engines within 7.4 ps of the
+       registers, and meets every FF limit, but the latest register stands
+       at 641 ps at SS against 500. It is judged to global route only.
    * - I-5
      - With the direct ``rst_n`` term of I-1, ``kv_ready`` and ``q_ready``
        also fed the port logic that counts transfers, so ``rst_n`` reached

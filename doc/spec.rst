@@ -415,7 +415,8 @@ M7 straps join the engines' M6 pins. M8 and M9 carry power from bumps on a
 50 um pitch over the tile. VDD and VSS bumps take alternate columns, so each
 M9 strap under a bump column meets only its own net. The bump grid starts at
 (25, 25) um with VDD in the even columns from the west, and each bump is a
-16 um pad, which is the width of the M9 strap under it.
+16 um pad. The deck allows M9 no wider than 2 um, so three 1.8 um straps
+span each pad's width, the middle one under its centre.
 
 The strap widths and pitches are listed below.
 
@@ -426,7 +427,7 @@ Engine  M5     0.12 um   2.16 um
 Engine  M6     0.288 um  4.32 um   extra pairs over the PV lanes
 Tile    M7     0.544 um  10.8 um   joins the engines' M6 pins
 Tile    M8     1.6 um    5.0 um
-Tile    M9     16 um     100 um    one strap a bump column and net
+Tile    M9     1.8 um    100 um    three straps across a bump's pad
 ======  =====  ========  ========  ===================================
 
 The limit is 3% per rail at 1.25 times the virus power, which is 2.4% at the
