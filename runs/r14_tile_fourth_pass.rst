@@ -33,7 +33,10 @@ and +3.5 ps hold at FF (R13: +19.2, +10.6 and +2.1), and its router ended
 with no violation. Its whole sign-off run on this build (``so-e4``) misses
 hold at FF by 0.36 ps on one endpoint (a PV lane's result register to an
 accumulator file's write data), so this engine is not signed off; so-e2
-and so-e3 passed on R10's and R13's layouts. Up to the
+and so-e3 passed on R10's and R13's layouts. so-e4's other 27 checks pass,
+its ``record`` check among them (its figures within the bounds of so-e2's
+row: +11.9 ps setup, 32.131 mW, 7,974.7 um2 of cells); excerpt in
+``runs/so_e4_engine.txt``. Up to the
 tree, the tile read as R13 did, to the tenth of a picosecond (-203.1 ps
 setup and -121.3 ps hold at SS, 31,117 instances): the obstructions did not
 move the placement. Global routing read slightly worse (-100.4 ps setup and

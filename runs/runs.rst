@@ -40,6 +40,7 @@ R12a   dat_tile    2      global route  -89.8      n/a         -10.5      0     
 R12b   dat_tile    2      GDS, so-t3    -131.05    -3,324      -16.7      0         116    n/a         ``r12_tile_third_pass.rst``
 R13a   dat_engine  2      GDS, so-e3    +19.2      0           +0.5       0         0      7,970       ``r13_rebuild.rst``
 R13b   dat_tile    2      global route  -89.8      n/a         -10.5      0         n/a    n/a         ``r13_rebuild.rst``
+R14e   dat_engine  2      GDS, so-e4    +11.9      0           -0.4       0         0      7,975       ``r14_tile_fourth_pass.rst``
 R14a   dat_tile    2      global route  -100.4     n/a         -10.5      0         n/a    n/a         ``r14_tile_fourth_pass.rst``
 R14b   dat_tile    2      GDS, so-t4    -104.4     -6,537      -11.4      0         26     3,966       ``r14_tile_fourth_pass.rst``
 R15a   dat_tile    2      clock tree    -184.9     n/a         -46.1      n/a       n/a    n/a         ``r15_tile_clock_trunk.rst``
@@ -54,6 +55,8 @@ R13 is the rebuild from an empty build folder: R13a is the engine signed
 off again (so-e3) with so-e2's figures, R13b the tile's global-route stage,
 which reads as R12a's.
 R14 rebuilds both levels again and routes the tile with the engines' edge
-strips blocked on M6, without the ECO stage; R14b is sign-off's whole run
+strips blocked on M6, without the ECO stage; R14e is the engine as rebuilt
+on the replaced machine, which differs from R13 and misses FF hold by
+0.36 ps in its whole run (so-e4); R14b is sign-off's whole run
 (so-t4), hold at FF, cells the tile's own. R15 is the tile's own clock trunk
 on R14's placement, judged to global route only.

@@ -13,7 +13,7 @@ ports and registers in `doc/interface.rst`, and the review findings in
 `doc/design_review.rst`.
 
 ![placed engine of R10: K and V banks dark at the west edge with a gap between the rows, accumulators dark at the south, units coloured](runs/dat_engine.png)
-![placed tile of R11, which R12 keeps: engines light grey, KV registers blue along the engines' north edges, output path orange](runs/dat_tile.png)
+![placed tile of R11, which R12 to R14 keep: engines light grey, KV registers blue along the engines' north edges, output path orange](runs/dat_tile.png)
 
 ## Status
 
@@ -47,9 +47,9 @@ run on R14's engine; and `ci` the rehearsal of `.ci/run` on a clean clone
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Engine sign-off | SIGNOFF PASS | PASS, 27 checks (so-e2); PASS, 28 checks on the rebuild (so-e3) | so-e2, so-e3 |
-| Engine setup at SS | WNS >= 0 at 833 ps | +19.2 ps (func, bist); shift +5.5 ns | so-e2 |
-| Engine hold | >= 0 at SS, TT, FF | +8.3 ps (SS), +6.0 ps (TT), +0.5 ps (FF) | so-e2 |
+| Engine sign-off | SIGNOFF PASS | PASS, 27 checks (so-e2); PASS, 28 checks on the rebuild (so-e3); FAIL on the rebuild of R14 (slack: FF hold), 27 checks pass (so-e4) | so-e2, so-e3, so-e4 |
+| Engine setup at SS | WNS >= 0 at 833 ps | +19.2 ps (func, bist); shift +5.5 ns; R14's rebuild +11.9 ps | so-e2, so-e4 |
+| Engine hold | >= 0 at SS, TT, FF | +8.3 ps (SS), +6.0 ps (TT), +0.5 ps (FF); R14's rebuild -0.36 ps at FF on 1 of 17,023 endpoints | so-e2, so-e4 |
 | Engine clock slew at TT | <= 60 ps | 38.5 ps | so-e2 |
 | Engine skew at port registers | 5% of the period | 19.1 ps port skew, 35.4 ps over all flops | so-e2 |
 | Engine static IR at virus power | <= 0.4% | 0.272% (1.90 mV), maps in `runs/dat_engine_ir_*_so_e2.png` (R07's in `runs/dat_engine_ir_*.png`) | so-e2 |
