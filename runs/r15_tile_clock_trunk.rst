@@ -122,8 +122,12 @@ overflow on the first route                       0                 0
 Setup gains 60 ps at SS. Hold after the second route is 20 ps worse at SS
 and 17 ps worse at FF than with the stock tree, although it was better
 before repair. Repair at this stage left both trees' hold at +10 ps on the
-placement estimate, so the loss comes with the routes; it was not traced
-further in this run.
+placement estimate, so the loss comes with the routes. The worst hold
+paths after the second route start at the engines' outputs and end at the
+tile's status registers in the middle channel (``u_engine2`` to
+``u_bist.engine_idle[2]``, -27.0 ps at FF, and ``u_regs.overflow_in``),
+captured at 357 to 371 ps against the engine pin's 174 ps; they were not
+traced further in this run.
 
 What was not checked
 ====================
