@@ -120,9 +120,11 @@ failed two rules that stock blocks do not break:
 
 The 8 supply shorts are the M1 and M2 rails of the two lowest rows under
 each SRAM (the landing buffers at y 416.07 and 416.34 um, the output buffer
-at 0.81 um). Those rails run the core's whole width in the final database
-(read at (8.9, 416.1) um). Each SRAM stands 0.024 or 0.18 um off the row
-grid, which may be why pdngen did not cut them; this is not fixed yet.
+at 0.81 um). In the grid stage's database every M1 and M2 rail that meets
+an SRAM runs across it (1,592 rail shapes, read by a script over the
+supply wires), while the rails stop at the engines; sign-off reports only
+the two rows at each SRAM's lower edge. Why pdngen cuts the rails at the
+engines and not at the SRAMs is not found yet, and it is not fixed.
 
 ``levels`` failed because the engine's own sign-off run on this machine's
 build (so-e4) had not run yet; ``record`` failed on the stale pending row

@@ -61,7 +61,7 @@ run on R14's engine; and `ci` the rehearsal of `.ci/run` on a clean clone
 | Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.125 - 128 = 0.125 at 2 lanes | so-e2 |
 | Tile function checks | pass | design, bench (12 of 12 runs), coverage 99.8% lines and 99.6% branches, mutants 93.3% and 95% (two survivors, listed below), size (15,709 cells), equivalence, crossings: pass | so-t4 |
 | Tile global route | no overflow | 0 overflowing edges on the first route, R14 and R15 | R14, R15 |
-| Tile detailed route | no violation | 26 router violations after the bound of 11 iterations: 23 on M6 at the engines' edge-strip blockage (via pads to M7), 3 on M2 and M3 near (111, 498) um; 8 supply shorts of SRAM-edge rails (R12: 116) | R14, so-t4 |
+| Tile detailed route | no violation | 26 router violations after the bound of 11 iterations: 23 on M6 at the engines' edge-strip blockage (via pads to M7), 3 on M2 and M3 near (111, 498) um; 8 supply shorts where M1/M2 rails cross the SRAMs, which pdngen leaves uncut at every SRAM (R12: 116) | R14, so-t4 |
 | Tile setup | WNS >= 0 at 833 ps | -104.4 ps at SS on 242 of 10,679 endpoints (u_bist.collar_select to KV slice 2), TT passes; output ports -27.3 ps at SS on 4 of 340 (R12: -131.05); the trunk tree reads -40.4 ps at global route (R15) | so-t4, R15 |
 | Tile hold | >= 0 | -13.1 ps at SS (3 endpoints), -6.6 ps at TT (4), -11.4 ps at FF (6); output hold passes | so-t4 |
 | Tile skew at port registers | 41.7 ps | 49.6 ps at SS (25 of 976 registers over); TT and FF pass | so-t4 |
