@@ -114,6 +114,11 @@ FILL_CELLS     := $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DE
                     FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 SETUP_MARGIN   ?= 5
 HOLD_MARGIN    ?= 10
+# The engine repairs hold to a wider margin: rebuilt on this machine (R14) its
+# flow read +3.5 ps at FF where sign-off read -0.36 ps, and the tile's flat
+# timing reads a block's hold a few ps worse than the block alone.
+engine_HOLD_MARGIN ?= 20
+tile_HOLD_MARGIN   ?= $(HOLD_MARGIN)
 engine_LAYER_ADJUST ?= M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 tile_LAYER_ADJUST   ?= M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 # Global route flags and repair mode of each level (flow/grt.tcl). The tile's
@@ -124,6 +129,10 @@ engine_GRT_ARGS     ?=
 tile_GRT_ARGS       ?= -resistance_aware -critical_nets_percentage 20
 engine_GRT_REPAIR   ?= 1
 tile_GRT_REPAIR     ?= reroute
+# Hold margin of the tile's repair on the placement estimate ahead of its
+# second route (flow/grt.tcl)
+engine_GRT_HOLD_MARGIN ?=
+tile_GRT_HOLD_MARGIN   ?= 40
 # Blocks whose pin-edge rails lose their stacks above M3 (flow/pdn_edge.tcl)
 engine_PDN_EDGE     ?=
 tile_PDN_EDGE       ?= dat_engine
@@ -187,7 +196,7 @@ $(1)-cts: $(1)-place
 	  --inputs $(2)/5_place.odb $(4) flow/cts.tcl flow/timing.tcl flow/setup.tcl $$($(1)_CTS_INPUTS) \
 	  --outputs $(2)/6_cts.odb \
 	  -- env $(3) $(5) $$($(1)_CTS_ENV) CORNERS="SS FF" INPUT_DB=$(2)/5_place.odb SDC=$(4) CTS_BUFFERS="$$(CTS_BUFFERS)" \
-	    SETUP_MARGIN=$$(SETUP_MARGIN) HOLD_MARGIN=$$(HOLD_MARGIN) \
+	    SETUP_MARGIN=$$(SETUP_MARGIN) HOLD_MARGIN=$$($(1)_HOLD_MARGIN) \
 	    OUT_DB=$(2)/6_cts.odb REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/cts.tcl
 
@@ -196,8 +205,8 @@ $(1)-grt: $(1)-cts
 	  --inputs $(2)/6_cts.odb $(4) flow/grt.tcl flow/pdn_edge.tcl flow/timing.tcl flow/setup.tcl \
 	  --outputs $(2)/7_grt.odb \
 	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/6_cts.odb SDC=$(4) \
-	    LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUST)" SETUP_MARGIN=$$(SETUP_MARGIN) HOLD_MARGIN=$$(HOLD_MARGIN) \
-	    GRT_ARGS="$$($(1)_GRT_ARGS)" GRT_REPAIR="$$($(1)_GRT_REPAIR)" PDN_EDGE_MASTERS="$$($(1)_PDN_EDGE)" \
+	    LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUST)" SETUP_MARGIN=$$(SETUP_MARGIN) HOLD_MARGIN=$$($(1)_HOLD_MARGIN) \
+	    GRT_ARGS="$$($(1)_GRT_ARGS)" GRT_REPAIR="$$($(1)_GRT_REPAIR)" $$(if $$($(1)_GRT_HOLD_MARGIN),GRT_HOLD_MARGIN=$$($(1)_GRT_HOLD_MARGIN)) PDN_EDGE_MASTERS="$$($(1)_PDN_EDGE)" \
 	    OUT_DB=$(2)/7_grt.odb REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/grt.tcl
 
@@ -219,7 +228,7 @@ $(1)-eco: $(1)-route
 	    $$($(1)_ECO_TCL) \
 	  --outputs $(2)/8_eco.odb \
 	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/8_route.odb SDC=$(4) \
-	    FILL_CELLS="$$(FILL_CELLS)" SETUP_MARGIN=$$(SETUP_MARGIN) HOLD_MARGIN=$$(HOLD_MARGIN) \
+	    FILL_CELLS="$$(FILL_CELLS)" SETUP_MARGIN=$$(SETUP_MARGIN) HOLD_MARGIN=$$($(1)_HOLD_MARGIN) \
 	    LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUST)" ECO_SETUP="$$($(1)_ECO_SETUP)" ECO_TCL="$$($(1)_ECO_TCL)" \
 	    ECO_HOLD="$$($(1)_ECO_HOLD)" $$(HOLD_BATCH) ROUTE_END_ITERATION="$$($(1)_ROUTE_END_ITER)" \
 	    ROUTE_THREADS="$$($(1)_ROUTE_THREADS)" ECO_STRAP_UM=$$(ECO_STRAP_UM) ECO_SPAN_UM=$$(ECO_SPAN_UM) \
@@ -266,9 +275,11 @@ engine-views: $(addprefix engine-views-,$(CORNERS)) engine-insertion
 .PHONY: engine-insertion
 engine-insertion: engine-final
 	@$(STAMP) --stamp $(ENGINE)/insertion.sha256 --log $(ENGINE)/logs/insertion.log \
-	  --inputs $(ENGINE)/6_final.odb $(ENGINE_SDC) scripts/clock_tree.tcl $(KIT_RAM) $(KIT_REGFILE) \
+	  --inputs $(ENGINE)/6_final.odb $(ENGINE)/reports/9_final.spef $(ENGINE_SDC) scripts/clock_tree.tcl \
+	    $(KIT_RAM) $(KIT_REGFILE) \
 	  --outputs $(ENGINE)/clock_tree_SS.txt \
 	  -- env TREE_LEVEL=dat_engine TREE_CORNER=SS TREE_DB=$(ENGINE)/6_final.odb TREE_SDC=$(ENGINE_SDC) \
+	    TREE_SPEF=$(ENGINE)/reports/9_final.spef \
 	    TREE_MACRO_LIBS="$(KIT_RAM) $(KIT_REGFILE)" TREE_SUMMARY=$(ENGINE)/clock_tree_SS.txt \
 	    $(OPENROAD) -no_init -exit scripts/clock_tree.tcl
 engine-views-%: engine-final

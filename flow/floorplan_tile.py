@@ -83,15 +83,18 @@ fp.place_macro(design, output_buffer[0], margin + core_width - buffer_width,
 # Keep-outs and rows
 # ----------------------------------------------------------------------------
 # Rows under an engine are removed, since the engine brings its own. The
-# SRAMs get a hard halo.
+# SRAMs get a hard halo, and their rows go too: pdngen runs the followpins
+# along every row and drew them across the SRAMs where rows remained (R14).
 halo = float(os.environ["MACRO_HALO"])
 for inst in engines:
     x1, y1, x2, y2 = fp.macro_box(block, inst)
     fp.trim_rows(block, (x1, y1, x2, y2))
 for inst in landing + output_buffer:
     x1, y1, x2, y2 = fp.macro_box(block, inst)
-    fp.blockage(block, (max(x1 - halo, 0), max(y1 - halo, 0),
-                        min(x2 + halo, die_width), min(y2 + halo, die_height)))
+    keep_out = (max(x1 - halo, 0), max(y1 - halo, 0),
+                min(x2 + halo, die_width), min(y2 + halo, die_height))
+    fp.trim_rows(block, keep_out)
+    fp.blockage(block, keep_out)
 
 # ----------------------------------------------------------------------------
 # Engine edge strips

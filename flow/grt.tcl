@@ -73,8 +73,14 @@ if {[info exists ::env(GRT_REPAIR)] && $::env(GRT_REPAIR) eq "reroute"} {
   # tree left the first report line of 1,060 endpoints unchanged for about
   # 10 minutes. Hold paths are short; the ECO stage judges them again on
   # extracted wires.
+  # GRT_HOLD_MARGIN adds what the routes take from the estimate: R15's
+  # repair left +10 ps on it and the second route read -22 to -27 ps.
   estimate_parasitics -placement
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_args]} message]} {
+  set hold_margin $::env(HOLD_MARGIN)
+  if {[info exists ::env(GRT_HOLD_MARGIN)] && $::env(GRT_HOLD_MARGIN) ne ""} {
+    set hold_margin $::env(GRT_HOLD_MARGIN)
+  }
+  if {[catch {repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_args]} message]} {
     puts "grt: NOTE hold repair stopped early: $message"
   }
   detailed_placement {*}$::legalize_args
