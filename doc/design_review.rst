@@ -290,8 +290,11 @@ The passes to GDS found the weaknesses listed below.
        starting at 1, failed most bench runs of the unchanged design (OVF
        read 0xF, a BIST start was answered BUSY, two runs hung). The
        specification sets no minimum reset length.
-     - Open. The specification should state the minimum reset pulse, or
-       the reset synchronizers should stretch a short pulse.
+     - Specified (section 5 of the specification): at power-up both resets
+       are held low for at least three ``ring_clk`` periods with both
+       clocks running, as the bench's start-up does. Later core resets of
+       any length are exercised by the bench's ring run (pulses of 0.3 to
+       8 ns around an access).
    * - I-10
      - On R11's routed tile, the nets that cross an engine lay on M2 and M3
        (1,034 nets with more than 100 um on M2 to M4, up to 260 um of M3

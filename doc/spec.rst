@@ -318,6 +318,11 @@ logic counts transfers with the ready gated by the synchronizer alone, so
 that ``rst_n`` reaches no flop's data input except through a synchronizer. The reset of one domain
 alone and the ring crossing are specified in the interface document.
 
+At power-up, ``rst_n`` and ``ring_rst_n`` must both be held low for at least
+three ``ring_clk`` periods (30 ns) while both clocks run, because several
+registers reach their reset state only through others that reset first.
+After that first reset, a ``rst_n`` pulse of any length resets the core.
+
 6. Floorplan
 ============
 
