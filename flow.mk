@@ -114,10 +114,7 @@ FILL_CELLS     := $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DE
                     FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 SETUP_MARGIN   ?= 5
 HOLD_MARGIN    ?= 10
-# The engine repairs hold to a wider margin: rebuilt on this machine (R14) its
-# flow read +3.5 ps at FF where sign-off read -0.36 ps, and the tile's flat
-# timing reads a block's hold a few ps worse than the block alone.
-engine_HOLD_MARGIN ?= 20
+engine_HOLD_MARGIN ?= $(HOLD_MARGIN)
 tile_HOLD_MARGIN   ?= $(HOLD_MARGIN)
 engine_LAYER_ADJUST ?= M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 tile_LAYER_ADJUST   ?= M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1
@@ -129,9 +126,12 @@ engine_GRT_ARGS     ?=
 tile_GRT_ARGS       ?= -resistance_aware -critical_nets_percentage 20
 engine_GRT_REPAIR   ?= 1
 tile_GRT_REPAIR     ?= reroute
-# Hold margin of the tile's repair on the placement estimate ahead of its
-# second route (flow/grt.tcl)
-engine_GRT_HOLD_MARGIN ?=
+# Hold margin of the repair at global route (flow/grt.tcl). The engine's
+# adds the 4 ps by which so-e4 read FF hold below its flow (R14); a 20 ps
+# margin from the tree stage on added 11,838 hold buffers and overflowed the
+# global route (R16). The tile's repair on the placement estimate ahead of
+# its second route adds what the routes took from it in R15 (33 to 37 ps).
+engine_GRT_HOLD_MARGIN ?= 14
 tile_GRT_HOLD_MARGIN   ?= 40
 # Blocks whose pin-edge rails lose their stacks above M3 (flow/pdn_edge.tcl)
 engine_PDN_EDGE     ?=

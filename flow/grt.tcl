@@ -61,6 +61,11 @@ foreach line [corner_slacks] {
 # of 65535) at its first setup iteration.
 # GRT_REPAIR = reroute repairs on the global routes' parasitics without the
 # incremental router, legalizes, and routes every net again.
+# GRT_HOLD_MARGIN, where set, replaces HOLD_MARGIN at this stage.
+set hold_margin $::env(HOLD_MARGIN)
+if {[info exists ::env(GRT_HOLD_MARGIN)] && $::env(GRT_HOLD_MARGIN) ne ""} {
+  set hold_margin $::env(GRT_HOLD_MARGIN)
+}
 if {[info exists ::env(GRT_REPAIR)] && $::env(GRT_REPAIR) eq "reroute"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
@@ -73,13 +78,7 @@ if {[info exists ::env(GRT_REPAIR)] && $::env(GRT_REPAIR) eq "reroute"} {
   # tree left the first report line of 1,060 endpoints unchanged for about
   # 10 minutes. Hold paths are short; the ECO stage judges them again on
   # extracted wires.
-  # GRT_HOLD_MARGIN adds what the routes take from the estimate: R15's
-  # repair left +10 ps on it and the second route read -22 to -27 ps.
   estimate_parasitics -placement
-  set hold_margin $::env(HOLD_MARGIN)
-  if {[info exists ::env(GRT_HOLD_MARGIN)] && $::env(GRT_HOLD_MARGIN) ne ""} {
-    set hold_margin $::env(GRT_HOLD_MARGIN)
-  }
   if {[catch {repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_args]} message]} {
     puts "grt: NOTE hold repair stopped early: $message"
   }
@@ -94,7 +93,7 @@ if {[info exists ::env(GRT_REPAIR)] && $::env(GRT_REPAIR) eq "reroute"} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_args]} message]} {
+  if {[catch {repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_args]} message]} {
     puts "grt: NOTE hold repair stopped early: $message"
   }
   detailed_placement {*}$::legalize_args
