@@ -78,6 +78,23 @@ xprop-faults: engine-final tile-final
 	  --out build/checks/xprop_faults/engine_filling --expect-unknown u_engine0.mbist_idle
 
 # ============================================================================
+# Equivalent mutants
+# ============================================================================
+# Two mutants of the tile's draw, last_parity in release_select and rest[16]
+# of the norm unit, are proved to change no output. Each proof has a twin
+# that must end in FAIL, which its expect option turns into a clean exit.
+SBY           ?= sby
+MUTANT_PROOFS := build/checks/mutant_proofs
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	@mkdir -p $(MUTANT_PROOFS)
+	python3 tests/mutants/norm_mutant.py --mutation hold --out $(MUTANT_PROOFS)/norm_hold.sv
+	python3 tests/mutants/norm_mutant.py --mutation step --out $(MUTANT_PROOFS)/norm_step.sv
+	$(SBY) -f -j 2 --prefix $(MUTANT_PROOFS)/control tests/mutants/control.sby
+	$(SBY) -f -j 2 --prefix $(MUTANT_PROOFS)/norm tests/mutants/norm.sby
+
+# ============================================================================
 # Scan shift
 # ============================================================================
 .PHONY: scan-shift scan-shift-engine scan-shift-tile scan-shift-faults
@@ -157,7 +174,7 @@ power-ratio-faults:
 # ============================================================================
 # Every level is built to GDS first. A failing step does not stop the others,
 # and the target fails at the end if any of them failed.
-OWN_CHECKS := xprop scan-shift clock-tree flat-timing power-ratio
+OWN_CHECKS := xprop scan-shift clock-tree flat-timing power-ratio mutant-proofs
 
 .PHONY: signoff
 signoff: engine-views tile-final
