@@ -124,13 +124,16 @@ tile_LAYER_ADJUST   ?= M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 # (R11), so the tile repairs on the first routes and routes again.
 engine_GRT_ARGS     ?=
 tile_GRT_ARGS       ?= -resistance_aware -critical_nets_percentage 20
-engine_GRT_REPAIR   ?= 1
+# The engine too repairs hold on the placement estimate and routes again:
+# its incremental repair on the global routes, at a 14 ps hold margin, had
+# not finished 2,555 endpoints after 12 minutes (R16).
+engine_GRT_REPAIR   ?= reroute
 tile_GRT_REPAIR     ?= reroute
-# Hold margin of the repair at global route (flow/grt.tcl). The engine's
-# adds the 4 ps by which so-e4 read FF hold below its flow (R14); a 20 ps
-# margin from the tree stage on added 11,838 hold buffers and overflowed the
-# global route (R16). The tile's repair on the placement estimate ahead of
-# its second route adds what the routes took from it in R15 (33 to 37 ps).
+# Hold margin of the repair ahead of the second route (flow/grt.tcl). The
+# engine's adds the 4 ps by which so-e4 read FF hold below its flow (R14); a
+# 20 ps margin from the tree stage on added 11,838 hold buffers and
+# overflowed the global route (R16). The tile's adds what the routes took
+# from the estimate in R15 (33 to 37 ps).
 engine_GRT_HOLD_MARGIN ?= 14
 tile_GRT_HOLD_MARGIN   ?= 40
 # Blocks whose pin-edge rails lose their stacks above M3 (flow/pdn_edge.tcl)
