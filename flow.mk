@@ -124,17 +124,18 @@ tile_LAYER_ADJUST   ?= M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 # (R11), so the tile repairs on the first routes and routes again.
 engine_GRT_ARGS     ?=
 tile_GRT_ARGS       ?= -resistance_aware -critical_nets_percentage 20
-# The engine too repairs hold on the placement estimate and routes again:
-# its incremental repair on the global routes, at a 14 ps hold margin, had
-# not finished 2,555 endpoints after 12 minutes (R16).
-engine_GRT_REPAIR   ?= reroute
+# The engine keeps its stage margins of R14. Wider hold margins crowded it
+# (R16): from the tree stage at 20 ps, 11,838 hold buffers and an
+# overflowing first route; at 14 ps on the global routes, 2,555 endpoints
+# unfinished after 12 minutes of incremental repair; at 14 ps on the
+# placement estimate, 2,979 more buffers, 11% more wire after legalization
+# and a second route still unfinished after 18 minutes.
+engine_GRT_REPAIR   ?= 1
 tile_GRT_REPAIR     ?= reroute
-# Hold margin of the repair ahead of the second route (flow/grt.tcl). The
-# engine's adds the 4 ps by which so-e4 read FF hold below its flow (R14); a
-# 20 ps margin from the tree stage on added 11,838 hold buffers and
-# overflowed the global route (R16). The tile's adds what the routes took
-# from the estimate in R15 (33 to 37 ps).
-engine_GRT_HOLD_MARGIN ?= 14
+# Hold margin of the tile's repair on the placement estimate ahead of its
+# second route (flow/grt.tcl): R15's repair left +10 ps on the estimate and
+# the second route read -22 to -27 ps.
+engine_GRT_HOLD_MARGIN ?=
 tile_GRT_HOLD_MARGIN   ?= 40
 # Blocks whose pin-edge rails lose their stacks above M3 (flow/pdn_edge.tcl)
 engine_PDN_EDGE     ?=
