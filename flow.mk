@@ -163,8 +163,11 @@ ECO_PORT_BUFFER     := BUFx4_ASAP7_75t_L
 # (flow/hold_batch.tcl), with a BUFx2 credited 11 ps at FF and charged 30 ps
 # at SS (R11's hold buffers: 12 to 15 ps at FF, up to 62 ps at SS behind a
 # slow input)
-engine_ECO_HOLD     ?=
+engine_ECO_HOLD     ?= separate
 tile_ECO_HOLD       ?= batch
+# The ECO's hold margin, where it differs from the level's
+engine_ECO_HOLD_MARGIN ?= 8
+tile_ECO_HOLD_MARGIN   ?=
 HOLD_BATCH          := HOLD_BATCH_CELL=BUFx2_ASAP7_75t_R HOLD_BATCH_STEP=11 HOLD_BATCH_COST=30
 # The tile's tree builder settings (flow/cts.tcl). The builder's -balance_levels
 # is obsolete in this OpenROAD (CTS-0132) and left R13's tree as R11's.
@@ -232,12 +235,13 @@ $(1)-eco: $(1)-route
 	    $$($(1)_ECO_TCL) \
 	  --outputs $(2)/8_eco.odb \
 	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/8_route.odb SDC=$(4) \
-	    FILL_CELLS="$$(FILL_CELLS)" SETUP_MARGIN=$$(SETUP_MARGIN) HOLD_MARGIN=$$($(1)_HOLD_MARGIN) \
+	    FILL_CELLS="$$(FILL_CELLS)" SETUP_MARGIN=$$(SETUP_MARGIN) \
+	    HOLD_MARGIN=$$(or $$($(1)_ECO_HOLD_MARGIN),$$($(1)_HOLD_MARGIN)) \
 	    LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUST)" ECO_SETUP="$$($(1)_ECO_SETUP)" ECO_TCL="$$($(1)_ECO_TCL)" \
 	    ECO_HOLD="$$($(1)_ECO_HOLD)" $$(HOLD_BATCH) ROUTE_END_ITERATION="$$($(1)_ROUTE_END_ITER)" \
 	    ROUTE_THREADS="$$($(1)_ROUTE_THREADS)" ECO_STRAP_UM=$$(ECO_STRAP_UM) ECO_SPAN_UM=$$(ECO_SPAN_UM) \
 	    ECO_PORT_EARLY_PS=$$(ECO_PORT_EARLY_PS) ECO_PORT_DELAY_PS=$$(ECO_PORT_DELAY_PS) \
-	    ECO_PORT_BUFFER=$$(ECO_PORT_BUFFER) \
+	    ECO_PORT_BUFFER=$$(ECO_PORT_BUFFER) ECO_OPENROAD=$$(OPENROAD) \
 	    OUT_DB=$(2)/8_eco.odb REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/eco.tcl
 

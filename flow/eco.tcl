@@ -11,16 +11,35 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # ----------------------------------------------------------------------------
 # Timing on the extracted routes
 # ----------------------------------------------------------------------------
-# As in final.tcl: the SDC is read on the extracted wires, then the loads
-# are extracted again.
+# Extraction drops the router's patches from the wires that it reads, and a
+# detailed route after it started with 497,079 violations on the engine
+# (R16). With ECO_HOLD = separate, the hold buffers are picked in a session
+# of its own (ECO_PICK_OUT), which lists their load pins, and this session
+# inserts them on the unextracted wires.
+set separate [expr {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "separate"
+                    && ![info exists ::env(ECO_PICK_OUT)]}]
 source flow/extract.tcl
-extract_routed $reports/8_eco_before.spef
-set ::parasitics_ready 1
-source flow/timing.tcl
-extract_routed $reports/8_eco_before.spef
-set before [corner_slacks]
-foreach line $before {
-  puts "eco: before $line"
+if {$separate} {
+  set picks $reports/8_eco_hold_loads.txt
+  file delete $picks
+  exec env ECO_PICK_OUT=$picks $::env(ECO_OPENROAD) -exit flow/eco.tcl >@ stdout 2>@ stderr
+  if {![file exists $picks]} {
+    error "eco: the pick session wrote no $picks"
+  }
+  set channel [open $reports/8_eco_before.rpt]
+  set before [split [string trim [read $channel]] "\n"]
+  close $channel
+} else {
+  # As in final.tcl: the SDC is read on the extracted wires, then the loads
+  # are extracted again.
+  extract_routed $reports/8_eco_before.spef
+  set ::parasitics_ready 1
+  source flow/timing.tcl
+  extract_routed $reports/8_eco_before.spef
+  set before [corner_slacks]
+  foreach line $before {
+    puts "eco: before $line"
+  }
 }
 
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
@@ -35,6 +54,23 @@ if {[info exists ::env(HEADROOM_LAYER)]} {
 }
 
 # ----------------------------------------------------------------------------
+# Hold picks in a session of their own
+# ----------------------------------------------------------------------------
+if {[info exists ::env(ECO_PICK_OUT)]} {
+  source flow/hold_batch.tcl
+  set channel [open $reports/8_eco_before.rpt w]
+  puts $channel [join $before "\n"]
+  close $channel
+  set channel [open $::env(ECO_PICK_OUT) w]
+  foreach load $::hold_batch_loads {
+    puts $channel $load
+  }
+  close $channel
+  puts "eco: [llength $::hold_batch_loads] hold buffers listed in $::env(ECO_PICK_OUT)"
+  exit
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Cells that repair adds or legalization moves lose their nets' wires, so
@@ -45,24 +81,65 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-# ECO_TCL, where set, edits the database first (a level's own clock edits);
-# it lists in ::eco_nets the nets whose wires it invalidates.
 set ::eco_nets {}
-if {[info exists ::env(ECO_TCL)] && $::env(ECO_TCL) ne ""} {
-  source $::env(ECO_TCL)
-}
-# ECO_SETUP repairs setup before hold.
-if {[info exists ::env(ECO_SETUP)] && [string is true -strict $::env(ECO_SETUP)]} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-}
-# ECO_HOLD = batch inserts hold buffers by flow/hold_batch.tcl instead of
-# the resizer's hold repair.
-if {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "batch"} {
+if {$separate} {
+  # The replay has no timing, so a level's own edits and setup repair,
+  # which need it, are not run.
+  foreach name {ECO_TCL ECO_SETUP} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+      error "eco: $name is not run with ECO_HOLD = separate"
+    }
+  }
+  set ::hold_batch_procs_only 1
   source flow/hold_batch.tcl
-} elseif {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_args]} message]} {
-  puts "eco: NOTE hold repair stopped early: $message"
+  set channel [open $picks]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line inst_name mterm_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm $mterm_name]] eq "NULL"} {
+      error "eco: listed load $inst_name/$mterm_name not found"
+    }
+    hold_batch_buffer $iterm
+  }
+  close $channel
+  puts "eco: [llength $::hold_batch_loads] hold buffers inserted from $picks"
+} else {
+  # ECO_TCL, where set, edits the database first (a level's own clock
+  # edits); it lists in ::eco_nets the nets whose wires it invalidates.
+  if {[info exists ::env(ECO_TCL)] && $::env(ECO_TCL) ne ""} {
+    source $::env(ECO_TCL)
+  }
+  # ECO_SETUP repairs setup before hold.
+  if {[info exists ::env(ECO_SETUP)] && [string is true -strict $::env(ECO_SETUP)]} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+  }
+  # ECO_HOLD = batch inserts hold buffers by flow/hold_batch.tcl instead of
+  # the resizer's hold repair.
+  if {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "batch"} {
+    source flow/hold_batch.tcl
+  } elseif {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_args]} message]} {
+    puts "eco: NOTE hold repair stopped early: $message"
+  }
+}
+# Cells that neither repair nor the level's edits touched are locked while
+# the new ones are legalized, so that their wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 detailed_placement {*}$::legalize_args
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $locked] cells held in place during legalization"
 
 set touched {}
 foreach inst [$block getInsts] {

@@ -25,6 +25,7 @@ proc hold_batch_buffer {iterm} {
   set net [odb::dbNet_create $block net_$name]
   $net setSigType SIGNAL
   set load [$iterm getInst]
+  lappend ::hold_batch_loads [list [$load getName] [[$iterm getMTerm] getName]]
   $buffer setLocation {*}[$load getLocation]
   $buffer setPlacementStatus PLACED
   set old [$iterm getNet]
@@ -82,16 +83,21 @@ $inserted buffers, $capped capped by setup, $skipped left alone"
   return $inserted
 }
 
-set cell [get_lib_cells */$::env(HOLD_BATCH_CELL)]
-if {[llength $cell] == 0} {
-  error "hold_batch: no cell $::env(HOLD_BATCH_CELL)"
-}
-set cell [lindex $cell 0]
+# With ::hold_batch_procs_only set, only the procedures are defined.
 set ::hold_batch_master [[ord::get_db] findMaster $::env(HOLD_BATCH_CELL)]
 if {$::hold_batch_master eq "NULL"} {
   error "hold_batch: no master $::env(HOLD_BATCH_CELL)"
 }
 set ::hold_batch_count 0
+set ::hold_batch_loads {}
+if {[info exists ::hold_batch_procs_only]} {
+  return
+}
+set cell [get_lib_cells */$::env(HOLD_BATCH_CELL)]
+if {[llength $cell] == 0} {
+  error "hold_batch: no cell $::env(HOLD_BATCH_CELL)"
+}
+set cell [lindex $cell 0]
 for {set round 1} {$round <= 3} {incr round} {
   if {[hold_batch_round $round $::env(HOLD_MARGIN) $cell $::env(HOLD_BATCH_STEP) \
         $::env(HOLD_BATCH_COST)] == 0} {

@@ -11,7 +11,8 @@
 # spacing, 44 shorts, 4 end-of-line, at the four engines' pin edges).
 #
 # The rails concerned are the first outside each pin edge (0.09 to 0.18 um
-# from it). On those rails the stack is cut above M3, and its M3 pad is stretched to
+# from it). On those rails the stack is cut above M3, and its M3 pad (or, in
+# a grid with a cut pitch, its M2-to-M3 via's outline) is stretched to
 # the same net's stack on the next rail away from the block (0.54 um on), so
 # that the edge rail stays joined to the M7 strap through that stack.
 set edge_masters $::env(PDN_EDGE_MASTERS)
@@ -78,6 +79,8 @@ foreach net_name {VDD VSS} {
         if {[lindex $kind 0] eq "via"} {
           if {[lindex $kind 1] in {M3 M4 M5 M6}} {
             lappend doomed $box
+          } elseif {[lindex $kind 1] eq "M2" && [lindex $kind 2] eq "M3"} {
+            lappend pads [list $box $direction]
           }
         } elseif {[lindex $kind 1] in {M4 M5 M6}} {
           lappend doomed $box
@@ -109,7 +112,11 @@ foreach net_name {VDD VSS} {
       } else {
         set y0 [expr {$y0 - $pitch}]
       }
-      odb::dbSBox_destroy $box
+      # A grid with a cut pitch has no M3 pad, only the M2-to-M3 via, which
+      # stays; the bridge is drawn from its outline.
+      if {![$box isVia]} {
+        odb::dbSBox_destroy $box
+      }
       odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M3] $x0 $y0 $x1 $y1 STRIPE
       incr bridged
     }
