@@ -141,10 +141,12 @@ tile_GRT_HOLD_MARGIN   ?= 40
 engine_PDN_EDGE     ?=
 tile_PDN_EDGE       ?= dat_engine
 # Timing repair on the routed database (flow/eco.tcl) ahead of the final
-# stage, with setup repair too, and a level's own edits. Off at the tile for
-# now: its detailed route took the whole tile for a full route (R14), 483,158
-# violations at 40% of the first iteration, and was stopped.
-engine_ECO          ?=
+# stage, with setup repair too, and a level's own edits. The engine's takes
+# hold buffers only, picked in a session of its own (R16: 61 buffers, routed
+# clean, FF hold +3.5 to +8.1 ps). Off at the tile: its detailed route after
+# extraction in the same session took the whole tile (R14), and its clock
+# edits and setup repair need timing in the routing session.
+engine_ECO          ?= 1
 tile_ECO            ?=
 engine_ECO_SETUP    ?=
 tile_ECO_SETUP      ?= 1

@@ -192,6 +192,11 @@ check_antennas -report_file $reports/8_eco_antenna.rpt
 write_db $::env(OUT_DB)
 
 extract_routed $reports/8_eco_after.spef
+if {$separate} {
+  set ::parasitics_ready 1
+  source flow/timing.tcl
+  extract_routed $reports/8_eco_after.spef
+}
 set summary [open $reports/8_eco_summary.rpt w]
 foreach line $before {
   puts $summary "before $line"
