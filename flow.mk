@@ -141,17 +141,17 @@ tile_GRT_HOLD_MARGIN   ?= 40
 engine_PDN_EDGE     ?=
 tile_PDN_EDGE       ?= dat_engine
 # Timing repair on the routed database (flow/eco.tcl) ahead of the final
-# stage, with setup repair too, and a level's own edits. The engine's takes
-# hold buffers only, picked in a session of its own (R16: 61 buffers, routed
-# clean, FF hold +3.5 to +8.1 ps). Off at the tile: its detailed route after
-# extraction in the same session took the whole tile (R14), and its clock
-# edits and setup repair need timing in the routing session.
+# stage, hold buffers only, picked in a session of its own (R16 engine: 61
+# buffers, routed clean, FF hold +3.5 to +8.1 ps). The tile's is set up the
+# same way but not yet run, so it stays off. Its setup repair and own clock
+# edits (flow/eco_tile.tcl, for the stock tree) need timing in the routing
+# session, where extraction breaks the wires for the router (R14).
 engine_ECO          ?= 1
 tile_ECO            ?=
 engine_ECO_SETUP    ?=
-tile_ECO_SETUP      ?= 1
+tile_ECO_SETUP      ?=
 engine_ECO_TCL      ?=
-tile_ECO_TCL        ?= flow/eco_tile.tcl
+tile_ECO_TCL        ?=
 # Strong drivers of clock nets that span ECO_SPAN_UM and stand farther than
 # ECO_STRAP_UM from an M7 strap move beside one (flow/eco_tile.tcl)
 ECO_STRAP_UM        := 2.5
@@ -166,7 +166,7 @@ ECO_PORT_BUFFER     := BUFx4_ASAP7_75t_L
 # at SS (R11's hold buffers: 12 to 15 ps at FF, up to 62 ps at SS behind a
 # slow input)
 engine_ECO_HOLD     ?= separate
-tile_ECO_HOLD       ?= batch
+tile_ECO_HOLD       ?= separate
 # The ECO's hold margin, where it differs from the level's
 engine_ECO_HOLD_MARGIN ?= 8
 tile_ECO_HOLD_MARGIN   ?=

@@ -1,0 +1,124 @@
+.. ===========================================================================
+.. r16_rebuild.rst : both levels with the trunk, the engine's hold ECO
+.. ===========================================================================
+
+=========================================
+R16 Engine hold ECO and the tile's trunk
+=========================================
+
+R16 builds both levels with the flow as landed after R15: the tile's own
+clock trunk, the engines' edge strips blocked on M6 and V6, the split M9
+straps and the V6 cut pitch of the grid. It adds the fixes below, found on
+the way, and a hold ECO on the routed engine. Stages ran at 8 threads, the
+tile's detailed route at 14. ``signoff run`` on the engine is ``so-e5`` and
+on the tile ``so-t5``, both with ``--record``.
+
+1 Changes
+=========
+
+* The rows under the tile's SRAMs and their halo are removed. pdngen draws
+  the followpins along the rows, and rows kept under the landing and
+  output-buffer SRAMs (blocked for placement only) gave R14's 1,592 M1 and
+  M2 rail shapes across them and its 8 supply shorts. The grid stage now
+  leaves no rail shape over an SRAM, and both nets connect (PSM-0040).
+* With the V6 cut pitch, the grid's stacks have no M3 pad, so
+  ``flow/pdn_edge.tcl`` found nothing to bridge at the engines' pin edges
+  and stopped the tile's global route. It now bridges from the remaining
+  M2-to-M3 via (104 bridges, 624 stack shapes removed).
+* The tile's trunk balances the engines by their insertion on the engine's
+  extracted wires (231.6 ps at SS), not on the placement estimate
+  (248.3 ps).
+* The tile's hold repair on the placement estimate ahead of its second
+  route takes a 40 ps margin, since R15 lost 33 to 37 ps from the estimate
+  to the routes.
+* The engine gets a hold ECO on its routed database (section 2).
+
+2 Engine
+========
+
+Wider hold margins in the engine's stages were tried first, each on the
+routed R14 flow and each stopped:
+
+==============================================  ==========================================
+Trial                                           Outcome
+==============================================  ==========================================
+20 ps from the tree stage on                    11,838 hold buffers at the tree (5,278 at
+                                                10 ps), first global route overflowing
+14 ps, incremental repair on the global routes  2,555 endpoints, not finished in 12 minutes
+14 ps on the placement estimate, route again    2,979 more buffers, 11% more wire after
+                                                legalization, second route not finished
+                                                after 18 minutes
+==============================================  ==========================================
+
+With R14's margins the engine came out as R14's: its global-route database
+had the same content, so the route stage was not run again, and its final
+stage read +11.9 ps setup at SS and +3.5 ps hold at FF, as before.
+
+The last picoseconds are taken by an ECO on the routed database
+(``flow/eco.tcl``, ``engine_ECO``). Its first trial inserted 61 hold
+buffers, but the detailed route afterwards met 497,079 violations at 30% of
+its first pass. The same route on the unchanged database, without the ECO's
+extraction or edits, had none at 60%. Extraction drops the router's patches
+from the wires that it reads, as the final stage's comment already says, so
+every net it had read looked broken to the router. The ECO now picks its
+hold buffers in a session of its own on the extracted wires
+(``ECO_HOLD = separate``), lists their load pins, and inserts them in a
+session that never extracts. Unchanged cells are locked while the new ones
+are legalized.
+
+========================================  ==============  ==============
+Engine, flow's final stage                Before ECO      After ECO
+========================================  ==============  ==============
+setup WNS at SS                           +11.9 ps        +11.9 ps
+hold WNS at SS / FF                       +9.4 / +3.5 ps  +18.7 / +8.1 ps
+hold buffers added                        n/a             61 on 59 endpoints
+router violations                         0               0 (5 passes)
+ECO stage time                            n/a             24 minutes
+========================================  ==============  ==============
+
+The engine's timing views changed only in their last digits (for example
+-42.95547 to -42.95548 ps) and in the area (14,400.554 to 14,405.021 um2);
+the LEF and the insertion delay are unchanged. The tile of this record was
+placed against the views before the ECO, so a rebuild from the committed
+flow, whose stamps read the views' content, places the tile again.
+
+3 Tile to route
+===============
+
+The trunk balanced the three bands and the engine rows as in R15:
+
+=================================  ========================================
+clock_balance (placement, SS)      Result
+=================================  ========================================
+target                             572.5 ps (upper engine row: pins at
+                                   337.1 ps plus 231.6 ps insertion)
+south band                         305.4 ps, 10 delay buffers, 564.0 ps
+middle band                        392.1 ps, 7 delay buffers, 572.0 ps
+north band                         523.1 ps, 2 delay buffers, 574.1 ps
+lower engine row                   4 delay buffers, pins at 350.1 ps
+=================================  ========================================
+
+The upper engines set the latency. The engine's clock pin stands on its
+north edge at x = 46.7 um, so the upper row's pins are reached over the
+whole trunk (six stages to y = 408 um, 273 ps) and a further 97 um across
+(64 ps), and every band of the tile is delayed to match them. A clock pin on
+the engine's south edge, next to the trunk, would be reached some 170 um
+lower and about 100 um nearer; this needs the engine rebuilt and is left
+for the next pass.
+
+=============================================  ===============  ===============
+Tile, flow's figures                           R15 (trial)      R16
+=============================================  ===============  ===============
+tree stage: setup SS / hold SS / hold FF       -184.9 / -33.5   -180.9 / -25.6
+                                               / -46.1 ps       / -44.1 ps
+first route: setup SS, hold SS / FF            -58.1, -50.1     -53.2, -25.5
+                                               / -42.5 ps       / -28.5 ps
+hold buffers ahead of the second route         2,444            4,689 (cap)
+second route: setup SS                         -40.4 ps         -27.5 ps
+second route: hold SS / FF                     -22.1 / -27.0    -20.9 / -21.3
+overflow                                       0                0
+=============================================  ===============  ===============
+
+The 40 ps margin stopped at the repair's buffer cap (RSZ-0060, 15% of the
+instances) with FF hold at -11.0 ps on the estimate, and the second route
+gained 6 ps at FF over R15.
