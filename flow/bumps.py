@@ -4,8 +4,10 @@
 # ============================================================================
 # Bumps stand on a 50 um grid from (25, 25) um, VDD in the even columns from
 # the west and VSS in the odd ones, each a 16 um pad over the M9 strap of its
-# column. A pad feeds the strap at its centre and at four points 6 um off it
-# in x and y. The block between the markers in the configuration is replaced.
+# column. The grid draws each pad's strap as three M9 straps, 7.1 um apart
+# (flow/pdn_tile.tcl). A pad feeds the middle strap at its centre and each
+# outer strap 6 um above and below it. The block between the markers in the
+# configuration is replaced.
 import argparse
 import re
 import sys
@@ -21,6 +23,7 @@ parser.add_argument("--check", action="store_true", help="fail if the configurat
 args = parser.parse_args()
 
 pitch = 50.0
+strap_step = 7.1
 reach = 6.0
 points = {"VDD": [], "VSS": []}
 column = 0
@@ -30,7 +33,8 @@ while (column + 0.5) * pitch + 8.0 <= args.width:
         x = (column + 0.5) * pitch
         y = (row + 0.5) * pitch
         net = "VDD" if column % 2 == 0 else "VSS"
-        for dx, dy in ((0, 0), (-reach, -reach), (reach, -reach), (-reach, reach), (reach, reach)):
+        for dx, dy in ((0, 0), (-strap_step, -reach), (strap_step, -reach), (-strap_step, reach),
+                       (strap_step, reach)):
             points[net].append((x + dx, y + dy))
         row += 1
     column += 1

@@ -131,7 +131,11 @@ module DFFASRHQNx1_ASAP7_75t_{vt} (output reg QN, input D, input RESETN, input S
     else QN <= ~D;
 endmodule
 
-module ICGx1_ASAP7_75t_{vt} (output GCLK, input ENA, input SE, input CLK);
+"""
+
+# The tile's trunk gives each clock gate its x4 twin
+GATE_MODEL = """
+module ICGx{size}_ASAP7_75t_{vt} (output GCLK, input ENA, input SE, input CLK);
   reg enable;
   always_latch if (!CLK) enable = ENA | SE;
   assign GCLK = CLK & enable;
@@ -162,6 +166,7 @@ def write_models(path):
         models.append(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_" + vt, text))
         models += [FLOP_MODELS.format(size=size, vt=vt) for size in (1, 2, 3)]
         models.append(SINGLE_MODELS.format(vt=vt))
+        models += [GATE_MODEL.format(size=size, vt=vt) for size in (1, 4)]
         models += [PHYSICAL_MODEL.format(name=name, vt=vt) for name in PHYSICAL_CELLS]
     write_text(path, "\n".join(models))
     return True

@@ -119,70 +119,70 @@ reason = "the flow swaps the flops for scan flops and stitches the chains after 
 # ----------------------------------------------------------------------------
 
 # bumps.py: begin (generated, do not edit by hand)
-# 30 VDD and 30 VSS bumps on the 292.464 x 500.580 um die
+# 30 VDD and 30 VSS bumps on the 290.088 x 500.580 um die
 [power.sources]
 VDD = [
-  ["M9", 25.0, 25.0], ["M9", 19.0, 19.0], ["M9", 31.0, 19.0], ["M9", 19.0, 31.0], ["M9", 31.0, 31.0],
-  ["M9", 25.0, 75.0], ["M9", 19.0, 69.0], ["M9", 31.0, 69.0], ["M9", 19.0, 81.0], ["M9", 31.0, 81.0],
-  ["M9", 25.0, 125.0], ["M9", 19.0, 119.0], ["M9", 31.0, 119.0], ["M9", 19.0, 131.0], ["M9", 31.0, 131.0],
-  ["M9", 25.0, 175.0], ["M9", 19.0, 169.0], ["M9", 31.0, 169.0], ["M9", 19.0, 181.0], ["M9", 31.0, 181.0],
-  ["M9", 25.0, 225.0], ["M9", 19.0, 219.0], ["M9", 31.0, 219.0], ["M9", 19.0, 231.0], ["M9", 31.0, 231.0],
-  ["M9", 25.0, 275.0], ["M9", 19.0, 269.0], ["M9", 31.0, 269.0], ["M9", 19.0, 281.0], ["M9", 31.0, 281.0],
-  ["M9", 25.0, 325.0], ["M9", 19.0, 319.0], ["M9", 31.0, 319.0], ["M9", 19.0, 331.0], ["M9", 31.0, 331.0],
-  ["M9", 25.0, 375.0], ["M9", 19.0, 369.0], ["M9", 31.0, 369.0], ["M9", 19.0, 381.0], ["M9", 31.0, 381.0],
-  ["M9", 25.0, 425.0], ["M9", 19.0, 419.0], ["M9", 31.0, 419.0], ["M9", 19.0, 431.0], ["M9", 31.0, 431.0],
-  ["M9", 25.0, 475.0], ["M9", 19.0, 469.0], ["M9", 31.0, 469.0], ["M9", 19.0, 481.0], ["M9", 31.0, 481.0],
-  ["M9", 125.0, 25.0], ["M9", 119.0, 19.0], ["M9", 131.0, 19.0], ["M9", 119.0, 31.0], ["M9", 131.0, 31.0],
-  ["M9", 125.0, 75.0], ["M9", 119.0, 69.0], ["M9", 131.0, 69.0], ["M9", 119.0, 81.0], ["M9", 131.0, 81.0],
-  ["M9", 125.0, 125.0], ["M9", 119.0, 119.0], ["M9", 131.0, 119.0], ["M9", 119.0, 131.0], ["M9", 131.0, 131.0],
-  ["M9", 125.0, 175.0], ["M9", 119.0, 169.0], ["M9", 131.0, 169.0], ["M9", 119.0, 181.0], ["M9", 131.0, 181.0],
-  ["M9", 125.0, 225.0], ["M9", 119.0, 219.0], ["M9", 131.0, 219.0], ["M9", 119.0, 231.0], ["M9", 131.0, 231.0],
-  ["M9", 125.0, 275.0], ["M9", 119.0, 269.0], ["M9", 131.0, 269.0], ["M9", 119.0, 281.0], ["M9", 131.0, 281.0],
-  ["M9", 125.0, 325.0], ["M9", 119.0, 319.0], ["M9", 131.0, 319.0], ["M9", 119.0, 331.0], ["M9", 131.0, 331.0],
-  ["M9", 125.0, 375.0], ["M9", 119.0, 369.0], ["M9", 131.0, 369.0], ["M9", 119.0, 381.0], ["M9", 131.0, 381.0],
-  ["M9", 125.0, 425.0], ["M9", 119.0, 419.0], ["M9", 131.0, 419.0], ["M9", 119.0, 431.0], ["M9", 131.0, 431.0],
-  ["M9", 125.0, 475.0], ["M9", 119.0, 469.0], ["M9", 131.0, 469.0], ["M9", 119.0, 481.0], ["M9", 131.0, 481.0],
-  ["M9", 225.0, 25.0], ["M9", 219.0, 19.0], ["M9", 231.0, 19.0], ["M9", 219.0, 31.0], ["M9", 231.0, 31.0],
-  ["M9", 225.0, 75.0], ["M9", 219.0, 69.0], ["M9", 231.0, 69.0], ["M9", 219.0, 81.0], ["M9", 231.0, 81.0],
-  ["M9", 225.0, 125.0], ["M9", 219.0, 119.0], ["M9", 231.0, 119.0], ["M9", 219.0, 131.0], ["M9", 231.0, 131.0],
-  ["M9", 225.0, 175.0], ["M9", 219.0, 169.0], ["M9", 231.0, 169.0], ["M9", 219.0, 181.0], ["M9", 231.0, 181.0],
-  ["M9", 225.0, 225.0], ["M9", 219.0, 219.0], ["M9", 231.0, 219.0], ["M9", 219.0, 231.0], ["M9", 231.0, 231.0],
-  ["M9", 225.0, 275.0], ["M9", 219.0, 269.0], ["M9", 231.0, 269.0], ["M9", 219.0, 281.0], ["M9", 231.0, 281.0],
-  ["M9", 225.0, 325.0], ["M9", 219.0, 319.0], ["M9", 231.0, 319.0], ["M9", 219.0, 331.0], ["M9", 231.0, 331.0],
-  ["M9", 225.0, 375.0], ["M9", 219.0, 369.0], ["M9", 231.0, 369.0], ["M9", 219.0, 381.0], ["M9", 231.0, 381.0],
-  ["M9", 225.0, 425.0], ["M9", 219.0, 419.0], ["M9", 231.0, 419.0], ["M9", 219.0, 431.0], ["M9", 231.0, 431.0],
-  ["M9", 225.0, 475.0], ["M9", 219.0, 469.0], ["M9", 231.0, 469.0], ["M9", 219.0, 481.0], ["M9", 231.0, 481.0],
+  ["M9", 25.0, 25.0], ["M9", 17.9, 19.0], ["M9", 32.1, 19.0], ["M9", 17.9, 31.0], ["M9", 32.1, 31.0],
+  ["M9", 25.0, 75.0], ["M9", 17.9, 69.0], ["M9", 32.1, 69.0], ["M9", 17.9, 81.0], ["M9", 32.1, 81.0],
+  ["M9", 25.0, 125.0], ["M9", 17.9, 119.0], ["M9", 32.1, 119.0], ["M9", 17.9, 131.0], ["M9", 32.1, 131.0],
+  ["M9", 25.0, 175.0], ["M9", 17.9, 169.0], ["M9", 32.1, 169.0], ["M9", 17.9, 181.0], ["M9", 32.1, 181.0],
+  ["M9", 25.0, 225.0], ["M9", 17.9, 219.0], ["M9", 32.1, 219.0], ["M9", 17.9, 231.0], ["M9", 32.1, 231.0],
+  ["M9", 25.0, 275.0], ["M9", 17.9, 269.0], ["M9", 32.1, 269.0], ["M9", 17.9, 281.0], ["M9", 32.1, 281.0],
+  ["M9", 25.0, 325.0], ["M9", 17.9, 319.0], ["M9", 32.1, 319.0], ["M9", 17.9, 331.0], ["M9", 32.1, 331.0],
+  ["M9", 25.0, 375.0], ["M9", 17.9, 369.0], ["M9", 32.1, 369.0], ["M9", 17.9, 381.0], ["M9", 32.1, 381.0],
+  ["M9", 25.0, 425.0], ["M9", 17.9, 419.0], ["M9", 32.1, 419.0], ["M9", 17.9, 431.0], ["M9", 32.1, 431.0],
+  ["M9", 25.0, 475.0], ["M9", 17.9, 469.0], ["M9", 32.1, 469.0], ["M9", 17.9, 481.0], ["M9", 32.1, 481.0],
+  ["M9", 125.0, 25.0], ["M9", 117.9, 19.0], ["M9", 132.1, 19.0], ["M9", 117.9, 31.0], ["M9", 132.1, 31.0],
+  ["M9", 125.0, 75.0], ["M9", 117.9, 69.0], ["M9", 132.1, 69.0], ["M9", 117.9, 81.0], ["M9", 132.1, 81.0],
+  ["M9", 125.0, 125.0], ["M9", 117.9, 119.0], ["M9", 132.1, 119.0], ["M9", 117.9, 131.0], ["M9", 132.1, 131.0],
+  ["M9", 125.0, 175.0], ["M9", 117.9, 169.0], ["M9", 132.1, 169.0], ["M9", 117.9, 181.0], ["M9", 132.1, 181.0],
+  ["M9", 125.0, 225.0], ["M9", 117.9, 219.0], ["M9", 132.1, 219.0], ["M9", 117.9, 231.0], ["M9", 132.1, 231.0],
+  ["M9", 125.0, 275.0], ["M9", 117.9, 269.0], ["M9", 132.1, 269.0], ["M9", 117.9, 281.0], ["M9", 132.1, 281.0],
+  ["M9", 125.0, 325.0], ["M9", 117.9, 319.0], ["M9", 132.1, 319.0], ["M9", 117.9, 331.0], ["M9", 132.1, 331.0],
+  ["M9", 125.0, 375.0], ["M9", 117.9, 369.0], ["M9", 132.1, 369.0], ["M9", 117.9, 381.0], ["M9", 132.1, 381.0],
+  ["M9", 125.0, 425.0], ["M9", 117.9, 419.0], ["M9", 132.1, 419.0], ["M9", 117.9, 431.0], ["M9", 132.1, 431.0],
+  ["M9", 125.0, 475.0], ["M9", 117.9, 469.0], ["M9", 132.1, 469.0], ["M9", 117.9, 481.0], ["M9", 132.1, 481.0],
+  ["M9", 225.0, 25.0], ["M9", 217.9, 19.0], ["M9", 232.1, 19.0], ["M9", 217.9, 31.0], ["M9", 232.1, 31.0],
+  ["M9", 225.0, 75.0], ["M9", 217.9, 69.0], ["M9", 232.1, 69.0], ["M9", 217.9, 81.0], ["M9", 232.1, 81.0],
+  ["M9", 225.0, 125.0], ["M9", 217.9, 119.0], ["M9", 232.1, 119.0], ["M9", 217.9, 131.0], ["M9", 232.1, 131.0],
+  ["M9", 225.0, 175.0], ["M9", 217.9, 169.0], ["M9", 232.1, 169.0], ["M9", 217.9, 181.0], ["M9", 232.1, 181.0],
+  ["M9", 225.0, 225.0], ["M9", 217.9, 219.0], ["M9", 232.1, 219.0], ["M9", 217.9, 231.0], ["M9", 232.1, 231.0],
+  ["M9", 225.0, 275.0], ["M9", 217.9, 269.0], ["M9", 232.1, 269.0], ["M9", 217.9, 281.0], ["M9", 232.1, 281.0],
+  ["M9", 225.0, 325.0], ["M9", 217.9, 319.0], ["M9", 232.1, 319.0], ["M9", 217.9, 331.0], ["M9", 232.1, 331.0],
+  ["M9", 225.0, 375.0], ["M9", 217.9, 369.0], ["M9", 232.1, 369.0], ["M9", 217.9, 381.0], ["M9", 232.1, 381.0],
+  ["M9", 225.0, 425.0], ["M9", 217.9, 419.0], ["M9", 232.1, 419.0], ["M9", 217.9, 431.0], ["M9", 232.1, 431.0],
+  ["M9", 225.0, 475.0], ["M9", 217.9, 469.0], ["M9", 232.1, 469.0], ["M9", 217.9, 481.0], ["M9", 232.1, 481.0],
 ]
 VSS = [
-  ["M9", 75.0, 25.0], ["M9", 69.0, 19.0], ["M9", 81.0, 19.0], ["M9", 69.0, 31.0], ["M9", 81.0, 31.0],
-  ["M9", 75.0, 75.0], ["M9", 69.0, 69.0], ["M9", 81.0, 69.0], ["M9", 69.0, 81.0], ["M9", 81.0, 81.0],
-  ["M9", 75.0, 125.0], ["M9", 69.0, 119.0], ["M9", 81.0, 119.0], ["M9", 69.0, 131.0], ["M9", 81.0, 131.0],
-  ["M9", 75.0, 175.0], ["M9", 69.0, 169.0], ["M9", 81.0, 169.0], ["M9", 69.0, 181.0], ["M9", 81.0, 181.0],
-  ["M9", 75.0, 225.0], ["M9", 69.0, 219.0], ["M9", 81.0, 219.0], ["M9", 69.0, 231.0], ["M9", 81.0, 231.0],
-  ["M9", 75.0, 275.0], ["M9", 69.0, 269.0], ["M9", 81.0, 269.0], ["M9", 69.0, 281.0], ["M9", 81.0, 281.0],
-  ["M9", 75.0, 325.0], ["M9", 69.0, 319.0], ["M9", 81.0, 319.0], ["M9", 69.0, 331.0], ["M9", 81.0, 331.0],
-  ["M9", 75.0, 375.0], ["M9", 69.0, 369.0], ["M9", 81.0, 369.0], ["M9", 69.0, 381.0], ["M9", 81.0, 381.0],
-  ["M9", 75.0, 425.0], ["M9", 69.0, 419.0], ["M9", 81.0, 419.0], ["M9", 69.0, 431.0], ["M9", 81.0, 431.0],
-  ["M9", 75.0, 475.0], ["M9", 69.0, 469.0], ["M9", 81.0, 469.0], ["M9", 69.0, 481.0], ["M9", 81.0, 481.0],
-  ["M9", 175.0, 25.0], ["M9", 169.0, 19.0], ["M9", 181.0, 19.0], ["M9", 169.0, 31.0], ["M9", 181.0, 31.0],
-  ["M9", 175.0, 75.0], ["M9", 169.0, 69.0], ["M9", 181.0, 69.0], ["M9", 169.0, 81.0], ["M9", 181.0, 81.0],
-  ["M9", 175.0, 125.0], ["M9", 169.0, 119.0], ["M9", 181.0, 119.0], ["M9", 169.0, 131.0], ["M9", 181.0, 131.0],
-  ["M9", 175.0, 175.0], ["M9", 169.0, 169.0], ["M9", 181.0, 169.0], ["M9", 169.0, 181.0], ["M9", 181.0, 181.0],
-  ["M9", 175.0, 225.0], ["M9", 169.0, 219.0], ["M9", 181.0, 219.0], ["M9", 169.0, 231.0], ["M9", 181.0, 231.0],
-  ["M9", 175.0, 275.0], ["M9", 169.0, 269.0], ["M9", 181.0, 269.0], ["M9", 169.0, 281.0], ["M9", 181.0, 281.0],
-  ["M9", 175.0, 325.0], ["M9", 169.0, 319.0], ["M9", 181.0, 319.0], ["M9", 169.0, 331.0], ["M9", 181.0, 331.0],
-  ["M9", 175.0, 375.0], ["M9", 169.0, 369.0], ["M9", 181.0, 369.0], ["M9", 169.0, 381.0], ["M9", 181.0, 381.0],
-  ["M9", 175.0, 425.0], ["M9", 169.0, 419.0], ["M9", 181.0, 419.0], ["M9", 169.0, 431.0], ["M9", 181.0, 431.0],
-  ["M9", 175.0, 475.0], ["M9", 169.0, 469.0], ["M9", 181.0, 469.0], ["M9", 169.0, 481.0], ["M9", 181.0, 481.0],
-  ["M9", 275.0, 25.0], ["M9", 269.0, 19.0], ["M9", 281.0, 19.0], ["M9", 269.0, 31.0], ["M9", 281.0, 31.0],
-  ["M9", 275.0, 75.0], ["M9", 269.0, 69.0], ["M9", 281.0, 69.0], ["M9", 269.0, 81.0], ["M9", 281.0, 81.0],
-  ["M9", 275.0, 125.0], ["M9", 269.0, 119.0], ["M9", 281.0, 119.0], ["M9", 269.0, 131.0], ["M9", 281.0, 131.0],
-  ["M9", 275.0, 175.0], ["M9", 269.0, 169.0], ["M9", 281.0, 169.0], ["M9", 269.0, 181.0], ["M9", 281.0, 181.0],
-  ["M9", 275.0, 225.0], ["M9", 269.0, 219.0], ["M9", 281.0, 219.0], ["M9", 269.0, 231.0], ["M9", 281.0, 231.0],
-  ["M9", 275.0, 275.0], ["M9", 269.0, 269.0], ["M9", 281.0, 269.0], ["M9", 269.0, 281.0], ["M9", 281.0, 281.0],
-  ["M9", 275.0, 325.0], ["M9", 269.0, 319.0], ["M9", 281.0, 319.0], ["M9", 269.0, 331.0], ["M9", 281.0, 331.0],
-  ["M9", 275.0, 375.0], ["M9", 269.0, 369.0], ["M9", 281.0, 369.0], ["M9", 269.0, 381.0], ["M9", 281.0, 381.0],
-  ["M9", 275.0, 425.0], ["M9", 269.0, 419.0], ["M9", 281.0, 419.0], ["M9", 269.0, 431.0], ["M9", 281.0, 431.0],
-  ["M9", 275.0, 475.0], ["M9", 269.0, 469.0], ["M9", 281.0, 469.0], ["M9", 269.0, 481.0], ["M9", 281.0, 481.0],
+  ["M9", 75.0, 25.0], ["M9", 67.9, 19.0], ["M9", 82.1, 19.0], ["M9", 67.9, 31.0], ["M9", 82.1, 31.0],
+  ["M9", 75.0, 75.0], ["M9", 67.9, 69.0], ["M9", 82.1, 69.0], ["M9", 67.9, 81.0], ["M9", 82.1, 81.0],
+  ["M9", 75.0, 125.0], ["M9", 67.9, 119.0], ["M9", 82.1, 119.0], ["M9", 67.9, 131.0], ["M9", 82.1, 131.0],
+  ["M9", 75.0, 175.0], ["M9", 67.9, 169.0], ["M9", 82.1, 169.0], ["M9", 67.9, 181.0], ["M9", 82.1, 181.0],
+  ["M9", 75.0, 225.0], ["M9", 67.9, 219.0], ["M9", 82.1, 219.0], ["M9", 67.9, 231.0], ["M9", 82.1, 231.0],
+  ["M9", 75.0, 275.0], ["M9", 67.9, 269.0], ["M9", 82.1, 269.0], ["M9", 67.9, 281.0], ["M9", 82.1, 281.0],
+  ["M9", 75.0, 325.0], ["M9", 67.9, 319.0], ["M9", 82.1, 319.0], ["M9", 67.9, 331.0], ["M9", 82.1, 331.0],
+  ["M9", 75.0, 375.0], ["M9", 67.9, 369.0], ["M9", 82.1, 369.0], ["M9", 67.9, 381.0], ["M9", 82.1, 381.0],
+  ["M9", 75.0, 425.0], ["M9", 67.9, 419.0], ["M9", 82.1, 419.0], ["M9", 67.9, 431.0], ["M9", 82.1, 431.0],
+  ["M9", 75.0, 475.0], ["M9", 67.9, 469.0], ["M9", 82.1, 469.0], ["M9", 67.9, 481.0], ["M9", 82.1, 481.0],
+  ["M9", 175.0, 25.0], ["M9", 167.9, 19.0], ["M9", 182.1, 19.0], ["M9", 167.9, 31.0], ["M9", 182.1, 31.0],
+  ["M9", 175.0, 75.0], ["M9", 167.9, 69.0], ["M9", 182.1, 69.0], ["M9", 167.9, 81.0], ["M9", 182.1, 81.0],
+  ["M9", 175.0, 125.0], ["M9", 167.9, 119.0], ["M9", 182.1, 119.0], ["M9", 167.9, 131.0], ["M9", 182.1, 131.0],
+  ["M9", 175.0, 175.0], ["M9", 167.9, 169.0], ["M9", 182.1, 169.0], ["M9", 167.9, 181.0], ["M9", 182.1, 181.0],
+  ["M9", 175.0, 225.0], ["M9", 167.9, 219.0], ["M9", 182.1, 219.0], ["M9", 167.9, 231.0], ["M9", 182.1, 231.0],
+  ["M9", 175.0, 275.0], ["M9", 167.9, 269.0], ["M9", 182.1, 269.0], ["M9", 167.9, 281.0], ["M9", 182.1, 281.0],
+  ["M9", 175.0, 325.0], ["M9", 167.9, 319.0], ["M9", 182.1, 319.0], ["M9", 167.9, 331.0], ["M9", 182.1, 331.0],
+  ["M9", 175.0, 375.0], ["M9", 167.9, 369.0], ["M9", 182.1, 369.0], ["M9", 167.9, 381.0], ["M9", 182.1, 381.0],
+  ["M9", 175.0, 425.0], ["M9", 167.9, 419.0], ["M9", 182.1, 419.0], ["M9", 167.9, 431.0], ["M9", 182.1, 431.0],
+  ["M9", 175.0, 475.0], ["M9", 167.9, 469.0], ["M9", 182.1, 469.0], ["M9", 167.9, 481.0], ["M9", 182.1, 481.0],
+  ["M9", 275.0, 25.0], ["M9", 267.9, 19.0], ["M9", 282.1, 19.0], ["M9", 267.9, 31.0], ["M9", 282.1, 31.0],
+  ["M9", 275.0, 75.0], ["M9", 267.9, 69.0], ["M9", 282.1, 69.0], ["M9", 267.9, 81.0], ["M9", 282.1, 81.0],
+  ["M9", 275.0, 125.0], ["M9", 267.9, 119.0], ["M9", 282.1, 119.0], ["M9", 267.9, 131.0], ["M9", 282.1, 131.0],
+  ["M9", 275.0, 175.0], ["M9", 267.9, 169.0], ["M9", 282.1, 169.0], ["M9", 267.9, 181.0], ["M9", 282.1, 181.0],
+  ["M9", 275.0, 225.0], ["M9", 267.9, 219.0], ["M9", 282.1, 219.0], ["M9", 267.9, 231.0], ["M9", 282.1, 231.0],
+  ["M9", 275.0, 275.0], ["M9", 267.9, 269.0], ["M9", 282.1, 269.0], ["M9", 267.9, 281.0], ["M9", 282.1, 281.0],
+  ["M9", 275.0, 325.0], ["M9", 267.9, 319.0], ["M9", 282.1, 319.0], ["M9", 267.9, 331.0], ["M9", 282.1, 331.0],
+  ["M9", 275.0, 375.0], ["M9", 267.9, 369.0], ["M9", 282.1, 369.0], ["M9", 267.9, 381.0], ["M9", 282.1, 381.0],
+  ["M9", 275.0, 425.0], ["M9", 267.9, 419.0], ["M9", 282.1, 419.0], ["M9", 267.9, 431.0], ["M9", 282.1, 431.0],
+  ["M9", 275.0, 475.0], ["M9", 267.9, 469.0], ["M9", 282.1, 469.0], ["M9", 267.9, 481.0], ["M9", 282.1, 481.0],
 ]
 # bumps.py: end
