@@ -45,6 +45,9 @@ R14a   dat_tile    2      global route  -100.4     n/a         -10.5      0     
 R14b   dat_tile    2      GDS, so-t4    -104.4     -6,537      -11.4      0         26     3,966       ``r14_tile_fourth_pass.rst``
 R15a   dat_tile    2      clock tree    -184.9     n/a         -46.1      n/a       n/a    n/a         ``r15_tile_clock_trunk.rst``
 R15b   dat_tile    2      global route  -40.4      n/a         -27.0      0         n/a    n/a         ``r15_tile_clock_trunk.rst``
+R16e   dat_engine  2      GDS, so-e5    +11.9      0           +3.3       0         0      7,979       ``r16_rebuild.rst``
+R16a   dat_tile    2      global route  -27.5      n/a         -21.3      0         n/a    n/a         ``r16_rebuild.rst``
+R16b   dat_tile    2      GDS, so-t5    -202.3     -13,040     -20.1      0         212    4,047       ``r16_rebuild.rst``
 =====  ==========  =====  ============  =========  ==========  =========  ========  =====  ==========  ===========================
 
 R11c's and earlier flow figures of routed layouts were read without the
@@ -60,3 +63,7 @@ on the replaced machine, which differs from R13 and misses FF hold by
 0.36 ps in its whole run (so-e4); R14b is sign-off's whole run
 (so-t4), hold at FF, cells the tile's own. R15 is the tile's own clock trunk
 on R14's placement, judged to global route only.
+R16 rebuilds both levels with the trunk: R16e is R14's engine with the hold
+ECO on its routed database, signed off (so-e5); R16a is the tile's
+global-route stage after its second route; R16b is sign-off's whole run
+(so-t5), hold at FF, cells the tile's own.
