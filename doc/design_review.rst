@@ -225,7 +225,7 @@ The passes to GDS found the weaknesses listed below.
      - The virus draws 1.171 times the workload's standard-cell power in the
        routed engine (1.184 after its clock tree, 1.256 placed), under the
        1.3 the block owner asks for; 1.170 in the signed-off engine R10 and
-       1.192 in R11's tile's own cells.
+       1.192 in R11's tile's own cells; 1.170 and 1.212 on R16.
        The clock takes about half of the cell power, and it is the same in
        both runs.
      - Open. More gating of registers that idle in the workload, or a clock
@@ -253,7 +253,12 @@ The passes to GDS found the weaknesses listed below.
        ``flow/clock_balance.tcl``, R15): on R14's placement it brings the
        skew at SS from 275 to 90 ps and the engines within 7.4 ps of the
        registers, and meets every FF limit, but the latest register stands
-       at 641 ps at SS against 500. It is judged to global route only.
+       at 641 ps at SS against 500. Routed (R16), sign-off's parasitics
+       put the engines 6 to 26 ps after the registers and the FF tree
+       within its limits, while at SS the registers stand at 464 to
+       577 ps (skew 112 ps): the engine's clock pin on its north edge puts
+       the upper engines at the top of the trunk, and every band waits
+       for them.
    * - I-5
      - With the direct ``rst_n`` term of I-1, ``kv_ready`` and ``q_ready``
        also fed the port logic that counts transfers, so ``rst_n`` reached
