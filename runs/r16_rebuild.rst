@@ -231,3 +231,9 @@ placement estimate, was not traced. The DRC deck ran on 306 of the 1,530
 windows. The tile of this record was placed against the engine's views
 before its ECO (which differ only in their last digits), so the flow's
 stamps will rebuild the tile from its tree stage.
+
+The CI rehearsal of ``.ci/run`` on a clean clone of commit ``3fce3df``
+ended with exit 0 in 45 minutes. The tile configuration changed after it
+(the IR feed points); ``signoff run signoff/dat_tile.toml --early`` on the
+changed configuration passed its four checks (exit 0), and the whole CI was
+not repeated on the final commit.

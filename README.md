@@ -145,9 +145,12 @@ levels with coverage and mutants at the tile, the engine flow through
 placement with scan, the target checks, and `signoff run --early` on both
 levels.
 
-The last rehearsal of `.ci/run` on a clean clone (commit `efb29ac`, with an
-empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 37 minutes;
-the commits after it change only records, this file and `signoff/pending`.
+The last rehearsal of `.ci/run` on a clean clone (commit `3fce3df`, with an
+empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 45 minutes.
+The commits after it change records, this file, `signoff/pending`, the
+power-ratio script and the tile configuration's IR feed points with their
+generator; `signoff run signoff/dat_tile.toml --early` on the changed
+configuration was run again and is reported in the R16 record.
 
 `make signoff` builds both levels to GDS (engine views one corner a session)
 and runs `signoff run` on both, then the project's own checks:
