@@ -130,28 +130,52 @@ tile_GRT_ARGS       ?= -resistance_aware -critical_nets_percentage 20
 # unfinished after 12 minutes of incremental repair; at 14 ps on the
 # placement estimate, 2,979 more buffers, 11% more wire after legalization
 # and a second route still unfinished after 18 minutes.
+# The tile's repair on the global routes is off since R17, which leaves its
+# repair to the ECO on the extracted routes. Its earlier modes: incremental
+# (GRT_REPAIR = 1) stopped in the incremental router (GRT-0228, an edge usage
+# of 65535); reroute (repair on the global routes' parasitics, hold on the
+# placement estimate, then a second route) left R16 with 5,299 of its 7,941
+# hold buffers in the north band by the KV pins at a 40 ps margin, where the
+# router left 150 of its 212 violations, and stopped R17's first try in
+# repair_design (GRT-0183, heap underflow in 3D maze routing on a net that
+# the repair had just made).
 engine_GRT_REPAIR   ?= 1
-tile_GRT_REPAIR     ?= reroute
-# Hold margin of the tile's repair on the placement estimate ahead of its
-# second route (flow/grt.tcl): R15's repair left +10 ps on the estimate and
-# the second route read -22 to -27 ps.
+tile_GRT_REPAIR     ?= 0
+# Hold margin of a repair ahead of a second route (flow/grt.tcl), where it
+# differs from the level's: R15's reroute repair left +10 ps on the estimate
+# and the second route read -22 to -27 ps.
 engine_GRT_HOLD_MARGIN ?=
-tile_GRT_HOLD_MARGIN   ?= 40
+tile_GRT_HOLD_MARGIN   ?=
 # Blocks whose pin-edge rails lose their stacks above M3 (flow/pdn_edge.tcl)
 engine_PDN_EDGE     ?=
 tile_PDN_EDGE       ?= dat_engine
 # Timing repair on the routed database (flow/eco.tcl) ahead of the final
-# stage, hold buffers only, picked in a session of its own (R16 engine: 61
-# buffers, routed clean, FF hold +3.5 to +8.1 ps). The tile's is set up the
-# same way but not yet run, so it stays off. Its setup repair and own clock
-# edits (flow/eco_tile.tcl, for the stock tree) need timing in the routing
-# session, where extraction breaks the wires for the router (R14).
+# stage. The engine's: hold buffers only, picked in a session of its own (R16
+# engine: 61 buffers, routed clean, FF hold +3.5 to +8.1 ps). The tile's
+# (R17): its own clock edits (flow/eco_tile.tcl: strong clock drivers beside
+# the strap pairs, early port registers delayed, slow clock leaves resized),
+# slew, load and setup repair and a hold batch, all timed on the SPEF of a
+# separate extraction, since extraction in the routing session breaks the
+# wires for the router (R14, R16).
 engine_ECO          ?= 1
-tile_ECO            ?=
+tile_ECO            ?= 1
 engine_ECO_SETUP    ?=
-tile_ECO_SETUP      ?=
+tile_ECO_SETUP      ?= 1
 engine_ECO_TCL      ?=
-tile_ECO_TCL        ?=
+tile_ECO_TCL        ?= flow/eco_tile.tcl
+# With ECO_PARASITICS = child, the routing session reads the SPEF that a
+# session of its own extracted (flow/eco.tcl), so that the resizer, the
+# level's edits and the hold batch are timed on the extracted wires while the
+# router's wires stay whole (R17).
+engine_ECO_PARASITICS ?=
+tile_ECO_PARASITICS   ?= child
+# Clock buffers whose loads see more than this at SS take the next size of
+# ECO_CLOCK_SIZES (flow/eco_tile.tcl); off where empty. On R16's routes the
+# pin that sign-off read at 72.0 ps at TT read 77.4 ps at SS in the flow, so
+# 62 ps here stands for about 58 ps against sign-off's 60 ps at TT.
+engine_ECO_CLOCK_SLEW ?=
+tile_ECO_CLOCK_SLEW   ?= 62
+ECO_CLOCK_SIZES     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 # Strong drivers of clock nets that span ECO_SPAN_UM and stand farther than
 # ECO_STRAP_UM from an M7 strap move beside one (flow/eco_tile.tcl)
 ECO_STRAP_UM        := 2.5
@@ -166,10 +190,10 @@ ECO_PORT_BUFFER     := BUFx4_ASAP7_75t_L
 # at SS (R11's hold buffers: 12 to 15 ps at FF, up to 62 ps at SS behind a
 # slow input)
 engine_ECO_HOLD     ?= separate
-tile_ECO_HOLD       ?= separate
+tile_ECO_HOLD       ?= batch
 # The ECO's hold margin, where it differs from the level's
 engine_ECO_HOLD_MARGIN ?= 8
-tile_ECO_HOLD_MARGIN   ?=
+tile_ECO_HOLD_MARGIN   ?= 8
 HOLD_BATCH          := HOLD_BATCH_CELL=BUFx2_ASAP7_75t_R HOLD_BATCH_STEP=11 HOLD_BATCH_COST=30
 # The tile's tree builder settings (flow/cts.tcl). The builder's -balance_levels
 # is obsolete in this OpenROAD (CTS-0132) and left R13's tree as R11's.
@@ -177,13 +201,13 @@ tile_CTS_ARGS       ?= -distance_between_buffers 150 -sink_clustering_size 30 -s
 # The tile's own clock trunk and balancing (flow/clock_trunk.tcl,
 # flow/clock_balance.tcl), off where empty. Gates take their x4 twin, the
 # trunk BUFx16f stages at most 100 um apart, and the balancing BUFx4 steps of
-# about 25 ps at SS.
+# about 25 ps at SS, 2.5 um apart along their chain.
 tile_CLOCK_TRUNK    ?= 1
 TRUNK_ENV           := TRUNK_PORT=clk TRUNK_OTHER_PORTS=ring_clk TRUNK_ENGINE=dat_engine \
                        TRUNK_BUFFER=BUFx16f_ASAP7_75t_L TRUNK_STEP_UM=100 \
                        TRUNK_REGION_BUFFER=BUFx12f_ASAP7_75t_L TRUNK_DELAY_BUFFER=BUFx4_ASAP7_75t_L \
                        TRUNK_GATE_PATTERN=ICGx1_* TRUNK_GATE_FROM=ICGx1 TRUNK_GATE_TO=ICGx4 \
-                       TRUNK_TOLERANCE_PS=10 TRUNK_PS_PER_UM=0.3
+                       TRUNK_TOLERANCE_PS=10 TRUNK_PS_PER_UM=0.3 TRUNK_DELAY_SPREAD_UM=2.5
 engine_CTS_INPUTS    =
 engine_CTS_ENV       =
 tile_CTS_INPUTS      = $(if $(tile_CLOCK_TRUNK),flow/clock_trunk.tcl flow/clock_balance.tcl \
@@ -241,6 +265,9 @@ $(1)-eco: $(1)-route
 	    HOLD_MARGIN=$$(or $$($(1)_ECO_HOLD_MARGIN),$$($(1)_HOLD_MARGIN)) \
 	    LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUST)" ECO_SETUP="$$($(1)_ECO_SETUP)" ECO_TCL="$$($(1)_ECO_TCL)" \
 	    ECO_HOLD="$$($(1)_ECO_HOLD)" $$(HOLD_BATCH) ROUTE_END_ITERATION="$$($(1)_ROUTE_END_ITER)" \
+	    $$(if $$($(1)_ECO_PARASITICS),ECO_PARASITICS="$$($(1)_ECO_PARASITICS)") \
+	    $$(if $$($(1)_ECO_SETUP_PASSES),ECO_SETUP_PASSES="$$($(1)_ECO_SETUP_PASSES)") \
+	    $$(if $$($(1)_ECO_CLOCK_SLEW),ECO_CLOCK_SLEW_PS=$$($(1)_ECO_CLOCK_SLEW) ECO_CLOCK_SIZES="$$(ECO_CLOCK_SIZES)") \
 	    ROUTE_THREADS="$$($(1)_ROUTE_THREADS)" ECO_STRAP_UM=$$(ECO_STRAP_UM) ECO_SPAN_UM=$$(ECO_SPAN_UM) \
 	    ECO_PORT_EARLY_PS=$$(ECO_PORT_EARLY_PS) ECO_PORT_DELAY_PS=$$(ECO_PORT_DELAY_PS) \
 	    ECO_PORT_BUFFER=$$(ECO_PORT_BUFFER) ECO_OPENROAD=$$(OPENROAD) \

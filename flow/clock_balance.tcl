@@ -98,14 +98,23 @@ proc gated_registers {gate} {
   return $registers
 }
 
-# One delay buffer ahead of an instance's clock input
-proc delay_ahead {inst pin name} {
+# One delay buffer ahead of an instance's clock input. The index-th buffer of
+# a chain stands index times TRUNK_DELAY_SPREAD_UM from the instance towards
+# the core's middle row: R16 stacked each chain at its root, and the virus's
+# worst VSS drop (2.065%) sat on the middle region's root, where its seven
+# delay buffers, the root and its first tree buffers stood within a few um.
+proc delay_ahead {inst pin name {index 0}} {
   global block delay_master
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
   set buffer [odb::dbInst_create $block $delay_master $name]
   set location [$inst getLocation]
-  $buffer setLocation [lindex $location 0] [lindex $location 1]
+  set core [$block getCoreArea]
+  set towards [expr {[lindex $location 1] < ([$core yMin] + [$core yMax]) / 2 ? 1 : -1}]
+  set step [expr {round($::env(TRUNK_DELAY_SPREAD_UM) * [$block getDbUnitsPerMicron])}]
+  set y [expr {[lindex $location 1] + $towards * $index * $step}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$delay_master getHeight], $y))}]
+  $buffer setLocation [lindex $location 0] $y
   $buffer setPlacementStatus PLACED
   set new_net [odb::dbNet_create $block ${name}_net]
   $new_net setSigType CLOCK
@@ -133,7 +142,7 @@ proc delay_to {inst pin target registers prefix} {
     if {$now >= $target - $::env(TRUNK_TOLERANCE_PS)} {
       break
     }
-    delay_ahead $inst $pin ${prefix}_$added
+    delay_ahead $inst $pin ${prefix}_$added $added
     estimate_parasitics -placement
     incr added
   }
@@ -250,7 +259,7 @@ foreach row {lower upper} {
     if {$now >= $pin_target - $::env(TRUNK_TOLERANCE_PS)} {
       break
     }
-    delay_ahead $driver A clk_delay_engines_${row}_$added
+    delay_ahead $driver A clk_delay_engines_${row}_$added $added
     estimate_parasitics -placement
     incr added
   }

@@ -18,8 +18,54 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # inserts them on the unextracted wires.
 set separate [expr {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "separate"
                     && ![info exists ::env(ECO_PICK_OUT)]}]
+# With ECO_PARASITICS = child, a session of its own extracts the routes and
+# writes their SPEF (ECO_SPEF_OUT); this session reads it, so that the
+# resizer and the level's edits are timed on the extracted wires while the
+# router's wires stay whole.
+set child_spef [expr {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) eq "child"
+                      && ![info exists ::env(ECO_SPEF_OUT)]}]
+if {$child_spef && $separate} {
+  error "eco: ECO_PARASITICS = child and ECO_HOLD = separate exclude each other"
+}
 source flow/extract.tcl
-if {$separate} {
+if {[info exists ::env(ECO_SPEF_OUT)]} {
+  extract_routed $::env(ECO_SPEF_OUT)
+  set ::parasitics_ready 1
+  source flow/timing.tcl
+  extract_routed $::env(ECO_SPEF_OUT)
+  set channel [open $reports/8_eco_before.rpt w]
+  puts $channel [join [corner_slacks] "\n"]
+  close $channel
+  puts "eco: extracted routes written to $::env(ECO_SPEF_OUT)"
+  exit
+}
+if {$child_spef} {
+  set spef $reports/8_eco_before.spef
+  file delete $spef $reports/8_eco_before.rpt
+  exec env ECO_SPEF_OUT=$spef $::env(ECO_OPENROAD) -exit flow/eco.tcl >@ stdout 2>@ stderr
+  if {![file exists $spef] || ![file exists $reports/8_eco_before.rpt]} {
+    error "eco: the extraction session wrote no $spef"
+  }
+  read_extracted $spef
+  set ::parasitics_ready 1
+  source flow/timing.tcl
+  read_extracted $spef
+  set channel [open $reports/8_eco_before.rpt]
+  set before [split [string trim [read $channel]] "\n"]
+  close $channel
+  # The reading here must be the extraction session's, else the SPEF did not
+  # land on the wires of this session.
+  set here [corner_slacks]
+  foreach line $before {
+    puts "eco: before (extraction session) $line"
+  }
+  foreach line $here {
+    puts "eco: before (SPEF read here)     $line"
+  }
+  if {$here ne $before} {
+    error "eco: slack on the SPEF read here differs from the extraction session's"
+  }
+} elseif {$separate} {
   set picks $reports/8_eco_hold_loads.txt
   file delete $picks
   exec env ECO_PICK_OUT=$picks $::env(ECO_OPENROAD) -exit flow/eco.tcl >@ stdout 2>@ stderr
@@ -77,7 +123,11 @@ if {[info exists ::env(ECO_PICK_OUT)]} {
 # that the incremental routes reach them again.
 set places {}
 foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
+  dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+# Where a cell stands and which master it has, as recorded above
+proc eco_place {inst} {
+  return [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 remove_fillers
 global_route -start_incremental
@@ -112,9 +162,18 @@ if {$separate} {
   if {[info exists ::env(ECO_TCL)] && $::env(ECO_TCL) ne ""} {
     source $::env(ECO_TCL)
   }
-  # ECO_SETUP repairs setup before hold.
+  # ECO_SETUP repairs slew, load and setup before hold; ECO_SETUP_PASSES,
+  # where set, bounds the setup repair's passes.
   if {[info exists ::env(ECO_SETUP)] && [string is true -strict $::env(ECO_SETUP)]} {
-    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
+    repair_design -slew_margin 10 -cap_margin 10
+    set passes {}
+    if {[info exists ::env(ECO_SETUP_PASSES)] && $::env(ECO_SETUP_PASSES) ne ""} {
+      set passes [list -max_passes $::env(ECO_SETUP_PASSES)]
+    }
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp {*}$passes
+    foreach line [corner_slacks] {
+      puts "eco: after setup repair $line"
+    }
   }
   # ECO_HOLD = batch inserts hold buffers by flow/hold_batch.tcl instead of
   # the resizer's hold repair.
@@ -124,12 +183,14 @@ if {$separate} {
     puts "eco: NOTE hold repair stopped early: $message"
   }
 }
-# Cells that neither repair nor the level's edits touched are locked while
-# the new ones are legalized, so that their wires stay valid.
+# Cells that neither repair nor the level's edits touched (same place, same
+# master) are locked while the new and resized ones are legalized, so that
+# their wires stay valid. A resized cell kept its place, and locked it
+# overlapped its neighbours (73 overlaps in the first trial on R16).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]
+  if {[dict exists $places $name] && [dict get $places $name] eq [eco_place $inst]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -144,7 +205,7 @@ puts "eco: [llength $locked] cells held in place during legalization"
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} {
+  if {[dict exists $places $name] && [dict get $places $name] eq [eco_place $inst]} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -133,6 +133,67 @@ foreach inst [$block getInsts] {
 puts "eco_tile: $moved of $checked strong drivers of long clock nets moved beside the M7 straps"
 
 # ----------------------------------------------------------------------------
+# Clock slew at the leaves
+# ----------------------------------------------------------------------------
+# Sign-off holds clock pins to 60 ps at TT. R16's tree broke it on 27 pins
+# (72.0 ps at u_out/gen_intake[0].intake_data[42], whose leaf BUFx12 in the
+# channel drove 12 registers spread over 33 by 55 um). The flow times SS and
+# FF only, so a clock buffer whose loads see more than ECO_CLOCK_SLEW_PS at
+# SS takes the next size of ECO_CLOCK_SIZES; with the variable empty the
+# section is skipped. It runs ahead of the port registers' section, which
+# then reads the arrivals that the new sizes give.
+if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
+  set sizes $::env(ECO_CLOCK_SIZES)
+  set resized 0
+  set worst_seen 0.0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $sizes $master]
+    if {$index < 0} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {![string is double -strict $slew]} {
+        error "eco_tile: no slew at [get_full_name $pin]"
+      }
+      set worst [expr {max($worst, $slew)}]
+    }
+    set worst_seen [expr {max($worst_seen, $worst)}]
+    if {$worst <= $::env(ECO_CLOCK_SLEW_PS)} {
+      continue
+    }
+    if {$index + 1 >= [llength $sizes]} {
+      puts [format "eco_tile: %s (%s) leaves %.1f ps at its loads, no larger size" \
+        [$inst getName] $master $worst]
+      continue
+    }
+    set bigger [lindex $sizes [expr {$index + 1}]]
+    set new_master [[ord::get_db] findMaster $bigger]
+    if {$new_master eq "NULL"} {
+      error "eco_tile: no master $bigger"
+    }
+    $inst swapMaster $new_master
+    lappend ::eco_nets [[$output getNet] getName] [[[$inst findITerm A] getNet] getName]
+    puts [format "eco_tile: %s from %s to %s, %.1f ps at its loads" [$inst getName] $master $bigger $worst]
+    incr resized
+  }
+  puts [format "eco_tile: %d clock buffers resized, worst load slew %.1f ps before" $resized $worst_seen]
+}
+
+# ----------------------------------------------------------------------------
 # Port registers' clock arrival
 # ----------------------------------------------------------------------------
 # Sign-off holds the registers on port paths within 41.7 ps (5% of the
