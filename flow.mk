@@ -152,15 +152,15 @@ tile_PDN_EDGE       ?= dat_engine
 # Timing repair on the routed database (flow/eco.tcl) ahead of the final
 # stage. The engine's: hold buffers only, picked in a session of its own (R16
 # engine: 61 buffers, routed clean, FF hold +3.5 to +8.1 ps). The tile's
-# (R17): its own clock edits (flow/eco_tile.tcl: strong clock drivers beside
-# the strap pairs, early port registers delayed, slow clock leaves resized),
-# slew, load and setup repair and a hold batch, all timed on the SPEF of a
-# separate extraction, since extraction in the routing session breaks the
-# wires for the router (R14, R16).
+# (R17): its own edits (flow/eco_tile.tcl: strong clock drivers beside the
+# strap pairs, slow clock leaves resized, early port registers delayed, slow
+# data buffers resized, setup repaired by sizing) and a hold batch, all timed
+# on the SPEF of a separate extraction, since extraction in the routing
+# session breaks the wires for the router (R14, R16).
 engine_ECO          ?= 1
 tile_ECO            ?= 1
 engine_ECO_SETUP    ?=
-tile_ECO_SETUP      ?= 1
+tile_ECO_SETUP      ?=
 engine_ECO_TCL      ?=
 tile_ECO_TCL        ?= flow/eco_tile.tcl
 # With ECO_PARASITICS = child, the routing session reads the SPEF that a
@@ -175,6 +175,16 @@ tile_ECO_PARASITICS   ?= child
 # 62 ps here stands for about 58 ps against sign-off's 60 ps at TT.
 engine_ECO_CLOCK_SLEW ?=
 tile_ECO_CLOCK_SLEW   ?= 62
+# Without a net of its own making, as the child SPEF leaves new nets
+# unextracted (flow/eco_tile.tcl): buffers whose loads see more than this at
+# SS take the next drive, and setup is repaired by sizing only. ECO_SETUP,
+# whose repair_design and cloning make nets, stays off at the tile: in the
+# R17 trial on R16's routes it left a BUFx2 on a 76.6 fF wire and read
+# -765.1 ps once extracted.
+engine_ECO_DATA_SLEW  ?=
+tile_ECO_DATA_SLEW    ?= 300
+engine_ECO_SIZE_SETUP ?=
+tile_ECO_SIZE_SETUP   ?= 1
 ECO_CLOCK_SIZES     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 # Strong drivers of clock nets that span ECO_SPAN_UM and stand farther than
 # ECO_STRAP_UM from an M7 strap move beside one (flow/eco_tile.tcl)
@@ -268,6 +278,8 @@ $(1)-eco: $(1)-route
 	    $$(if $$($(1)_ECO_PARASITICS),ECO_PARASITICS="$$($(1)_ECO_PARASITICS)") \
 	    $$(if $$($(1)_ECO_SETUP_PASSES),ECO_SETUP_PASSES="$$($(1)_ECO_SETUP_PASSES)") \
 	    $$(if $$($(1)_ECO_CLOCK_SLEW),ECO_CLOCK_SLEW_PS=$$($(1)_ECO_CLOCK_SLEW) ECO_CLOCK_SIZES="$$(ECO_CLOCK_SIZES)") \
+	    $$(if $$($(1)_ECO_DATA_SLEW),ECO_DATA_SLEW_PS=$$($(1)_ECO_DATA_SLEW)) \
+	    $$(if $$($(1)_ECO_SIZE_SETUP),ECO_SIZE_SETUP=$$($(1)_ECO_SIZE_SETUP)) \
 	    ROUTE_THREADS="$$($(1)_ROUTE_THREADS)" ECO_STRAP_UM=$$(ECO_STRAP_UM) ECO_SPAN_UM=$$(ECO_SPAN_UM) \
 	    ECO_PORT_EARLY_PS=$$(ECO_PORT_EARLY_PS) ECO_PORT_DELAY_PS=$$(ECO_PORT_DELAY_PS) \
 	    ECO_PORT_BUFFER=$$(ECO_PORT_BUFFER) ECO_OPENROAD=$$(OPENROAD) \

@@ -454,3 +454,86 @@ dict for {net_name iterms} $groups {
   incr count
 }
 puts "eco_tile: [dict size $groups] leaf nets with early port registers, $count buffers"
+
+# ----------------------------------------------------------------------------
+# Data slew and setup by sizing
+# ----------------------------------------------------------------------------
+# In the ECO the timer reads the SPEF of the routes, and a net that this
+# session makes has no parasitics until it is routed and extracted again. The
+# R17 trial on R16's routes showed what that costs: repair_design put a
+# BUFx2 on a 76.6 fF wire over an engine, and cloning left a BUFx4 on
+# another, which read 765 ps of setup lost once extracted. Here no net is
+# made: a buffer that drives a data net whose loads see more than
+# ECO_DATA_SLEW_PS at SS takes the next drive of its kind (two rounds), and
+# setup is repaired by sizing, threshold-voltage swaps and pin swaps only.
+# With the variables empty the sections are skipped.
+proc next_buffer {master} {
+  set ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> kind vt]} {
+    return {}
+  }
+  set index [lsearch -exact $ladder $kind]
+  while {$index >= 0 && $index + 1 < [llength $ladder]} {
+    incr index
+    set candidate [lindex $ladder $index]_ASAP7_75t_$vt
+    if {[[ord::get_db] findMaster $candidate] ne "NULL"} {
+      return $candidate
+    }
+  }
+  return {}
+}
+
+if {[info exists ::env(ECO_DATA_SLEW_PS)] && $::env(ECO_DATA_SLEW_PS) ne ""} {
+  for {set round 1} {$round <= 2} {incr round} {
+    set resized 0
+    set stuck 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match BUFx* $master]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} {
+          continue
+        }
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew]} {
+          set worst [expr {max($worst, $slew)}]
+        }
+      }
+      if {$worst <= $::env(ECO_DATA_SLEW_PS)} {
+        continue
+      }
+      set bigger [next_buffer $master]
+      if {$bigger eq {}} {
+        incr stuck
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $bigger]
+      lappend ::eco_nets [[$output getNet] getName] [[[$inst findITerm A] getNet] getName]
+      puts [format "eco_tile: %s from %s to %s, %.1f ps at its loads" [$inst getName] $master $bigger $worst]
+      incr resized
+    }
+    puts "eco_tile: data slew round $round: $resized buffers resized, $stuck at their largest size"
+    if {$resized == 0} {
+      break
+    }
+  }
+}
+
+if {[info exists ::env(ECO_SIZE_SETUP)] && [string is true -strict $::env(ECO_SIZE_SETUP)]} {
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  foreach line [corner_slacks] {
+    puts "eco_tile: after setup repair by sizing $line"
+  }
+}
