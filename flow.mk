@@ -182,12 +182,22 @@ tile_ECO_CLOCK_SLEW   ?= 62
 # R17 trial on R16's routes it left a BUFx2 on a 76.6 fF wire and read
 # -765.1 ps once extracted.
 engine_ECO_DATA_SLEW  ?=
-tile_ECO_DATA_SLEW    ?= 300
+tile_ECO_DATA_SLEW    ?=
 engine_ECO_SIZE_SETUP ?=
 tile_ECO_SIZE_SETUP   ?= 1
+# No cell on a net whose pins span more than this (um, half-perimeter) is
+# resized or moved by the level's edits, and the strap moves are off: the
+# ECO's incremental route, without the stage's -resistance_aware, laid six
+# such nets of R17 again on M2 and M3 (167-180 um became 482-489 um) and took
+# the moved middle-region root's clock net from 171 to 522 um, which read
+# -867.7 ps setup and -93.2 ps hold after the first ECO. The data-slew
+# resizing works on exactly those nets, so it is off as well.
+engine_ECO_KEEP_LONG  ?=
+tile_ECO_KEEP_LONG    ?= 60
 ECO_CLOCK_SIZES     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 # Strong drivers of clock nets that span ECO_SPAN_UM and stand farther than
-# ECO_STRAP_UM from an M7 strap move beside one (flow/eco_tile.tcl)
+# ECO_STRAP_UM from an M7 strap move beside one (flow/eco_tile.tcl), where
+# ECO_STRAP_MOVES is set, which no level sets since R17
 ECO_STRAP_UM        := 2.5
 ECO_SPAN_UM         := 60
 # Port registers more than ECO_PORT_EARLY_PS before their mean get a clock
@@ -280,6 +290,7 @@ $(1)-eco: $(1)-route
 	    $$(if $$($(1)_ECO_CLOCK_SLEW),ECO_CLOCK_SLEW_PS=$$($(1)_ECO_CLOCK_SLEW) ECO_CLOCK_SIZES="$$(ECO_CLOCK_SIZES)") \
 	    $$(if $$($(1)_ECO_DATA_SLEW),ECO_DATA_SLEW_PS=$$($(1)_ECO_DATA_SLEW)) \
 	    $$(if $$($(1)_ECO_SIZE_SETUP),ECO_SIZE_SETUP=$$($(1)_ECO_SIZE_SETUP)) \
+	    $$(if $$($(1)_ECO_KEEP_LONG),ECO_KEEP_LONG_UM=$$($(1)_ECO_KEEP_LONG)) \
 	    ROUTE_THREADS="$$($(1)_ROUTE_THREADS)" ECO_STRAP_UM=$$(ECO_STRAP_UM) ECO_SPAN_UM=$$(ECO_SPAN_UM) \
 	    ECO_PORT_EARLY_PS=$$(ECO_PORT_EARLY_PS) ECO_PORT_DELAY_PS=$$(ECO_PORT_DELAY_PS) \
 	    ECO_PORT_BUFFER=$$(ECO_PORT_BUFFER) ECO_OPENROAD=$$(OPENROAD) \

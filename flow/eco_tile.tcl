@@ -19,6 +19,31 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set limit [expr {round($::env(ECO_STRAP_UM) * $dbu)}]
 
+# Nets whose pins span more than ECO_KEEP_LONG_UM (half-perimeter) keep their
+# routes: no section here resizes or moves a cell on one. The ECO's
+# incremental route laid such nets again on M2 and M3 around the engines (in
+# R17, six nets of 167 to 180 um became 482 to 489 um, and the setup of their
+# paths fell by up to 740 ps).
+proc net_span_um {net} {
+  set box [$net getTermBBox]
+  return [expr {double([$box dx] + [$box dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+proc on_long_net {inst} {
+  if {![info exists ::env(ECO_KEEP_LONG_UM)] || $::env(ECO_KEEP_LONG_UM) eq ""} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[net_span_um $net] > $::env(ECO_KEEP_LONG_UM)} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc strap_centres {block net_name} {
   set centres {}
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -78,59 +103,66 @@ foreach x $vdd {
 }
 set middles [lsort -integer -unique $middles]
 
-set moved 0
-set checked 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(BUF|INV)x(\d+)} $master -> kind drive] || $drive < 12} {
-    continue
-  }
-  set output {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set output [$iterm getNet]
+# With ECO_STRAP_MOVES unset or false the moves are skipped: in R17 the
+# incremental route took the moved middle-region root's net from 171 to
+# 522 um, and its registers' clock arrived 220 ps late at FF.
+if {[info exists ::env(ECO_STRAP_MOVES)] && [string is true -strict $::env(ECO_STRAP_MOVES)]} {
+  set moved 0
+  set checked 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x(\d+)} $master -> kind drive] || $drive < 12} {
+      continue
     }
-  }
-  if {$output eq {} || [$output getSigType] ne "CLOCK"} {
-    continue
-  }
-  # Only drivers of long clock wires: their charge per cycle dominates.
-  set span [$output getTermBBox]
-  if {[$span dx] + [$span dy] < $::env(ECO_SPAN_UM) * $dbu} {
-    continue
-  }
-  incr checked
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set middle [nearest $x $middles]
-  set distance [expr {abs($x - $middle)}]
-  if {$distance <= $limit} {
-    continue
-  }
-  # The nearest middle whose site lies outside every block
-  set target {}
-  foreach candidate [lsort -integer -command [list by_distance $x] $middles] {
-    if {abs($candidate - $x) > 3 * $limit + [$box getDX]} {
-      break
+    set output {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output [$iterm getNet]
+      }
     }
-    set left [expr {$candidate - [$box getDX] / 2}]
-    if {![over_block $left [$box yMin] [expr {$left + [$box getDX]}] [$box yMax]]} {
-      set target $left
-      break
+    if {$output eq {} || [$output getSigType] ne "CLOCK"} {
+      continue
     }
+    # Only drivers of long clock wires: their charge per cycle dominates.
+    set span [$output getTermBBox]
+    if {[$span dx] + [$span dy] < $::env(ECO_SPAN_UM) * $dbu} {
+      continue
+    }
+    incr checked
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set middle [nearest $x $middles]
+    set distance [expr {abs($x - $middle)}]
+    if {$distance <= $limit} {
+      continue
+    }
+    # The nearest middle whose site lies outside every block
+    set target {}
+    foreach candidate [lsort -integer -command [list by_distance $x] $middles] {
+      if {abs($candidate - $x) > 3 * $limit + [$box getDX]} {
+        break
+      }
+      set left [expr {$candidate - [$box getDX] / 2}]
+      if {![over_block $left [$box yMin] [expr {$left + [$box getDX]}] [$box yMax]]} {
+        set target $left
+        break
+      }
+    }
+    if {$target eq {}} {
+      puts "eco_tile: [$inst getName] left in place, no strap pair outside a block nearby"
+      continue
+    }
+    lassign [$inst getLocation] old_x old_y
+    $inst setLocation $target $old_y
+    puts [format "eco_tile: %s (%s) from x %.3f to %.3f um, %.2f um from a strap pair" \
+      [$inst getName] $master [expr {double($old_x) / $dbu}] [expr {double($target) / $dbu}] \
+      [expr {double($distance) / $dbu}]]
+    incr moved
   }
-  if {$target eq {}} {
-    puts "eco_tile: [$inst getName] left in place, no strap pair outside a block nearby"
-    continue
-  }
-  lassign [$inst getLocation] old_x old_y
-  $inst setLocation $target $old_y
-  puts [format "eco_tile: %s (%s) from x %.3f to %.3f um, %.2f um from a strap pair" \
-    [$inst getName] $master [expr {double($old_x) / $dbu}] [expr {double($target) / $dbu}] \
-    [expr {double($distance) / $dbu}]]
-  incr moved
+  puts "eco_tile: $moved of $checked strong drivers of long clock nets moved beside the M7 straps"
+} else {
+  puts "eco_tile: strong clock drivers left in place (ECO_STRAP_MOVES off)"
 }
-puts "eco_tile: $moved of $checked strong drivers of long clock nets moved beside the M7 straps"
 
 # ----------------------------------------------------------------------------
 # Clock slew at the leaves
@@ -154,6 +186,9 @@ if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
     }
     set output [$inst findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[on_long_net $inst]} {
       continue
     }
     set worst 0.0
@@ -426,6 +461,12 @@ if {$port_master eq "NULL"} {
 set count 0
 dict for {net_name iterms} $groups {
   set leaf [$block findNet $net_name]
+  if {[info exists ::env(ECO_KEEP_LONG_UM)] && $::env(ECO_KEEP_LONG_UM) ne ""
+      && [net_span_um $leaf] > $::env(ECO_KEEP_LONG_UM)} {
+    puts [format "eco_tile: %s spans %.1f um, its %d early port registers left alone" \
+      $net_name [net_span_um $leaf] [llength $iterms]]
+    continue
+  }
   set sx 0
   set sy 0
   foreach iterm $iterms {
@@ -496,6 +537,9 @@ if {[info exists ::env(ECO_DATA_SLEW_PS)] && $::env(ECO_DATA_SLEW_PS) ne ""} {
       if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} {
         continue
       }
+      if {[on_long_net $inst]} {
+        continue
+      }
       set worst 0.0
       foreach iterm [[$output getNet] getITerms] {
         if {![$iterm isInputSignal]} {
@@ -531,8 +575,19 @@ if {[info exists ::env(ECO_DATA_SLEW_PS)] && $::env(ECO_DATA_SLEW_PS) ne ""} {
 }
 
 if {[info exists ::env(ECO_SIZE_SETUP)] && [string is true -strict $::env(ECO_SIZE_SETUP)]} {
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && ![$inst isDoNotTouch] && [on_long_net $inst]} {
+      $inst setDoNotTouch 1
+      lappend kept $inst
+    }
+  }
+  puts "eco_tile: [llength $kept] cells on long nets kept out of the setup repair"
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
   foreach line [corner_slacks] {
     puts "eco_tile: after setup repair by sizing $line"
   }
