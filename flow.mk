@@ -157,8 +157,13 @@ tile_PDN_EDGE       ?= dat_engine
 # data buffers resized, setup repaired by sizing) and a hold batch, all timed
 # on the SPEF of a separate extraction, since extraction in the routing
 # session breaks the wires for the router (R14, R16).
+# The tile's ECO stays out of the chain to GDS for now: its last run (R17,
+# flow of commit 22e503a with the DRT-1231 retry) took hold from -34.0 to
+# +14.0 ps at SS and from -22.2 to +3.9 ps at FF, but its detailed route,
+# started again after a pin without an access point, ended with 654
+# violations, most among the hold buffers in the north band.
 engine_ECO          ?= 1
-tile_ECO            ?= 1
+tile_ECO            ?=
 engine_ECO_SETUP    ?=
 tile_ECO_SETUP      ?=
 engine_ECO_TCL      ?=

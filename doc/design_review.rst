@@ -225,7 +225,8 @@ The passes to GDS found the weaknesses listed below.
      - The virus draws 1.171 times the workload's standard-cell power in the
        routed engine (1.184 after its clock tree, 1.256 placed), under the
        1.3 the block owner asks for; 1.170 in the signed-off engine R10 and
-       1.192 in R11's tile's own cells; 1.170 and 1.212 on R16.
+       1.192 in R11's tile's own cells; 1.170 and 1.212 on R16; 1.170 and
+       1.194 on R17.
        The clock takes about half of the cell power, and it is the same in
        both runs.
      - Open. More gating of registers that idle in the workload, or a clock
@@ -258,7 +259,9 @@ The passes to GDS found the weaknesses listed below.
        within its limits, while at SS the registers stand at 464 to
        577 ps (skew 112 ps): the engine's clock pin on its north edge puts
        the upper engines at the top of the trunk, and every band waits
-       for them.
+       for them. R17, whose delay buffers stand apart along their chains,
+       reads 484 to 610 ps at SS (skew 126 ps) with the engines within
+       9 ps, and passes at FF.
    * - I-5
      - With the direct ``rst_n`` term of I-1, ``kv_ready`` and ``q_ready``
        also fed the port logic that counts transfers, so ``rst_n`` reached

@@ -248,7 +248,37 @@ if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne "
 if {[info exists ::env(ROUTE_THREADS)] && $::env(ROUTE_THREADS) ne ""} {
   set_thread_count $::env(ROUTE_THREADS)
 }
-detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1 {*}$route_args
+# The route can stop with DRT-1231 on a pin that has no access point, on a
+# net that the ECO did not touch (R17's tile: u_kv/port_data[501]/D, in the
+# second iteration). The router's output is kept in a file; on that stop the
+# wires of every net of the named pin's cell are destroyed as well and the
+# route runs again, at most three times.
+for {set attempt 0} {1} {incr attempt} {
+  set route_log $reports/8_eco_route_$attempt.log
+  set route [list detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1 {*}$route_args]
+  if {![catch {tee -file $route_log $route} message]} {
+    break
+  }
+  set channel [open $route_log]
+  set text [read $channel]
+  close $channel
+  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+    error "eco: detailed route stopped: $message"
+  }
+  set inst [$block findInst [file dirname $pin_name]]
+  if {$inst eq "NULL"} {
+    error "eco: detailed route stopped on $pin_name, whose cell is not found"
+  }
+  set cleared 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: detailed route stopped on $pin_name without an access point; $cleared nets of [$inst getName] cleared, route again"
+}
 check_antennas -report_file $reports/8_eco_antenna.rpt
 write_db $::env(OUT_DB)
 

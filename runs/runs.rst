@@ -48,6 +48,10 @@ R15b   dat_tile    2      global route  -40.4      n/a         -27.0      0     
 R16e   dat_engine  2      GDS, so-e5    +11.9      0           +3.3       0         0      7,979       ``r16_rebuild.rst``
 R16a   dat_tile    2      global route  -27.5      n/a         -21.3      0         n/a    n/a         ``r16_rebuild.rst``
 R16b   dat_tile    2      GDS, so-t5    -202.3     -13,040     -20.1      0         212    4,047       ``r16_rebuild.rst``
+R17a   dat_tile    2      global route  -57.6      n/a         -41.8      0         n/a    n/a         ``r17_tile_eco.rst``
+R17b   dat_tile    2      GDS, so-t6    -124.3     -12,040     -22.8      0         66     3,680       ``r17_tile_eco.rst``
+R17c   dat_tile    2      ECO, first    -867.7     n/a         -93.2      n/a       1      n/a         ``r17_tile_eco.rst``
+R17d   dat_tile    2      ECO, second   -124.4     n/a         +3.9       n/a       654    n/a         ``r17_tile_eco.rst``
 =====  ==========  =====  ============  =========  ==========  =========  ========  =====  ==========  ===========================
 
 R11c's and earlier flow figures of routed layouts were read without the
@@ -67,3 +71,10 @@ R16 rebuilds both levels with the trunk: R16e is R14's engine with the hold
 ECO on its routed database, signed off (so-e5); R16a is the tile's
 global-route stage after its second route; R16b is sign-off's whole run
 (so-t5), hold at FF, cells the tile's own.
+R17 builds the tile again from its tree stage on R16's placement: R17a is
+its global route, now without repair; R17b sign-off's whole run (so-t6) of
+the layout routed without the ECO, hold at FF, cells the tile's own; R17c
+and R17d are the flow's own readings after the two ECO runs on R17's routes
+(the first with its edits on long nets, the second with long nets kept and
+a route started again after DRT-1231), hold at FF; neither is in the chain
+to GDS.

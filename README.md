@@ -24,19 +24,21 @@ excerpt in `runs/so_e5_engine.txt`, figures in `runs/signoff.csv`) ended
 That engine is R14's layout with a hold ECO on the routed database (61 hold
 buffers, record `runs/r16_rebuild.rst`), which took FF hold from -0.36 ps
 (so-e4) to +3.27 ps. Earlier builds passed as so-e2 (R10) and so-e3 (R13).
-The tile is **not signed off**. Its fifth pass (R16, flow of commit
-`3eab88d` with the tile's ECO off) is the first routed with the tile's own
-clock trunk. Its whole run `so-t5` (`signoff run signoff/dat_tile.toml -j 8
---record`, excerpt in `runs/so_t5_tile.txt`) ended `SIGNOFF FAIL`; setup
-misses by 202.3 ps and hold by 28.0 ps at SS, 212 router violations are
-left, and LVS finds 12 shorts, most of them in the crowded north band by
-the KV and query pins. Each figure names its run: R-numbers are the records
-in `runs/`; `so-e2` to `so-e5` are the engine's whole sign-off runs on R10,
-R13, R14 and R16; `so-t3` the parts run on R12's routed tile; `so-t4` and
-`so-t5` the whole runs on R14 and R16; `so-t5ir` and `so-t5l` the drop and
+The tile is **not signed off**. Its sixth pass (R17: R16's placement, the
+trunk's delay chains spread, no repair at global route, routed without the
+tile's ECO; flow of commit `22e503a` with the tile's ECO taken out of the
+chain, as landed) was judged by the whole run `so-t6` (`signoff run
+signoff/dat_tile.toml -j 8 --record`, excerpt in `runs/so_t6_tile.txt`),
+which ended `SIGNOFF FAIL` with 22 checks passing: setup misses by 124.3 ps
+and hold by 34.0 ps at SS, 66 router violations are left (R16: 212), LVS
+finds 2 shorts (R16: 12), and the VSS drop, 1.897%, now meets its 2% limit
+(the check failed only on its stale pending row, removed with this record).
+Each figure names its run: R-numbers are the records in `runs/`; `so-e2` to
+`so-e5` are the engine's whole sign-off runs on R10, R13, R14 and R16;
+`so-t3` the parts run on R12's routed tile; `so-t4`, `so-t5` and `so-t6`
+the whole runs on R14, R16 and R17; `so-t5ir` and `so-t5l` the drop and
 levels checks of R16's tile run again alone (`--only ir`, `--only levels`);
-and `ci` the rehearsal of `.ci/run`
-on a clean clone (see Test command).
+and `ci` the rehearsal of `.ci/run` on a clean clone (see Test command).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,27 +51,27 @@ on a clean clone (see Test command).
 | Engine power at virus | n/a | 32.14 mW, of which macros 11.07 mW and clock 7.04 mW | so-e5 |
 | Engine DRC, LVS, routing, equivalence, RTL match, gate-level bench with BIST | clean | pass, no router violation | so-e5 |
 | Mutants at the engine | 85% and 70% | 29 of 30 and 18 of 20 (survivors 12, 90 and 93 named in the run's notes) | so-e5 |
-| Coverage | 90% lines and branches | pass at both levels | so-e5, so-t5 |
+| Coverage | 90% lines and branches | pass at both levels | so-e5, so-t6 |
 | Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.125 - 128 = 0.125 at 2 lanes | so-e5 |
-| Tile function checks | pass | design, bench (12 of 12 runs), gate-level bench with BIST (16 of 16), coverage, mutants 28 of 30 and 19 of 20 (survivors 20 and 21 proved to change no output by `make mutant-proofs`; survivor 99 changes `out_last` only while `out_valid` is low, where the interface leaves it undefined), size, equivalence, crossings, RTL match: pass | so-t5 |
-| Tile global route | no overflow | 0 overflowing edges | R16 |
-| Tile detailed route | no violation | 212 router violations after the bound of 11 iterations, 97 of them at x 60 to 80 um, y 480 to 500 um by the north-edge pins, where 5,299 of the tile's 7,941 hold buffers stand; 25 V6 cut shorts at the engines' edge-strip blockage | R16, so-t5 |
-| Tile setup | WNS >= 0 at 833 ps | -202.3 ps at SS on 492 of 10,679 endpoints (scan_in[2] to engine 0's scan input; u_bist.collar_select to KV slice 2 at -165.7 ps), -55.6 ps at TT; output -4.0 ps (rst_n to q_ready) | so-t5 |
-| Tile hold | >= 0 | -28.0 ps at SS (39 endpoints), -21.1 ps at TT (47), -20.1 ps at FF (90), all engine 1's out_data to the output intake registers | so-t5 |
-| Tile skew at port registers | 41.7 ps | 54.5 ps at SS (49 of 976 registers over, u_query.q_ready_reg early) | so-t5 |
-| Tile clock slew at TT | <= 60 ps | 72.0 ps on 27 of 4,483 clock pins (R14: 120.6 ps) | so-t5 |
-| Tile data slew | <= 320 ps | 28 pins over at SS (place8371/A 470 ps), 5 at TT and FF | so-t5 |
-| Static IR, top, at virus power | <= 2.0% | 2.065% VSS (14.5 mV, at the trunk's middle-band root in the channel between the engine columns), 1.352% VDD, with the feed points on the three M9 straps under each pad; maps in `runs/dat_tile_ir_*_so_t5.png` (so-t4's, 1.300%, in `runs/dat_tile_ir_*_so_t4.png`) | so-t5ir |
-| Tile LVS, DRC | clean | LVS: 12 shorts, VDD and VSS among them, at the north-band router violations; DRC on 306 of 1,530 windows: M4.S.2 10, V4.S.1-2-3 3 at the north band, M6.AUX.3 2 at engine 2's edge; the grid's V6.S and M9.W markers of so-t4 are gone; levels passes when run after so-e5 (so-t5l) | so-t5 |
-| Virus power over workload | >= 1.3 | engine 1.170 (21.637 against 18.493 mW), tile's own cells 1.212 (7.641 against 6.307 mW) | `scripts/power_ratio.py` on R16 |
-| SLVT share | <= 32% of cells | 0.24% engine, 3.41% tile | `scripts/power_ratio.py` on R16 |
-| Scan chains | <= 1,500 flops, no clock mixing | engine: 6 chains of up to 1,346 flops (8,072) shift correctly; tile: 28 chains (36,755 scan flops with the engines') shift correctly, longest 1,434 | `scripts/scan_shift.py` on R16 |
-| No control output unknown after reset | 0 | 0 of 101 signals | `scripts/xprop.py` on R16 |
+| Tile function checks | pass | design, bench (12 of 12 runs), gate-level bench with BIST (16 of 16), coverage, mutants (survivors 20 and 21 proved to change no output by `make mutant-proofs`; survivor 99 changes `out_last` only while `out_valid` is low, where the interface leaves it undefined), size, equivalence, crossings, RTL match, levels: pass | so-t6 |
+| Tile global route | no overflow | 0 overflowing edges, no repair on the global routes | R17 |
+| Tile detailed route | no violation | 66 router violations after the bound of 11 iterations (R16: 212), 61 of them at the engines' east edges against the edge-strip blockage (V6 cut shorts, M6 shorts), 4 in the north band (R16: 150) | R17, so-t6 |
+| Tile setup | WNS >= 0 at 833 ps | -124.3 ps at SS on 415 of 10,679 endpoints (u_bist.collar_select to KV slice 3 across the upper engine), met at TT; output -22.6 ps (engine 1's scan_out[3]) | so-t6 |
+| Tile hold | >= 0 | -34.0 ps at SS (149 endpoints), -25.1 ps at TT (229), -22.8 ps at FF (527): no hold repair after the tree stage; the tile's ECO reached +14.0 and +3.9 ps on its own extraction but left 654 router violations, so it is not in the chain (R17d) | so-t6 |
+| Tile skew at port registers | 41.7 ps | 69.4 ps at SS (153 of 976 registers over, u_query.q_ready_reg early) | so-t6 |
+| Tile clock slew at TT | <= 60 ps | 67.1 ps on 21 of 4,483 clock pins (R16: 72.0 ps) | so-t6 |
+| Tile data slew | <= 320 ps | 117 pins over at SS (place9979/A 880 ps), 100 at TT, 103 at FF (R16, repaired on the global routes: 28) | so-t6 |
+| Static IR, top, at virus power | <= 2.0% | 1.897% VSS (13.3 mV, at the middle region's root, whose delay buffers now stand 2.5 um apart), 1.352% VDD, with the feed points on the three M9 straps under each pad; maps in `runs/dat_tile_ir_*_so_t6.png` (so-t5ir's 2.065% in `runs/dat_tile_ir_*_so_t5.png`) | so-t6 |
+| Tile LVS, DRC | clean | LVS: 2 shorts, VDD and VSS each to a signal net at the router's M3 supply shorts (R16: 12); DRC on 306 of 1,530 windows: M6.AUX.3 2 at engine 2's east edge (R16 also M4.S.2 10, V4.S 3 in the north band) | so-t6 |
+| Virus power over workload | >= 1.3 | engine 1.170 (21.637 against 18.493 mW), tile's own cells 1.194 (7.230 against 6.054 mW) | `scripts/power_ratio.py` on R17 |
+| SLVT share | <= 32% of cells | 0.24% engine, 3.66% tile | `scripts/power_ratio.py` on R17 |
+| Scan chains | <= 1,500 flops, no clock mixing | engine: 6 chains of up to 1,346 flops (8,072) shift correctly; tile: 28 chains (36,755 scan flops with the engines') shift correctly, longest 1,434 | `scripts/scan_shift.py` on R16 (engine) and R17 (tile) |
+| No control output unknown after reset | 0 | 0 of 101 signals | `scripts/xprop.py` on R17 |
 | Clock tree, engine | 400 ps latency, 80 ps skew | SS 246.8 to 299.9 ps, skew 53.1 ps; FF latest 183.6 ps, skew 41.0 ps: pass | `scripts/clock_tree.tcl` (so-e5 parasitics) |
-| Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | SS: registers 464.3 to 576.5 ps (skew 112.2 ps), engines 6.2 to 25.7 ps late: fails latency and skew; FF: 285.1 to 350.0 ps, skew 64.9 ps, engines within 22.0 ps: pass (R14: SS skew 255.5 ps, engines up to 129 ps late) | `scripts/clock_tree.tcl` (so-t5 parasitics) |
-| Flat timing of the assembled tile | met at SS and FF in every mode | fails: -295.40 ps setup at SS (scan_in[2] into engine 0, through the tile's slow scan wire and the engine ECO's three hold buffers on that scan input), +1.02 ps hold at SS; -51.04 ps setup and -4.78 ps hold at FF (R14: -172.36 and -53.92 ps) | `scripts/flat_timing.py` on so-t5 and so-e5 parasitics |
+| Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | SS: registers 483.8 to 609.9 ps (skew 126.1 ps), engines within 8.8 ps: fails latency and skew; FF: 301.9 to 364.9 ps, skew 63.0 ps, engines within 18.5 ps: pass (R16: SS 464.3 to 576.5 ps) | `scripts/clock_tree.tcl` (so-t6 parasitics) |
+| Flat timing of the assembled tile | met at SS and FF in every mode | fails: -181.65 ps setup and -28.17 ps hold at SS, -8.28 ps setup and -17.86 ps hold at FF (func and bist), shift hold -9.54 ps at FF (R16: -295.40 and -4.78 ps) | `scripts/flat_timing.py` on so-t6 and so-e5 parasitics |
 | Engine starting utilization | 56% | 56.0% | so-e5 |
-| Top channels | <= 10 um | 9.92 um widest | R16 |
+| Top channels | <= 10 um | 9.92 um widest | R16, R17 |
 
 What is closed: the specification, interface and review tables; the model;
 the RTL of both levels (frozen); the testbench; constraints for every mode;
@@ -79,20 +81,21 @@ and timing views for each corner; the own checks listed under Test command,
 each seen to fail on a planted fault.
 
 What is open is listed in `signoff/pending`, one row a miss, and in the
-design review's Section 3. At the tile, on R16 (so-t5): setup (-202.3 ps at
-SS), hold (-28.0 ps), port skew (54.5 ps), clock slew at TT (72.0 ps), 28
-data slews, 212 router violations with 12 LVS shorts and 15 DRC markers,
-static IR on VSS (2.065% against 2%), and the clock tree's latency and skew
-at SS. The trunk brought the engines within 26 ps of the
-tile's registers (R14: up to 129 ps) and met every FF tree limit, but the
-upper engines' clock pins, on the engine's north edge, are reached only at
-the top of the trunk, so every band of the tile is delayed to 576 ps; a
-clock pin on the engine's south edge, beside the trunk, is the next step
-(record R16). Most router violations and LVS shorts lie in the north band,
-where the repair before the tile's second route put 5,299 hold buffers
-beside the KV and query pins. The tile's hold ECO, which now routes clean
-on the engine, is set up but not yet run on the tile. The virus-to-workload
-power ratio (I-2) is open.
+design review's Section 3. At the tile, on R17 (so-t6): setup (-124.3 ps at
+SS, the BIST collar select into the KV slices across the upper engine and
+the engines' scan inputs, which func mode times at 40% of the period), hold
+(-34.0 ps), output setup (-22.6 ps), port skew (69.4 ps), clock slew at TT
+(67.1 ps), 117 data slews, 66 router violations at the engines' east edges
+with 2 LVS shorts and 2 DRC markers, and the clock tree's latency and skew
+at SS. The tile's ECO on the routed database is built and timed on a
+separate extraction's SPEF (record R17), but its incremental global route
+lays rerouted long nets on M2 and M3 (its first run read -867.7 ps setup)
+and its second run, with long nets kept, fixed hold on the flow's own
+extraction yet left 654 router violations among its hold buffers, so it is
+not in the chain to GDS. The SS latency follows from the engine's clock pin
+on its north edge, which the trunk reaches only at its top (record R16);
+the upper engines' scan inputs sit on the same edge, 400 um from the tile's
+scan ports. The virus-to-workload power ratio (I-2) is open.
 
 ## RTL freeze
 
@@ -145,12 +148,12 @@ levels with coverage and mutants at the tile, the engine flow through
 placement with scan, the target checks, and `signoff run --early` on both
 levels.
 
-The last rehearsal of `.ci/run` on a clean clone (commit `3fce3df`, with an
-empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 45 minutes.
-The commits after it change records, this file, `signoff/pending`, the
-power-ratio script and the tile configuration's IR feed points with their
-generator; `signoff run signoff/dat_tile.toml --early` on the changed
-configuration was run again and is reported in the R16 record.
+The last rehearsal of `.ci/run` on a clean clone (commit `cd87e82`, with an
+empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 44 minutes.
+The commits after it change the tile's ECO scripts (`flow/eco.tcl`,
+`flow/eco_tile.tcl`), the tile's ECO settings in `flow.mk`, records, this
+file and `signoff/pending`; the test command runs no stage that reads the
+two scripts, and `make -n ci` parses the changed `flow.mk`.
 
 `make signoff` builds both levels to GDS (engine views one corner a session)
 and runs `signoff run` on both, then the project's own checks:
