@@ -179,8 +179,10 @@ shift hold -9.54 ps at FF); the power ratio is 1.170 at the engine and
 
 ``flow/eco.tcl`` changed, so the engine's ECO stage ran again (1,533.6 s).
 Its database, final netlist, DEF, GDS, LEF, the three Liberty views and the
-tree summary came out byte-identical to R16's (sha256 compared), so so-e5
-stands for the engine as the flow now builds it.
+tree summary came out byte-identical to R16's (sha256 compared). The
+DRT-1231 retry changed ``flow/eco.tcl`` again; the stage ran once more
+(1,185.8 s) and its outputs again compared byte-identical. so-e5 stands for
+the engine as the flow now builds it.
 
 What was not checked
 ====================

@@ -148,12 +148,9 @@ levels with coverage and mutants at the tile, the engine flow through
 placement with scan, the target checks, and `signoff run --early` on both
 levels.
 
-The last rehearsal of `.ci/run` on a clean clone (commit `cd87e82`, with an
-empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 44 minutes.
-The commits after it change the tile's ECO scripts (`flow/eco.tcl`,
-`flow/eco_tile.tcl`), the tile's ECO settings in `flow.mk`, records, this
-file and `signoff/pending`; the test command runs no stage that reads the
-two scripts, and `make -n ci` parses the changed `flow.mk`.
+The last rehearsal of `.ci/run` on a clean clone (commit `ef3effd`, with an
+empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 36 minutes.
+The commit after it changes only the R17 record and this file.
 
 `make signoff` builds both levels to GDS (engine views one corner a session)
 and runs `signoff run` on both, then the project's own checks:
