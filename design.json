@@ -27,6 +27,7 @@
     "rtl/tile/dat_tile.sv",
     "rtl/tile/dat_tile_bf16.sv",
     "rtl/tile/dat_tile_bist.sv",
+    "rtl/tile/dat_tile_collar_stage.sv",
     "rtl/tile/dat_tile_kv.sv",
     "rtl/tile/dat_tile_norm.sv",
     "rtl/tile/dat_tile_out.sv",

@@ -267,3 +267,13 @@ the datapath, applies a synchronous reset to the datapath for 4 cycles, sets
 ``BIST_STATUS`` done, and releases the ports. An accepted start clears
 ``done`` and the fail bits of the previous run. ``GAIN``, ``EPS`` and ``OVF``
 keep their values. A run takes about 2,600 cycles.
+
+The controller stands in the south of the tile. Its commands (the collar
+select, the enable block, the operation, its data and address, and the
+clear) reach each group of collars, the landing buffer's, the output
+buffer's and each engine's ``mbist_`` pins, through a register beside that
+group, one cycle after the controller issues them; every command bit takes
+the same cycle, so the order of the steps above is the same at every collar.
+An engine's fail bits are copied 12 cycles after the controller's last
+command: one cycle to the engine's pins, the engine's 8 (section 3), and one
+into the controller's status register.

@@ -150,6 +150,164 @@ module dat_tile (
     .command_clear    (command_clear)
   );
 
+  // BIST command registers, one beside each group of collars
+  // (dat_tile_collar_stage.sv)
+  logic        kv_collar_select;
+  logic        kv_enable_block;
+  logic        kv_command_valid;
+  logic        kv_command_write;
+  logic        kv_command_data;
+  logic [7:0]  kv_command_addr;
+
+  dat_tile_collar_stage u_kv_collar_stage (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .collar_select_in (collar_select),
+    .enable_block_in  (enable_block),
+    .command_valid_in (command_valid),
+    .command_write_in (command_write),
+    .command_data_in  (command_data),
+    .command_addr_in  (command_addr),
+    .command_clear_in (command_clear),
+    .collar_select    (kv_collar_select),
+    .enable_block     (kv_enable_block),
+    .command_valid    (kv_command_valid),
+    .command_write    (kv_command_write),
+    .command_data     (kv_command_data),
+    .command_addr     (kv_command_addr),
+    .command_clear    ()
+  );
+
+  logic        out_collar_select;
+  logic        out_enable_block;
+  logic        out_command_valid;
+  logic        out_command_write;
+  logic        out_command_data;
+  logic [7:0]  out_command_addr;
+
+  dat_tile_collar_stage u_out_collar_stage (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .collar_select_in (collar_select),
+    .enable_block_in  (enable_block),
+    .command_valid_in (command_valid),
+    .command_write_in (command_write),
+    .command_data_in  (command_data),
+    .command_addr_in  (command_addr),
+    .command_clear_in (command_clear),
+    .collar_select    (out_collar_select),
+    .enable_block     (out_enable_block),
+    .command_valid    (out_command_valid),
+    .command_write    (out_command_write),
+    .command_data     (out_command_data),
+    .command_addr     (out_command_addr),
+    .command_clear    ()
+  );
+
+  logic        engine0_collar_select;
+  logic        engine0_command_valid;
+  logic        engine0_command_write;
+  logic        engine0_command_data;
+  logic [7:0]  engine0_command_addr;
+  logic        engine0_command_clear;
+
+  dat_tile_collar_stage u_engine0_collar_stage (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .collar_select_in (collar_select),
+    .enable_block_in  (enable_block),
+    .command_valid_in (command_valid),
+    .command_write_in (command_write),
+    .command_data_in  (command_data),
+    .command_addr_in  (command_addr),
+    .command_clear_in (command_clear),
+    .collar_select    (engine0_collar_select),
+    .enable_block     (),
+    .command_valid    (engine0_command_valid),
+    .command_write    (engine0_command_write),
+    .command_data     (engine0_command_data),
+    .command_addr     (engine0_command_addr),
+    .command_clear    (engine0_command_clear)
+  );
+
+  logic        engine1_collar_select;
+  logic        engine1_command_valid;
+  logic        engine1_command_write;
+  logic        engine1_command_data;
+  logic [7:0]  engine1_command_addr;
+  logic        engine1_command_clear;
+
+  dat_tile_collar_stage u_engine1_collar_stage (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .collar_select_in (collar_select),
+    .enable_block_in  (enable_block),
+    .command_valid_in (command_valid),
+    .command_write_in (command_write),
+    .command_data_in  (command_data),
+    .command_addr_in  (command_addr),
+    .command_clear_in (command_clear),
+    .collar_select    (engine1_collar_select),
+    .enable_block     (),
+    .command_valid    (engine1_command_valid),
+    .command_write    (engine1_command_write),
+    .command_data     (engine1_command_data),
+    .command_addr     (engine1_command_addr),
+    .command_clear    (engine1_command_clear)
+  );
+
+  logic        engine2_collar_select;
+  logic        engine2_command_valid;
+  logic        engine2_command_write;
+  logic        engine2_command_data;
+  logic [7:0]  engine2_command_addr;
+  logic        engine2_command_clear;
+
+  dat_tile_collar_stage u_engine2_collar_stage (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .collar_select_in (collar_select),
+    .enable_block_in  (enable_block),
+    .command_valid_in (command_valid),
+    .command_write_in (command_write),
+    .command_data_in  (command_data),
+    .command_addr_in  (command_addr),
+    .command_clear_in (command_clear),
+    .collar_select    (engine2_collar_select),
+    .enable_block     (),
+    .command_valid    (engine2_command_valid),
+    .command_write    (engine2_command_write),
+    .command_data     (engine2_command_data),
+    .command_addr     (engine2_command_addr),
+    .command_clear    (engine2_command_clear)
+  );
+
+  logic        engine3_collar_select;
+  logic        engine3_command_valid;
+  logic        engine3_command_write;
+  logic        engine3_command_data;
+  logic [7:0]  engine3_command_addr;
+  logic        engine3_command_clear;
+
+  dat_tile_collar_stage u_engine3_collar_stage (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .collar_select_in (collar_select),
+    .enable_block_in  (enable_block),
+    .command_valid_in (command_valid),
+    .command_write_in (command_write),
+    .command_data_in  (command_data),
+    .command_addr_in  (command_addr),
+    .command_clear_in (command_clear),
+    .collar_select    (engine3_collar_select),
+    .enable_block     (),
+    .command_valid    (engine3_command_valid),
+    .command_write    (engine3_command_write),
+    .command_data     (engine3_command_data),
+    .command_addr     (engine3_command_addr),
+    .command_clear    (engine3_command_clear)
+  );
+
   // ==========================================================================
   // KV ingress
   // ==========================================================================
@@ -168,12 +326,12 @@ module dat_tile (
     .engine_kv_scale   (engine_kv_scale),
     .engine_credit_raw (engine_kv_credit),
     .empty             (kv_empty),
-    .collar_select     (collar_select),
-    .enable_block      (enable_block),
-    .command_valid     (command_valid),
-    .command_write     (command_write),
-    .command_data      (command_data),
-    .command_addr      (command_addr),
+    .collar_select     (kv_collar_select),
+    .enable_block      (kv_enable_block),
+    .command_valid     (kv_command_valid),
+    .command_write     (kv_command_write),
+    .command_data      (kv_command_data),
+    .command_addr      (kv_command_addr),
     .fail_pulse        (kv_fail)
   );
 
@@ -216,12 +374,12 @@ module dat_tile (
     .out_head             (out_head),
     .out_last             (out_last),
     .empty                (out_empty),
-    .collar_select        (collar_select),
-    .enable_block         (enable_block),
-    .command_valid        (command_valid),
-    .command_write        (command_write),
-    .command_data         (command_data),
-    .command_addr         (command_addr),
+    .collar_select        (out_collar_select),
+    .enable_block         (out_enable_block),
+    .command_valid        (out_command_valid),
+    .command_write        (out_command_write),
+    .command_data         (out_command_data),
+    .command_addr         (out_command_addr),
     .fail_pulse           (out_fail)
   );
 
@@ -307,12 +465,12 @@ module dat_tile (
     .out_data     (engine_out_data[63:0]),
     .out_last     (),
     .out_overflow (engine_out_overflow[0]),
-    .mbist_en     (collar_select),
-    .mbist_valid  (command_valid),
-    .mbist_write  (command_write),
-    .mbist_data   (command_data),
-    .mbist_addr   (command_addr),
-    .mbist_clear  (command_clear),
+    .mbist_en     (engine0_collar_select),
+    .mbist_valid  (engine0_command_valid),
+    .mbist_write  (engine0_command_write),
+    .mbist_data   (engine0_command_data),
+    .mbist_addr   (engine0_command_addr),
+    .mbist_clear  (engine0_command_clear),
     .mbist_fail   (engine_mbist_fail[7:0]),
     .mbist_idle   (engine_mbist_idle[0]),
     .test_mode    (test_mode),
@@ -336,12 +494,12 @@ module dat_tile (
     .out_data     (engine_out_data[127:64]),
     .out_last     (),
     .out_overflow (engine_out_overflow[1]),
-    .mbist_en     (collar_select),
-    .mbist_valid  (command_valid),
-    .mbist_write  (command_write),
-    .mbist_data   (command_data),
-    .mbist_addr   (command_addr),
-    .mbist_clear  (command_clear),
+    .mbist_en     (engine1_collar_select),
+    .mbist_valid  (engine1_command_valid),
+    .mbist_write  (engine1_command_write),
+    .mbist_data   (engine1_command_data),
+    .mbist_addr   (engine1_command_addr),
+    .mbist_clear  (engine1_command_clear),
     .mbist_fail   (engine_mbist_fail[15:8]),
     .mbist_idle   (engine_mbist_idle[1]),
     .test_mode    (test_mode),
@@ -365,12 +523,12 @@ module dat_tile (
     .out_data     (engine_out_data[191:128]),
     .out_last     (),
     .out_overflow (engine_out_overflow[2]),
-    .mbist_en     (collar_select),
-    .mbist_valid  (command_valid),
-    .mbist_write  (command_write),
-    .mbist_data   (command_data),
-    .mbist_addr   (command_addr),
-    .mbist_clear  (command_clear),
+    .mbist_en     (engine2_collar_select),
+    .mbist_valid  (engine2_command_valid),
+    .mbist_write  (engine2_command_write),
+    .mbist_data   (engine2_command_data),
+    .mbist_addr   (engine2_command_addr),
+    .mbist_clear  (engine2_command_clear),
     .mbist_fail   (engine_mbist_fail[23:16]),
     .mbist_idle   (engine_mbist_idle[2]),
     .test_mode    (test_mode),
@@ -394,12 +552,12 @@ module dat_tile (
     .out_data     (engine_out_data[255:192]),
     .out_last     (),
     .out_overflow (engine_out_overflow[3]),
-    .mbist_en     (collar_select),
-    .mbist_valid  (command_valid),
-    .mbist_write  (command_write),
-    .mbist_data   (command_data),
-    .mbist_addr   (command_addr),
-    .mbist_clear  (command_clear),
+    .mbist_en     (engine3_collar_select),
+    .mbist_valid  (engine3_command_valid),
+    .mbist_write  (engine3_command_write),
+    .mbist_data   (engine3_command_data),
+    .mbist_addr   (engine3_command_addr),
+    .mbist_clear  (engine3_command_clear),
     .mbist_fail   (engine_mbist_fail[31:24]),
     .mbist_idle   (engine_mbist_idle[3]),
     .test_mode    (test_mode),
