@@ -185,6 +185,20 @@ foreach port $ring_scan {
   }
 }
 
+# In func and bist, scan_en is held at 0, and the scan inputs reach nothing
+# but the SI pins of scan flops (at the tile and through the engines' scan
+# pins), which a flop with SE at 0 does not select. Their setup in those modes
+# is therefore false and cut; their hold stays timed. The check scan-inputs
+# (scripts/scan_shift.py --inputs) proves the structure on the final
+# netlists: every load that a scan input reaches through buffers and
+# inverters is a scan flop's SI pin or a scan output, and every scan flop's
+# SE pin is driven from scan_en. Timed at the core period, the inputs met
+# sign-off's 40% budget only 400 um short of the engines' scan pins (R17:
+# -75.4 ps at SS on scan_in[5] into engine 0).
+if {$mode in {func bist}} {
+  set_false_path -setup -from [get_ports scan_in*]
+}
+
 # Test controls, free only in the flow's own mode
 if {$mode eq "flow"} {
   set_input_delay {*}$core_clock -max $core_scan_delay $test_inputs

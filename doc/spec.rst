@@ -300,7 +300,14 @@ bist    0.8333 ns    10 ns      ``test_mode = 0``, ``scan_en = 0``
 ======  ===========  =========  ==========================================
 
 No mode holds the BIST enable, so the collars' select is timed at core speed
-in func as in bist. ``core_clk`` enters on port ``clk`` and ``ring_clk`` on
+in func as in bist. The BIST controller's commands reach each group of
+collars through a register beside the group (interface document, section 6),
+since in one cycle they did not cross the upper engine at the slow corner.
+In func and bist the scan inputs take 40% of the period as their outside
+delay, and their setup is cut: with ``scan_en`` held at 0 they reach only
+scan flops' SI pins, which those flops do not select. The own check that
+proves this structure on the final netlists is the scan shift run. Their hold
+stays timed in every mode. ``core_clk`` enters on port ``clk`` and ``ring_clk`` on
 port ``ring_clk``. The
 uncertainty is 25 ps for setup and 10 ps for hold on both. The clocks are
 asynchronous. Only the ring node's request and acknowledge and the data that

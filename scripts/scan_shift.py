@@ -692,6 +692,95 @@ def trace(design, cells, level):
 
 
 # ============================================================================
+# Scan inputs unselected with scan_en low
+# ============================================================================
+# The SDC of the tile cuts the scan inputs' setup in the func and bist modes,
+# where scan_en is held at 0. That is true if a scan input reaches nothing
+# but SI pins of scan flops (through repeaters, at either level) and scan
+# outputs, every scan flop's SE pin is driven from scan_en through
+# non-inverting repeaters, and each scan flop's next state with SE low does
+# not depend on SI (read from its Liberty function). Each miss is a problem.
+def source_of(design, cells, net, inversions=0, depth=0):
+    # Back through repeaters to a port: (port, inversions) or (None, text)
+    drivers = design.driver.get(net, [])
+    if len(drivers) != 1:
+        return None, "%d drivers" % len(drivers)
+    if drivers[0][0] == "port":
+        return drivers[0][1], inversions
+    index, pin = drivers[0]
+    cell = cell_of(design, cells, index)
+    if cell is None or cell.kind != "repeater" or pin != cell.output or depth > 200:
+        return None, "logic at %s" % design.instances[index][0]
+    upstream = design.pin_net.get((index, cell.input))
+    if upstream is None:
+        return None, "unconnected %s" % design.instances[index][0]
+    return source_of(design, cells, upstream, inversions + cell.inverts, depth + 1)
+
+
+def unselected_inputs(design, cells):
+    problems = []
+    ports = sorted(bit for bit, (direction, _) in design.ports.items()
+                   if direction == "input" and bit.startswith("scan_in["))
+    if not ports:
+        return ["no scan_in port"], 0
+    reached = 0
+    for port in ports:
+        stack = [design.root(design.ports[port][1])]
+        visited = set()
+        while stack:
+            net = stack.pop()
+            if net in visited:
+                continue
+            visited.add(net)
+            for index, pin in design.loads.get(net, []):
+                if index == "port":
+                    if not pin.startswith("scan_out["):
+                        problems.append("%s reaches port %s" % (port, pin))
+                    continue
+                cell = cell_of(design, cells, index)
+                if cell is not None and cell.kind == "scan" and pin == "SI":
+                    reached += 1
+                elif cell is not None and cell.kind == "repeater" and pin == cell.input:
+                    following = design.pin_net.get((index, cell.output))
+                    if following is not None:
+                        stack.append(following)
+                else:
+                    problems.append("%s reaches %s/%s" % (port, design.instances[index][0], pin))
+
+    # Every scan flop's enable, and its function with the enable low
+    masters = {}
+    for index, (path, master) in enumerate(design.instances):
+        cell = cells.get(master)
+        if cell is None or cell.kind != "scan":
+            continue
+        masters[master] = cell
+        net = design.pin_net.get((index, "SE"))
+        if net is None:
+            problems.append("SE of %s is unconnected" % path)
+            continue
+        found, how = source_of(design, cells, net)
+        if found is None:
+            problems.append("SE of %s comes from %s" % (path, how))
+        elif found != "scan_en":
+            problems.append("SE of %s comes from port %s" % (path, found))
+        elif how % 2 == 1:
+            problems.append("SE of %s is scan_en inverted" % path)
+    for master, cell in sorted(masters.items()):
+        others = [pin for pin in cell.inputs() if pin not in ("SE", "SI")]
+        for number in range(2 ** len(others)):
+            values = {pin: bool(number >> bit & 1) for bit, pin in enumerate(others)}
+            values["SE"] = False
+            states = set()
+            for serial in (False, True):
+                values["SI"] = serial
+                states.add(evaluate(cell.state["next_state"], values))
+            if len(states) != 1:
+                problems.append("%s takes SI with SE low" % master)
+                break
+    return problems, reached
+
+
+# ============================================================================
 # Shift simulation
 # ============================================================================
 def cell_model(cell):
@@ -941,6 +1030,14 @@ def main():
             failed.append("%d scan flops on no chain, e.g. %s" % (len(loose), design.instances[loose[0]][0]))
         if repeated:
             failed.append("%d flops on more than one chain" % repeated)
+        problems, reached = unselected_inputs(design, cells)
+        for problem in problems[:10]:
+            print("scan_shift: scan inputs: %s" % problem)
+        if problems:
+            failed.append("%d scan-input problems: scan_in is not unselected with scan_en low" % len(problems))
+        else:
+            print("scan_shift: scan inputs reach %d SI pins and scan outputs only, every SE from scan_en:"
+                  " unselected with scan_en low" % reached)
 
         # Simulation of every traced chain together
         traced = [chain for chain in chains if not chain["problems"]]

@@ -18,8 +18,9 @@ def pin_span(statement, pin):
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True, help="scan-stitched netlist to read")
 parser.add_argument("--out", required=True, help="damaged copy to write")
-parser.add_argument("--mode", required=True, choices=["cut", "swap", "enable"],
-                    help="cut: SI tied low; swap: SI of two flops exchanged; enable: SE tied low")
+parser.add_argument("--mode", required=True, choices=["cut", "swap", "enable", "input"],
+                    help="cut: SI tied low; swap: SI of two flops exchanged; enable: SE tied low;"
+                         " input: D taken from scan_in[0]")
 parser.add_argument("--flop", type=int, default=100, help="index of the scan flop in file order")
 parser.add_argument("--other", type=int, default=None, help="index of the second flop of a swap (default: the next)")
 args = parser.parse_args()
@@ -48,6 +49,10 @@ elif args.mode == "enable":
     se = pin_span(text[start:end], "SE")
     edits.append((start + se.start(1), start + se.end(1), "1'b0"))
     message = "SE of %s tied low (was %s)" % (name, se.group(1).strip())
+elif args.mode == "input":
+    d = pin_span(text[start:end], "D")
+    edits.append((start + d.start(1), start + d.end(1), "scan_in[0]"))
+    message = "D of %s taken from scan_in[0] (was %s)" % (name, d.group(1).strip())
 else:
     other_start, other_end = statement_at(flops[other])
     first = pin_span(text[start:end], "SI")

@@ -13,12 +13,15 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 # Faults
 # ============================================================================
 # Each row: name, damage, flop index, and the text that the failing run must
-# print. The enable fault leaves the structure whole, so only the shift
-# simulation can catch it.
+# print. The enable fault leaves the chains whole, so the shift simulation
+# catches it (the scan-input proof also names the flop's SE). The input fault
+# gives a flop's D the engine's scan_in[0]: the chains still shift, and only
+# the proof that the scan inputs are unselected with scan_en low catches it.
 FAULTS = [
     ("si_cut",     "cut",    100,  "FAIL broken after"),
     ("si_swapped", "swap",   3000, "scan flops on no chain"),
     ("se_low",     "enable", 5000, "shifted bits wrong"),
+    ("si_to_d",    "input",  200,  "scan_in is not unselected with scan_en low"),
 ]
 
 parser = argparse.ArgumentParser()
