@@ -157,13 +157,14 @@ tile_PDN_EDGE       ?= dat_engine
 # data buffers resized, setup repaired by sizing) and a hold batch, all timed
 # on the SPEF of a separate extraction, since extraction in the routing
 # session breaks the wires for the router (R14, R16).
-# The tile's ECO stays out of the chain to GDS for now: its last run (R17,
-# flow of commit 22e503a with the DRT-1231 retry) took hold from -34.0 to
-# +14.0 ps at SS and from -22.2 to +3.9 ps at FF, but its detailed route,
+# The tile's ECO is in the chain to GDS again since R18. Its last run before
+# (R17, flow of commit 22e503a with the DRT-1231 retry) took hold from -34.0
+# to +14.0 ps at SS and from -22.2 to +3.9 ps at FF, but its detailed route,
 # started again after a pin without an access point, ended with 654
-# violations, most among the hold buffers in the north band.
+# violations, most among the hold buffers in the north band; its incremental
+# global route then ran without the stage's flags (flow/eco.tcl).
 engine_ECO          ?= 1
-tile_ECO            ?=
+tile_ECO            ?= 1
 engine_ECO_SETUP    ?=
 tile_ECO_SETUP      ?=
 engine_ECO_TCL      ?=
@@ -226,13 +227,15 @@ tile_CTS_ARGS       ?= -distance_between_buffers 150 -sink_clustering_size 30 -s
 # The tile's own clock trunk and balancing (flow/clock_trunk.tcl,
 # flow/clock_balance.tcl), off where empty. Gates take their x4 twin, the
 # trunk BUFx16f stages at most 100 um apart, and the balancing BUFx4 steps of
-# about 25 ps at SS, 2.5 um apart along their chain.
+# about 25 ps at SS, 2.5 um apart along their chain. An SRAM clock pin more
+# than 50 um from its leaf driver gets a BUFx12 branch of its own (R18).
 tile_CLOCK_TRUNK    ?= 1
 TRUNK_ENV           := TRUNK_PORT=clk TRUNK_OTHER_PORTS=ring_clk TRUNK_ENGINE=dat_engine \
                        TRUNK_BUFFER=BUFx16f_ASAP7_75t_L TRUNK_STEP_UM=100 \
                        TRUNK_REGION_BUFFER=BUFx12f_ASAP7_75t_L TRUNK_DELAY_BUFFER=BUFx4_ASAP7_75t_L \
                        TRUNK_GATE_PATTERN=ICGx1_* TRUNK_GATE_FROM=ICGx1 TRUNK_GATE_TO=ICGx4 \
-                       TRUNK_TOLERANCE_PS=10 TRUNK_PS_PER_UM=0.3 TRUNK_DELAY_SPREAD_UM=2.5
+                       TRUNK_TOLERANCE_PS=10 TRUNK_PS_PER_UM=0.3 TRUNK_DELAY_SPREAD_UM=2.5 \
+                       TRUNK_MACRO_UM=50 TRUNK_MACRO_BUFFER=BUFx12_ASAP7_75t_L
 engine_CTS_INPUTS    =
 engine_CTS_ENV       =
 tile_CTS_INPUTS      = $(if $(tile_CLOCK_TRUNK),flow/clock_trunk.tcl flow/clock_balance.tcl \
@@ -296,6 +299,7 @@ $(1)-eco: $(1)-route
 	    $$(if $$($(1)_ECO_DATA_SLEW),ECO_DATA_SLEW_PS=$$($(1)_ECO_DATA_SLEW)) \
 	    $$(if $$($(1)_ECO_SIZE_SETUP),ECO_SIZE_SETUP=$$($(1)_ECO_SIZE_SETUP)) \
 	    $$(if $$($(1)_ECO_KEEP_LONG),ECO_KEEP_LONG_UM=$$($(1)_ECO_KEEP_LONG)) \
+	    $$(if $$($(1)_GRT_ARGS),GRT_ARGS="$$($(1)_GRT_ARGS)") \
 	    ROUTE_THREADS="$$($(1)_ROUTE_THREADS)" ECO_STRAP_UM=$$(ECO_STRAP_UM) ECO_SPAN_UM=$$(ECO_SPAN_UM) \
 	    ECO_PORT_EARLY_PS=$$(ECO_PORT_EARLY_PS) ECO_PORT_DELAY_PS=$$(ECO_PORT_DELAY_PS) \
 	    ECO_PORT_BUFFER=$$(ECO_PORT_BUFFER) ECO_OPENROAD=$$(OPENROAD) \

@@ -153,6 +153,87 @@ set scale [$block getDbUnitsPerMicron]
 set region_names {south middle north}
 
 # ----------------------------------------------------------------------------
+# SRAM clock branches
+# ----------------------------------------------------------------------------
+# cts.tcl hangs each SRAM's clock pin on the nearest leaf net. On R18's
+# placement no leaf of the north region lay near the landing buffer's clock
+# pins: their leaf drivers stood 140 and 95 um away, and the stage read
+# 721.7 ps at landing buffer 0's pin, with 319 ps of slew, against about
+# 570 ps at the registers (its read data then missed setup by 154 ps into KV
+# slice 2). An SRAM clock pin farther than TRUNK_MACRO_UM from its net's
+# driver gets a buffer of its own (TRUNK_MACRO_BUFFER), set beside the pin
+# outside the macro and fed from the net one level up (the leaf driver's
+# input), so that the long wire hangs on a net with few loads and a strong
+# driver, and the branch adds one buffer where the leaf had one.
+set macro_master [[ord::get_db] findMaster $::env(TRUNK_MACRO_BUFFER)]
+if {$macro_master eq "NULL"} {
+  error "clock_balance: no buffer $::env(TRUNK_MACRO_BUFFER)"
+}
+set branches 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq $::env(TRUNK_ENGINE)} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] ni $::env(MACRO_CLOCK_PINS)} {
+      continue
+    }
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq {} || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {(abs($driver_x - [$pin_box xCenter]) + abs($driver_y - [$pin_box yCenter])) / double($scale)}]
+    if {$distance <= $::env(TRUNK_MACRO_UM)} {
+      continue
+    }
+    set upper [[$driver findITerm A] getNet]
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    set before [get_property [get_pins $pin_name] arrival_max_rise]
+    # Beside the pin, outside the macro's box on the pin's side
+    set box [$inst getBBox]
+    set x [$pin_box xCenter]
+    set y [$pin_box yCenter]
+    set gap [expr {round(3.0 * $scale)}]
+    set sides [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    set nearest [lindex [lsort -real -indices $sides] 0]
+    switch $nearest {
+      0 { set x [expr {[$box xMin] - $gap - [$macro_master getWidth]}] }
+      1 { set x [expr {[$box xMax] + $gap}] }
+      2 { set y [expr {[$box yMin] - $gap - [$macro_master getHeight]}] }
+      3 { set y [expr {[$box yMax] + $gap}] }
+    }
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [$macro_master getWidth], $x))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$macro_master getHeight], $y))}]
+    set name clk_macro_$branches
+    set buffer [odb::dbInst_create $block $macro_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block ${name}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $upper
+    [$buffer findITerm Y] connect $branch
+    $iterm disconnect
+    $iterm connect $branch
+    estimate_parasitics -placement
+    set after [get_property [get_pins $pin_name] arrival_max_rise]
+    puts [format "clock_balance: %s %.1f um from %s; %s on %s: %.1f ps, was %.1f ps" \
+      $pin_name $distance [$driver getName] $name [$upper getName] $after $before]
+    incr branches
+  }
+}
+puts "clock_balance: $branches SRAM clock branches"
+
+# ----------------------------------------------------------------------------
 # Clock gates
 # ----------------------------------------------------------------------------
 # A gate moves up its region's tree to the net whose arrival, plus the

@@ -28,6 +28,109 @@ if {$child_spef && $separate} {
   error "eco: ECO_PARASITICS = child and ECO_HOLD = separate exclude each other"
 }
 source flow/extract.tcl
+
+# ----------------------------------------------------------------------------
+# Detailed route and the stage's end
+# ----------------------------------------------------------------------------
+# The level's bound on the router's iterations and its route threads apply
+# here too. The route can stop with DRT-1231 on a pin that has no access
+# point, on a net that the ECO did not touch (R17's tile:
+# u_kv/port_data[501]/D, in the second iteration, in both ECO runs). The
+# router's output is kept in a file. The stopped router leaves its partial
+# wires in the database: R17's second ECO, routed again in the same session,
+# started from them at 3,336 violations and ended at 654. So the database is
+# written just ahead of the route (8_eco_preroute.odb), and on that stop a
+# session of its own (ECO_RESUME) reads it, destroys the wires of every net
+# of each named pin's cell (ECO_CLEAR_PINS), and routes again, at most three
+# times; that session ends the stage. REROUTED counts the nets that the ECO
+# rerouted; with SOURCE_TIMING the timer is set up on the new extraction.
+proc eco_route_finish {rerouted source_timing} {
+  global block reports before
+  set route_args {}
+  if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""} {
+    set route_args [list -droute_end_iter $::env(ROUTE_END_ITERATION)]
+  }
+  if {[info exists ::env(ROUTE_THREADS)] && $::env(ROUTE_THREADS) ne ""} {
+    set_thread_count $::env(ROUTE_THREADS)
+  }
+  set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 0}]
+  set cleared_pins [expr {[info exists ::env(ECO_CLEAR_PINS)] ? $::env(ECO_CLEAR_PINS) : {}}]
+  if {$attempt == 0} {
+    write_db $reports/8_eco_preroute.odb
+    set channel [open $reports/8_eco_route_before.rpt w]
+    puts $channel [join $before "\n"]
+    close $channel
+  }
+  foreach pin_name $cleared_pins {
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$inst eq "NULL"} {
+      error "eco: the route stopped on $pin_name, whose cell is not found"
+    }
+    set cleared 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "eco: $cleared nets of [$inst getName] cleared ahead of route $attempt"
+  }
+  set route_log $reports/8_eco_route_$attempt.log
+  set route [list detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1 {*}$route_args]
+  if {[catch {tee -file $route_log $route} message]} {
+    set channel [open $route_log]
+    set text [read $channel]
+    close $channel
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+      error "eco: detailed route stopped: $message"
+    }
+    set pins [concat $cleared_pins [list $pin_name]]
+    puts "eco: detailed route $attempt stopped on $pin_name without an access point;\
+route [expr {$attempt + 1}] starts in a session of its own from 8_eco_preroute.odb"
+    exec env INPUT_DB=$reports/8_eco_preroute.odb ECO_RESUME=1 ECO_ATTEMPT=[expr {$attempt + 1}] \
+      ECO_CLEAR_PINS=$pins ECO_REROUTED=$rerouted \
+      $::env(ECO_OPENROAD) -exit flow/eco.tcl >@ stdout 2>@ stderr
+    return
+  }
+  check_antennas -report_file $reports/8_eco_antenna.rpt
+  write_db $::env(OUT_DB)
+
+  extract_routed $reports/8_eco_after.spef
+  if {$source_timing} {
+    set ::parasitics_ready 1
+    uplevel #0 {source flow/timing.tcl}
+    extract_routed $reports/8_eco_after.spef
+  }
+  set summary [open $reports/8_eco_summary.rpt w]
+  foreach line $before {
+    puts $summary "before $line"
+  }
+  foreach line [corner_slacks] {
+    puts $summary "after  $line"
+    puts "eco: after $line"
+  }
+  puts $summary "rerouted nets $rerouted"
+  if {$attempt > 0} {
+    puts $summary "route started again from 8_eco_preroute.odb, attempt $attempt, nets of the cells of [join $cleared_pins {, }] cleared"
+  }
+  close $summary
+}
+
+# A route started again: INPUT_DB is the database written ahead of the
+# route, so only the route and the stage's end run, with the layers of the
+# incremental routes below.
+if {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) ne ""} {
+  set channel [open $reports/8_eco_route_before.rpt]
+  set before [split [string trim [read $channel]] "\n"]
+  close $channel
+  set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+  if {[info exists ::env(HEADROOM_LAYER)]} {
+    set_routing_layers -signal M2-$::env(HEADROOM_LAYER) -clock M4-$::env(TOP_LAYER)
+  }
+  eco_route_finish $::env(ECO_REROUTED) 1
+  exit
+}
 if {[info exists ::env(ECO_SPEF_OUT)]} {
   extract_routed $::env(ECO_SPEF_OUT)
   set ::parasitics_ready 1
@@ -129,8 +232,14 @@ foreach inst [$block getInsts] {
 proc eco_place {inst} {
   return [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
+# The router parses its flags again at every call, and an incremental call
+# without the stage's flags (GRT_ARGS, -resistance_aware at the tile) lays
+# long nets by the default layer assignment: R17's first tile ECO took six
+# over-engine nets of 167 to 180 um to 482 to 489 um on M2 and M3. Both
+# incremental calls take the level's flags.
+set grt_args [expr {[info exists ::env(GRT_ARGS)] ? $::env(GRT_ARGS) : {}}]
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental {*}$grt_args
 set ::eco_nets {}
 if {$separate} {
   # The replay has no timing, so a level's own edits and setup repair,
@@ -230,7 +339,8 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 # The incremental route sees the other nets' guides at full width, so a
 # little congestion is left to the detailed router.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_eco_congestion.rpt
+global_route -end_incremental -allow_congestion {*}$grt_args \
+  -congestion_report_file $reports/8_eco_congestion.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -239,62 +349,4 @@ check_placement -verbose -report_file_name $reports/8_eco_check_placement.rpt
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# The level's bound on the router's iterations and its route threads apply
-# here too.
-set route_args {}
-if {[info exists ::env(ROUTE_END_ITERATION)] && $::env(ROUTE_END_ITERATION) ne ""} {
-  set route_args [list -droute_end_iter $::env(ROUTE_END_ITERATION)]
-}
-if {[info exists ::env(ROUTE_THREADS)] && $::env(ROUTE_THREADS) ne ""} {
-  set_thread_count $::env(ROUTE_THREADS)
-}
-# The route can stop with DRT-1231 on a pin that has no access point, on a
-# net that the ECO did not touch (R17's tile: u_kv/port_data[501]/D, in the
-# second iteration). The router's output is kept in a file; on that stop the
-# wires of every net of the named pin's cell are destroyed as well and the
-# route runs again, at most three times.
-for {set attempt 0} {1} {incr attempt} {
-  set route_log $reports/8_eco_route_$attempt.log
-  set route [list detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1 {*}$route_args]
-  if {![catch {tee -file $route_log $route} message]} {
-    break
-  }
-  set channel [open $route_log]
-  set text [read $channel]
-  close $channel
-  if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-    error "eco: detailed route stopped: $message"
-  }
-  set inst [$block findInst [file dirname $pin_name]]
-  if {$inst eq "NULL"} {
-    error "eco: detailed route stopped on $pin_name, whose cell is not found"
-  }
-  set cleared 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  puts "eco: detailed route stopped on $pin_name without an access point; $cleared nets of [$inst getName] cleared, route again"
-}
-check_antennas -report_file $reports/8_eco_antenna.rpt
-write_db $::env(OUT_DB)
-
-extract_routed $reports/8_eco_after.spef
-if {$separate} {
-  set ::parasitics_ready 1
-  source flow/timing.tcl
-  extract_routed $reports/8_eco_after.spef
-}
-set summary [open $reports/8_eco_summary.rpt w]
-foreach line $before {
-  puts $summary "before $line"
-}
-foreach line [corner_slacks] {
-  puts $summary "after  $line"
-  puts "eco: after $line"
-}
-puts $summary "rerouted nets [dict size $touched]"
-close $summary
+eco_route_finish [dict size $touched] $separate
