@@ -105,8 +105,14 @@ of transfers with the ready gated by the synchronizer alone (I-5). One change
 since then had a failing test as its reason: the engine's `weight_latency`
 assertion is armed by the first reset (I-6), because every gate-level run of
 the tile failed on it before any reset. Its registers stand outside
-synthesis, so the engine's netlist is unchanged. Later RTL changes need a
-reason from a report, a review or a failing test. The outlines that follow
+synthesis, so the engine's netlist is unchanged. One change since then had
+a report as its reason: so-t6 missed setup by 124.3 ps on 415 endpoints,
+nearly all the BIST controller's collar select and command reaching the
+landing buffer across the upper engine, so a register stage
+(`dat_tile_collar_stage`) now stands beside each group of collars (commit
+`e13ac5f`, record R18). It is a tile change; the engine's RTL and netlist
+are unchanged. Later RTL changes need a reason from a report, a review or a
+failing test. The outlines that follow
 from the frozen netlists are derived in the specification (Section 6.3).
 
 | Level | Outline | Die area | Starting utilization |
@@ -148,9 +154,10 @@ levels with coverage and mutants at the tile, the engine flow through
 placement with scan, the target checks, and `signoff run --early` on both
 levels.
 
-The last rehearsal of `.ci/run` on a clean clone (commit `ef3effd`, with an
-empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 36 minutes.
-The commit after it changes only the R17 record and this file.
+The last rehearsal of `.ci/run` on a clean clone (commit `901f765`, with an
+empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 46 minutes,
+while other runs shared the machine. The commits after it change only the
+R18 records, `signoff/pending` and this file.
 
 `make signoff` builds both levels to GDS (engine views one corner a session)
 and runs `signoff run` on both, then the project's own checks:
@@ -158,7 +165,7 @@ and runs `signoff run` on both, then the project's own checks:
 | Target | Check |
 |---|---|
 | `xprop` | four-state Icarus run of the gate-level tile: no control output unknown after reset |
-| `scan-shift` | shifts data through every chain of the final netlists (Verilator) |
+| `scan-shift` | shifts data through every chain of the final netlists (Verilator), and proves that the scan inputs reach only SI pins and scan outputs and that every scan flop's SE comes from `scan_en`, which the func and bist modes' cut of the scan inputs' setup rests on |
 | `clock-tree` | latency and skew at both levels against the specification's tree targets |
 | `flat-timing` | the assembled tile from both levels' final netlists and parasitics, every mode, SS and FF |
 | `power-ratio` | virus over workload standard-cell power, SLVT share, macro power |
