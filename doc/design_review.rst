@@ -226,7 +226,7 @@ The passes to GDS found the weaknesses listed below.
        routed engine (1.184 after its clock tree, 1.256 placed), under the
        1.3 the block owner asks for; 1.170 in the signed-off engine R10 and
        1.192 in R11's tile's own cells; 1.170 and 1.212 on R16; 1.170 and
-       1.194 on R17.
+       1.194 on R17; 1.170 and 1.179 on R18.
        The clock takes about half of the cell power, and it is the same in
        both runs.
      - Open. More gating of registers that idle in the workload, or a clock
@@ -261,7 +261,9 @@ The passes to GDS found the weaknesses listed below.
        the upper engines at the top of the trunk, and every band waits
        for them. R17, whose delay buffers stand apart along their chains,
        reads 484 to 610 ps at SS (skew 126 ps) with the engines within
-       9 ps, and passes at FF.
+       9 ps, and passes at FF. R18, placed again, reads 463 to 613 ps at SS
+       (skew 150 ps; the output path's gated groups trail the plain
+       registers) with the engines within 8 ps, and passes at FF.
    * - I-5
      - With the direct ``rst_n`` term of I-1, ``kv_ready`` and ``q_ready``
        also fed the port logic that counts transfers, so ``rst_n`` reached

@@ -76,6 +76,13 @@ proc eco_route_finish {rerouted source_timing} {
     }
     puts "eco: $cleared nets of [$inst getName] cleared ahead of route $attempt"
   }
+  # The incremental global routes had the headroom layer above the top as
+  # their top (M8 at the tile), and with congestion allowed they may leave
+  # guides on it; the detailed route keeps to the level's own layers, which
+  # it takes from set_routing_layers (its -top_routing_layer is refused as
+  # deprecated, DRT-0510). R18's ECO, routed with the headroom layer still
+  # set, left 14 nets with wires on M8 along the engines' east edges.
+  set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
   set route_log $reports/8_eco_route_$attempt.log
   set route [list detailed_route -output_drc $reports/8_eco_drc.rpt -verbose 1 {*}$route_args]
   if {[catch {tee -file $route_log $route} message]} {

@@ -52,6 +52,10 @@ R17a   dat_tile    2      global route  -57.6      n/a         -41.8      0     
 R17b   dat_tile    2      GDS, so-t6    -124.3     -12,040     -22.8      0         66     3,680       ``r17_tile_eco.rst``
 R17c   dat_tile    2      ECO, first    -867.7     n/a         -93.2      n/a       1      n/a         ``r17_tile_eco.rst``
 R17d   dat_tile    2      ECO, second   -124.4     n/a         +3.9       n/a       654    n/a         ``r17_tile_eco.rst``
+R17e   dat_tile    2      ECO, third    -129.4     n/a         +2.8       n/a       1      n/a         ``r18_tile_bist_stage.rst``
+R18a   dat_tile    2      clock tree    -107.7     n/a         -24.4      n/a       n/a    n/a         ``r18_tile_bist_stage.rst``
+R18b   dat_tile    2      global route  -17.3      n/a         -24.3      0         n/a    n/a         ``r18_tile_bist_stage.rst``
+R18c   dat_tile    2      GDS, so-t7    -97.8      -798.2      -0.9       0         1      3,755       ``r18_tile_bist_stage.rst``
 =====  ==========  =====  ============  =========  ==========  =========  ========  =====  ==========  ===========================
 
 R11c's and earlier flow figures of routed layouts were read without the
@@ -78,3 +82,12 @@ and R17d are the flow's own readings after the two ECO runs on R17's routes
 (the first with its edits on long nets, the second with long nets kept and
 a route started again after DRT-1231), hold at FF; neither is in the chain
 to GDS.
+R17e is the ECO of commit ``901f765`` (incremental global routes with the
+stage's flags, the route started again in a session of its own after
+DRT-1231) on a copy of R17's routes, the flow's own reading, hold at FF.
+R18 builds the tile again from synthesis with the BIST command stages:
+R18a is its tree stage with the SRAM clock branches and R18b its global
+route (both in the flow's own mode, which times the scan inputs at the core
+period, hold at FF); R18c is sign-off's whole run (so-t7) of the layout
+after the tile's ECO, hold at FF, the router's violations, cells the tile's
+own.

@@ -81,6 +81,18 @@ from   = ["rst_n", "ring_rst_n"]
 modes  = ["shift"]
 reason = "shift mode carries scan data only, and the reset structure is judged in func and bist"
 
+# In func and bist, scan_en is held at 0 and the scan inputs reach only SI
+# pins, which the flops do not select, so the SDC cuts their setup in those
+# modes, and the check takes them as asynchronous inputs. They carry no data
+# there and are held by the tester; the scan shift run (scripts/scan_shift.py)
+# proves on the final netlists that they reach nothing but SI pins and scan
+# outputs and that every SE comes from scan_en.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func", "bist"]
+reason = "scan inputs, unselected with scan_en held at 0 and held by the tester in func and bist"
+
 # Register names take * for the hierarchy separator, which depends on
 # whether synthesis keeps the module. The qualified data comes first, so
 # that the shorter synchronizer names take only the request and acknowledge.
