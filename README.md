@@ -157,10 +157,10 @@ levels with coverage and mutants at the tile, the engine flow through
 placement with scan, the target checks, and `signoff run --early` on both
 levels.
 
-The last rehearsal of `.ci/run` on a clean clone (commit `901f765`, with an
-empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 46 minutes,
-while other runs shared the machine. The commits after it change only the
-R18 records, `signoff/pending` and this file.
+The last rehearsal of `.ci/run` on a clean clone (commit `a663dec`, with an
+empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 42 minutes,
+while other runs shared the machine. The commit after it changes only this
+file.
 
 `make signoff` builds both levels to GDS (engine views one corner a session)
 and runs `signoff run` on both, then the project's own checks:
