@@ -186,9 +186,11 @@ tile_ECO_CLOCK_SLEW   ?= 62
 # SS take the next drive, and setup is repaired by sizing only. ECO_SETUP,
 # whose repair_design and cloning make nets, stays off at the tile: in the
 # R17 trial on R16's routes it left a BUFx2 on a 76.6 fF wire and read
-# -765.1 ps once extracted.
+# -765.1 ps once extracted. so-t7 read 299 pins over 320 ps at SS, on 35 nets
+# whose drivers are all buffers (BUFx2 on wires of 100 by 140 um, BUFx5 and
+# BUFx6f on 54 to 97 loads): 280 ps leaves 40 ps for the extraction's spread.
 engine_ECO_DATA_SLEW  ?=
-tile_ECO_DATA_SLEW    ?=
+tile_ECO_DATA_SLEW    ?= 280
 engine_ECO_SIZE_SETUP ?=
 tile_ECO_SIZE_SETUP   ?= 1
 # No cell on a net whose pins span more than this (um, half-perimeter) is
@@ -206,20 +208,25 @@ ECO_CLOCK_SIZES     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BU
 # ECO_STRAP_MOVES is set, which no level sets since R17
 ECO_STRAP_UM        := 2.5
 ECO_SPAN_UM         := 60
-# Port registers more than ECO_PORT_EARLY_PS before their mean get a clock
-# buffer (flow/eco_tile.tcl)
+# Port registers more than ECO_PORT_EARLY_PS before the registers' mean get a
+# clock buffer (flow/eco_tile.tcl); behind a clock gate, up to
+# ECO_PORT_GATE_MAX buffers ahead of the gate, while its earliest port
+# register is more than ECO_PORT_GATE_TARGET_PS before the mean
 ECO_PORT_EARLY_PS   := 30
 ECO_PORT_DELAY_PS   := 30
 ECO_PORT_BUFFER     := BUFx4_ASAP7_75t_L
+ECO_PORT_GATE_MAX   := 3
+ECO_PORT_GATE_TARGET_PS := 20
 # Hold in the ECO: the resizer's repair, or one batch of buffer chains
 # (flow/hold_batch.tcl), with a BUFx2 credited 11 ps at FF and charged 30 ps
 # at SS (R11's hold buffers: 12 to 15 ps at FF, up to 62 ps at SS behind a
 # slow input)
 engine_ECO_HOLD     ?= separate
 tile_ECO_HOLD       ?= batch
-# The ECO's hold margin, where it differs from the level's
+# The ECO's hold margin, where it differs from the level's. R18's tile ECO
+# left one endpoint at -0.9 ps at FF after its route, against 8 ps before it.
 engine_ECO_HOLD_MARGIN ?= 8
-tile_ECO_HOLD_MARGIN   ?= 8
+tile_ECO_HOLD_MARGIN   ?= 10
 HOLD_BATCH          := HOLD_BATCH_CELL=BUFx2_ASAP7_75t_R HOLD_BATCH_STEP=11 HOLD_BATCH_COST=30
 # The tile's tree builder settings (flow/cts.tcl). The builder's -balance_levels
 # is obsolete in this OpenROAD (CTS-0132) and left R13's tree as R11's.
@@ -302,6 +309,7 @@ $(1)-eco: $(1)-route
 	    $$(if $$($(1)_GRT_ARGS),GRT_ARGS="$$($(1)_GRT_ARGS)") \
 	    ROUTE_THREADS="$$($(1)_ROUTE_THREADS)" ECO_STRAP_UM=$$(ECO_STRAP_UM) ECO_SPAN_UM=$$(ECO_SPAN_UM) \
 	    ECO_PORT_EARLY_PS=$$(ECO_PORT_EARLY_PS) ECO_PORT_DELAY_PS=$$(ECO_PORT_DELAY_PS) \
+	    ECO_PORT_GATE_MAX=$$(ECO_PORT_GATE_MAX) ECO_PORT_GATE_TARGET_PS=$$(ECO_PORT_GATE_TARGET_PS) \
 	    ECO_PORT_BUFFER=$$(ECO_PORT_BUFFER) ECO_OPENROAD=$$(OPENROAD) \
 	    OUT_DB=$(2)/8_eco.odb REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/eco.tcl

@@ -20,10 +20,16 @@ set dbu   [$block getDbUnitsPerMicron]
 set limit [expr {round($::env(ECO_STRAP_UM) * $dbu)}]
 
 # Nets whose pins span more than ECO_KEEP_LONG_UM (half-perimeter) keep their
-# routes: no section here resizes or moves a cell on one. The ECO's
-# incremental route laid such nets again on M2 and M3 around the engines (in
-# R17, six nets of 167 to 180 um became 482 to 489 um, and the setup of their
-# paths fell by up to 740 ps).
+# routes through the setup repair by sizing, which would touch thousands of
+# them. The ECO's incremental route laid such nets again on M2 and M3 around
+# the engines (in R17, six nets of 167 to 180 um became 482 to 489 um, and the
+# setup of their paths fell by up to 740 ps); its calls took none of the
+# stage's flags then, and take GRT_ARGS since R18 (flow/eco.tcl). The clock
+# and data slew sections below resize the few drivers that break a slew
+# limit, long nets included: in so-t7 the worst clock pin (83.1 ps at TT,
+# u_out/gen_intake[0].intake_data[40]) hangs on a leaf of 44 by 50 um, and 31
+# of the 35 data nets over 320 ps at SS span more than 60 um, all of which this
+# rule left out.
 proc net_span_um {net} {
   set box [$net getTermBBox]
   return [expr {double([$box dx] + [$box dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -188,9 +194,6 @@ if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
     if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
       continue
     }
-    if {[on_long_net $inst]} {
-      continue
-    }
     set worst 0.0
     foreach iterm [[$output getNet] getITerms] {
       if {![$iterm isInputSignal]} {
@@ -345,14 +348,35 @@ foreach name [port_registers] {
 if {[dict size $clock_pins] == 0} {
   error "eco_tile: no port register of core_clk found"
 }
-set sum 0.0
-dict for {name arrival} $clock_pins {
-  set sum [expr {$sum + $arrival}]
+# Sign-off's bound is taken about the mean clock arrival at all the clock's
+# registers, not at the port registers alone: its reference pin is the
+# register nearest that mean (u_bist.done, 539.3 ps at SS in so-t7, where the
+# port registers' own mean was about 501 ps and the landing buffer's input
+# registers stood at 470 to 505 ps). R18's ECO took the port registers' mean
+# and found only 11 of them early.
+proc register_mean {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "eco_tile: no clock arrival at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "eco_tile: no register of $clock"
+  }
+  return [list [expr {$sum / $count}] $count]
 }
-set mean [expr {$sum / [dict size $clock_pins]}]
-set arrivals [lsort -real [dict values $clock_pins]]
-puts [format "eco_tile: %d port registers of core_clk, clock arrival %.1f to %.1f ps, mean %.1f ps" \
-  [dict size $clock_pins] [lindex $arrivals 0] [lindex $arrivals end] $mean]
+proc port_spread {clock_pins mean} {
+  set arrivals [lsort -real [dict values $clock_pins]]
+  return [format "%d port registers of core_clk, clock arrival %.1f to %.1f ps against a mean of %.1f ps" \
+    [dict size $clock_pins] [lindex $arrivals 0] [lindex $arrivals end] $mean]
+}
+lassign [register_mean core_clk] mean register_count
+puts "eco_tile: [port_spread $clock_pins $mean] over $register_count registers"
 
 # Late registers, more than ECO_PORT_EARLY_PS after the mean: a delay buffer
 # that the tree builder put ahead of their clock gate or leaf (a delaybuf_*)
@@ -445,6 +469,78 @@ dict for {name arrival} $clock_pins {
 }
 puts "eco_tile: $removed delay buffers taken out ahead of late port registers"
 
+# Early port registers behind one clock gate move together: up to
+# ECO_PORT_GATE_MAX buffers (ECO_PORT_BUFFER, each about ECO_PORT_DELAY_PS at
+# SS by the credit above) go one at a time ahead of the gate's clock pin, the
+# arrivals read again after each, while the gate's earliest port register
+# stands more than ECO_PORT_GATE_TARGET_PS before the mean and its latest
+# stays within ECO_PORT_EARLY_PS after it. In so-t7 the landing buffer's 578
+# input registers all sit behind u_kv/u_port_gate (470 to 505 ps at SS against
+# 539.3), and the query's behind u_query.u_port_gate (484 to 518 ps).
+proc gate_clock_pin {gate} {
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      return $iterm
+    }
+  }
+  error "eco_tile: clock gate [$gate getName] has no CLK pin"
+}
+set gate_buffers 0
+if {[info exists ::env(ECO_PORT_GATE_MAX)] && $::env(ECO_PORT_GATE_MAX) ne ""} {
+  set gate_master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+  if {$gate_master eq "NULL"} {
+    error "eco_tile: no master $::env(ECO_PORT_BUFFER)"
+  }
+  foreach gate [$block getInsts] {
+    if {![regexp {^ICG} [[$gate getMaster] getName]] || ![dict exists $under [$gate getName]]} {
+      continue
+    }
+    set names [lsort -unique [dict get $under [$gate getName]]]
+    for {set step 0} {$step <= $::env(ECO_PORT_GATE_MAX)} {incr step} {
+      set arrivals {}
+      foreach name $names {
+        lappend arrivals [get_property [get_pins $name/CLK] arrival_max_rise]
+      }
+      set arrivals [lsort -real $arrivals]
+      set low [lindex $arrivals 0]
+      set high [lindex $arrivals end]
+      puts [format "eco_tile: %s, %d buffers ahead: %d port registers at %.1f to %.1f ps (mean %.1f)" \
+        [$gate getName] $step [llength $names] $low $high $mean]
+      if {$step == $::env(ECO_PORT_GATE_MAX) || $low >= $mean - $::env(ECO_PORT_GATE_TARGET_PS)} {
+        break
+      }
+      if {$high + $::env(ECO_PORT_DELAY_PS) > $mean + $::env(ECO_PORT_EARLY_PS)} {
+        puts "eco_tile: [$gate getName] left as it is: its latest port register would pass the bound"
+        break
+      }
+      set clock_pin [gate_clock_pin $gate]
+      set source [$clock_pin getNet]
+      set name eco_gate_clk_$gate_buffers
+      while {[$block findInst $name] ne "NULL" || [$block findNet net_$name] ne "NULL"} {
+        incr gate_buffers
+        set name eco_gate_clk_$gate_buffers
+      }
+      set buffer [odb::dbInst_create $block $gate_master $name]
+      set net [odb::dbNet_create $block net_$name]
+      $net setSigType CLOCK
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $net
+      $clock_pin disconnect
+      $clock_pin connect $net
+      lappend ::eco_nets [$source getName] [$net getName]
+      incr gate_buffers
+    }
+  }
+  # The arrivals and the mean as the gates' buffers leave them
+  dict for {name arrival} $shifted {
+    dict set shifted $name [get_property [get_pins $name/CLK] arrival_max_rise]
+  }
+  lassign [register_mean core_clk] mean register_count
+  puts "eco_tile: $gate_buffers buffers ahead of clock gates; [port_spread $shifted $mean]"
+}
+
 # Early registers by the leaf net on their clock pin
 set groups {}
 dict for {name arrival} $shifted {
@@ -525,7 +621,7 @@ proc next_buffer {master} {
 }
 
 if {[info exists ::env(ECO_DATA_SLEW_PS)] && $::env(ECO_DATA_SLEW_PS) ne ""} {
-  for {set round 1} {$round <= 2} {incr round} {
+  for {set round 1} {$round <= 3} {incr round} {
     set resized 0
     set stuck 0
     foreach inst [$block getInsts] {
@@ -535,9 +631,6 @@ if {[info exists ::env(ECO_DATA_SLEW_PS)] && $::env(ECO_DATA_SLEW_PS) ne ""} {
       }
       set output [$inst findITerm Y]
       if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} {
-        continue
-      }
-      if {[on_long_net $inst]} {
         continue
       }
       set worst 0.0
