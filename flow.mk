@@ -186,11 +186,12 @@ tile_ECO_CLOCK_SLEW   ?= 62
 # SS take the next drive, and setup is repaired by sizing only. ECO_SETUP,
 # whose repair_design and cloning make nets, stays off at the tile: in the
 # R17 trial on R16's routes it left a BUFx2 on a 76.6 fF wire and read
-# -765.1 ps once extracted. so-t7 read 299 pins over 320 ps at SS, on 35 nets
-# whose drivers are all buffers (BUFx2 on wires of 100 by 140 um, BUFx5 and
-# BUFx6f on 54 to 97 loads): 280 ps leaves 40 ps for the extraction's spread.
+# -765.1 ps once extracted. Data slew resizing stays off at the tile: at
+# 280 ps in R18b it resized 436 buffers in three rounds, long nets included,
+# and with the rest of that ECO setup at SS fell from -97.8 to -150.1 ps
+# (worst in the output path) while the pins over 320 ps fell from 299 to 173.
 engine_ECO_DATA_SLEW  ?=
-tile_ECO_DATA_SLEW    ?= 280
+tile_ECO_DATA_SLEW    ?=
 engine_ECO_SIZE_SETUP ?=
 tile_ECO_SIZE_SETUP   ?= 1
 # No cell on a net whose pins span more than this (um, half-perimeter) is

@@ -20,16 +20,13 @@ set dbu   [$block getDbUnitsPerMicron]
 set limit [expr {round($::env(ECO_STRAP_UM) * $dbu)}]
 
 # Nets whose pins span more than ECO_KEEP_LONG_UM (half-perimeter) keep their
-# routes through the setup repair by sizing, which would touch thousands of
-# them. The ECO's incremental route laid such nets again on M2 and M3 around
-# the engines (in R17, six nets of 167 to 180 um became 482 to 489 um, and the
-# setup of their paths fell by up to 740 ps); its calls took none of the
-# stage's flags then, and take GRT_ARGS since R18 (flow/eco.tcl). The clock
-# and data slew sections below resize the few drivers that break a slew
-# limit, long nets included: in so-t7 the worst clock pin (83.1 ps at TT,
-# u_out/gen_intake[0].intake_data[40]) hangs on a leaf of 44 by 50 um, and 31
-# of the 35 data nets over 320 ps at SS span more than 60 um, all of which this
-# rule left out.
+# routes: no section here resizes or moves a cell on one. The ECO's
+# incremental route laid such nets again on M2 and M3 around the engines (in
+# R17, six nets of 167 to 180 um became 482 to 489 um, and the setup of their
+# paths fell by up to 740 ps). The rule still stands with the stage's flags
+# on the incremental routes: R18b resized 436 buffers for slew, long nets
+# included, and rerouted 3,911 nets, and sign-off read -150.1 ps setup on 171
+# endpoints (R18: -97.8 ps on 40), mostly in the output path.
 proc net_span_um {net} {
   set box [$net getTermBBox]
   return [expr {double([$box dx] + [$box dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -192,6 +189,9 @@ if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
     }
     set output [$inst findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[on_long_net $inst]} {
       continue
     }
     set worst 0.0
@@ -621,7 +621,7 @@ proc next_buffer {master} {
 }
 
 if {[info exists ::env(ECO_DATA_SLEW_PS)] && $::env(ECO_DATA_SLEW_PS) ne ""} {
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= 2} {incr round} {
     set resized 0
     set stuck 0
     foreach inst [$block getInsts] {
@@ -631,6 +631,9 @@ if {[info exists ::env(ECO_DATA_SLEW_PS)] && $::env(ECO_DATA_SLEW_PS) ne ""} {
       }
       set output [$inst findITerm Y]
       if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[on_long_net $inst]} {
         continue
       }
       set worst 0.0
