@@ -187,7 +187,7 @@ tile_ECO_CLOCK_SLEW   ?= 62
 # whose repair_design and cloning make nets, stays off at the tile: in the
 # R17 trial on R16's routes it left a BUFx2 on a 76.6 fF wire and read
 # -765.1 ps once extracted. Data slew resizing stays off at the tile: at
-# 280 ps in R18b it resized 436 buffers in three rounds, long nets included,
+# 280 ps in R18d it resized 436 buffers in three rounds, long nets included,
 # and with the rest of that ECO setup at SS fell from -97.8 to -150.1 ps
 # (worst in the output path) while the pins over 320 ps fell from 299 to 173.
 engine_ECO_DATA_SLEW  ?=

@@ -263,7 +263,11 @@ The passes to GDS found the weaknesses listed below.
        reads 484 to 610 ps at SS (skew 126 ps) with the engines within
        9 ps, and passes at FF. R18, placed again, reads 463 to 613 ps at SS
        (skew 150 ps; the output path's gated groups trail the plain
-       registers) with the engines within 8 ps, and passes at FF.
+       registers) with the engines within 8 ps, and passes at FF. Its
+       port registers spread 69 ps about the mean at SS; R18d's ECO put
+       two buffers ahead of each of the landing buffer's and the query's
+       port clock gates, and sign-off then read 20 to 36 ps at every
+       corner, a pass (not yet built in the main flow).
    * - I-5
      - With the direct ``rst_n`` term of I-1, ``kv_ready`` and ``q_ready``
        also fed the port logic that counts transfers, so ``rst_n`` reached

@@ -24,7 +24,7 @@ set limit [expr {round($::env(ECO_STRAP_UM) * $dbu)}]
 # incremental route laid such nets again on M2 and M3 around the engines (in
 # R17, six nets of 167 to 180 um became 482 to 489 um, and the setup of their
 # paths fell by up to 740 ps). The rule still stands with the stage's flags
-# on the incremental routes: R18b resized 436 buffers for slew, long nets
+# on the incremental routes: R18d resized 436 buffers for slew, long nets
 # included, and rerouted 3,911 nets, and sign-off read -150.1 ps setup on 171
 # endpoints (R18: -97.8 ps on 40), mostly in the output path.
 proc net_span_um {net} {

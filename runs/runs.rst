@@ -56,6 +56,9 @@ R17e   dat_tile    2      ECO, third    -129.4     n/a         +2.8       n/a   
 R18a   dat_tile    2      clock tree    -107.7     n/a         -24.4      n/a       n/a    n/a         ``r18_tile_bist_stage.rst``
 R18b   dat_tile    2      global route  -17.3      n/a         -24.3      0         n/a    n/a         ``r18_tile_bist_stage.rst``
 R18c   dat_tile    2      GDS, so-t7    -97.8      -798.2      -0.9       0         1      3,755       ``r18_tile_bist_stage.rst``
+R18d   dat_tile    2      ECO, so-t8p   -150.1     -7,160      -16.6      n/a       40     n/a         ``r18d_tile_eco_ports.rst``
+R19t   dat_engine  2      GDS, so-e7t   +18.2      0           +1.7       0         0      7,970       ``r19t_engine_ready_south.rst``
+R19t   dat_tile    2      global route  -262.9     n/a         -23.5      6         n/a    n/a         ``r19t_engine_ready_south.rst``
 =====  ==========  =====  ============  =========  ==========  =========  ========  =====  ==========  ===========================
 
 R11c's and earlier flow figures of routed layouts were read without the
@@ -91,3 +94,11 @@ route (both in the flow's own mode, which times the scan inputs at the core
 period, hold at FF); R18c is sign-off's whole run (so-t7) of the layout
 after the tile's ECO, hold at FF, the router's violations, cells the tile's
 own.
+R18d runs the tile's ECO again on R18's routes with the port clock gate
+buffers and slew resizing on long nets (commit ``39fd20b``); its figures
+are sign-off's partial run so-t8p (clocks, routing, slack, electrical),
+hold at FF, the router's violations; it is not the tile's result.
+R19t is a trial outside main with ``out_ready`` on the engine's south
+edge: the engine's whole sign-off run in a separate work tree (so-e7t,
+hold at FF, cells um2 the engine's standard cells), and the tile to global
+route in the flow's own mode (hold at FF).

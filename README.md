@@ -37,13 +37,28 @@ and port skew, clock slew and data slew miss. The static drop at virus
 power, 1.460% VDD and 1.289% VSS, meets its 2% limit. crossings failed on
 the scan inputs, whose setup the SDC now cuts in func and bist; with their
 entry in `signoff/dat_tile.toml`, `so-t7c` (`--only crossings`) passed.
+R18d ran the tile's ECO again on R18's routes with buffers ahead of the port
+clock gates and slew resizing on long nets (commit `39fd20b`, record
+`runs/r18d_tile_eco_ports.rst`). The partial run `so-t8p` (`--only
+clocks,routing,slack,electrical`, excerpt in `runs/so_t8p_tile.txt`) passed
+port skew at every corner and found no net above M7, but read -150.1 ps
+setup on 171 endpoints, -16.6 ps hold at FF and 40 router violations, so
+R18d is not the tile's result. The flow now keeps its port clock change and
+layer setting and drops its long-net slew resizing (commit `b989687`), which
+has not been built. The trial R19t (record `runs/r19t_engine_ready_south.rst`,
+not on main) put the engine's `out_ready` on its south edge, where the
+specification has the output port: its engine ran whole (`so-e7t`, excerpt in
+`runs/so_e7t_engine.txt`) and missed only the drop limit (0.405% against
+0.4%), and its tile reached global route with 6 overflowing edges and
+-262.9 ps, so no detailed route was started.
 Each figure names its run: R-numbers are the records in `runs/`; `so-e2` to
 `so-e6` are the engine's whole sign-off runs on R10, R13, R14, R16 and R16
-again; `so-t3` the parts run on R12's routed tile; `so-t4` to `so-t7` the
-whole runs on R14, R16, R17 and R18; `so-t5ir` and `so-t5l` the drop and
-levels checks of R16's tile run again alone; `so-t7c` the crossings check of
-R18 run again alone; and `ci` the rehearsal of `.ci/run` on a clean clone
-(see Test command).
+again; `so-e7t` the engine's whole run of trial R19t; `so-t3` the parts run
+on R12's routed tile; `so-t4` to `so-t7` the whole runs on R14, R16, R17 and
+R18; `so-t5ir` and `so-t5l` the drop and levels checks of R16's tile run
+again alone; `so-t7c` the crossings check of R18 run again alone; `so-t8p`
+the partial run on R18d; and `ci` the rehearsal of `.ci/run` on a clean
+clone (see Test command).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -60,10 +75,10 @@ R18 run again alone; and `ci` the rehearsal of `.ci/run` on a clean clone
 | Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.125 - 128 = 0.125 at 2 lanes | so-e6 |
 | Tile function checks | pass | design, bench (12 of 12 runs), gate-level bench with BIST (16 of 16), coverage, mutants (survivors 20 and 21 proved to change no output by `make mutant-proofs`; survivor 99 changes `out_last` only while `out_valid` is low, where the interface leaves it undefined), size, equivalence, RTL match, levels: pass; crossings failed in so-t7 on the scan inputs and passed with their entry (so-t7c) | so-t7, so-t7c |
 | Tile global route | no overflow | 0 overflowing edges, no repair on the global routes | R18 |
-| Tile detailed route | no violation | 1 router violation after the ECO's route (a VDD short on M3 by the output path; R17: 66), and 14 nets with wires on M8 along the engines' east edges from the ECO's route (`flow/eco.tcl` now sets the top layer ahead of that route; not yet built) | R18, so-t7 |
+| Tile detailed route | no violation | 1 router violation after the ECO's route (a VDD short on M3 by the output path; R17: 66), and 14 nets with wires on M8 along the engines' east edges from the ECO's route; with the top layer set ahead of that route (`flow/eco.tcl`), R18d's route left none above M7 but 40 violations | R18, so-t7; R18d, so-t8p |
 | Tile setup | WNS >= 0 at 833 ps | -97.8 ps at SS on 40 of 10,807 endpoints (u_out/engine_out_ready[1] into engine 1, the landing buffer's strobes into the BIST controller), met at TT; output setup met; the BIST command paths of so-t6 are gone | so-t7 |
 | Tile hold | >= 0 | met at SS and TT; -0.9 ps at FF on 1 endpoint (engine 0's out_data[16] into the output intake), after the tile's ECO (710 hold buffers) | so-t7 |
-| Tile skew at port registers | 41.7 ps | 69.3 ps at SS (606 of 973 registers over, the landing buffer's port registers early), 44.8 ps at TT | so-t7 |
+| Tile skew at port registers | 41.7 ps | 69.3 ps at SS (606 of 973 registers over, the landing buffer's port registers early), 44.8 ps at TT; R18d, with buffers ahead of the port clock gates: 20.2 ps at SS, 29.5 ps at TT, 35.5 ps at FF, pass | so-t7; so-t8p |
 | Tile clock slew at TT | <= 60 ps | 83.1 ps on 13 of 4,561 clock pins (output intake registers; R17: 67.1 ps) | so-t7 |
 | Tile data slew | <= 320 ps | 299 pins over at SS (u_kv/_3627_/B1 470 ps), 193 at TT, 197 at FF (R17: 117 at SS) | so-t7 |
 | Static IR, top, at virus power | <= 2.0% | 1.460% VDD (10.2 mV), 1.289% VSS (9.0 mV), with the feed points on the three M9 straps under each pad; maps in `runs/dat_tile_ir_*_so_t7.png` (before: so-t6's 1.897% VSS in `runs/dat_tile_ir_*_so_t6.png`, so-t5ir's 2.065% in `runs/dat_tile_ir_*_so_t5.png`) | so-t7 |
@@ -91,14 +106,20 @@ SS on 40 endpoints, control paths across the die from the output path and
 the landing buffer's strobes), hold (-0.9 ps at FF on one endpoint), port
 skew (69.3 ps at SS, 44.8 ps at TT), clock slew at TT (83.1 ps), 299 data
 slews at SS, one router violation with one LVS short, 14 nets on M8 from the
-ECO's route, and the clock tree's latency and skew at SS. `flow/eco.tcl` now
-sets the level's top layer ahead of the ECO's detailed route; that change
-came after so-t7, so `make` runs the ECO stages again, and its trial had not
-ended when this was written (record R18, section 8). The SS latency follows
+ECO's route, and the clock tree's latency and skew at SS. The ECO of commit
+`b989687` (port clock gate buffers, the top layer set ahead of its route,
+no slew resizing on long nets) has not been built: the build folder holds
+R18d, whose ECO stage has no stamp (its route was finished by the ECO's
+resume path after the machine's memory limit stopped it), so `make` runs
+the tile's ECO again. The worst setup path and flat timing's worst end on
+the engines' `out_ready`, which stands on the engine's north edge against
+the specification's pin plan; trial R19t moves it south and leaves the
+engine's drop (0.405%) and the tile's global route to mend. The SS latency follows
 from the engine's clock pin on its north edge, which the trunk reaches only
 at its top (record R16), and the output path's gated groups trail the plain
 registers. The virus-to-workload power ratio (I-2) is open. The figures of
-the tile come from the flow of commit `901f765`.
+the tile come from the flow of commit `901f765` (R18), and R18d's from
+commit `39fd20b`.
 
 ## RTL freeze
 
