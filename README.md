@@ -108,10 +108,11 @@ skew (69.3 ps at SS, 44.8 ps at TT), clock slew at TT (83.1 ps), 299 data
 slews at SS, one router violation with one LVS short, 14 nets on M8 from the
 ECO's route, and the clock tree's latency and skew at SS. The ECO of commit
 `b989687` (port clock gate buffers, the top layer set ahead of its route,
-no slew resizing on long nets) has not been built: the build folder holds
-R18d, whose ECO stage has no stamp (its route was finished by the ECO's
-resume path after the machine's memory limit stopped it), so `make` runs
-the tile's ECO again. The worst setup path and flat timing's worst end on
+no slew resizing on long nets) is not signed off: the build folder holds
+the tile's ECO of commit `b989687`, built after these records under its
+stamp (2,592 hold buffers, 4,529 nets rerouted, a clean retry after DRT-1231
+twice, 53 router violations; the flow's own reading -98.4 ps setup at SS and
+-1.0 ps hold at FF), which no sign-off run has judged yet. The worst setup path and flat timing's worst end on
 the engines' `out_ready`, which stands on the engine's north edge against
 the specification's pin plan; trial R19t moves it south and leaves the
 engine's drop (0.405%) and the tile's global route to mend. The SS latency follows
@@ -178,10 +179,10 @@ levels with coverage and mutants at the tile, the engine flow through
 placement with scan, the target checks, and `signoff run --early` on both
 levels.
 
-The last rehearsal of `.ci/run` on a clean clone (commit `a663dec`, with an
-empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 42 minutes,
-while other runs shared the machine. The commit after it changes only this
-file.
+The last rehearsal of `.ci/run` on a clean clone (commit `b989687`, with an
+empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 43 minutes,
+while other runs shared the machine. The commits after it change records,
+documents and comments only.
 
 `make signoff` builds both levels to GDS (engine views one corner a session)
 and runs `signoff run` on both, then the project's own checks:
