@@ -44,8 +44,8 @@ clocks,routing,slack,electrical`, excerpt in `runs/so_t8p_tile.txt`) passed
 port skew at every corner and found no net above M7, but read -150.1 ps
 setup on 171 endpoints, -16.6 ps hold at FF and 40 router violations, so
 R18d is not the tile's result. The flow now keeps its port clock change and
-layer setting and drops its long-net slew resizing (commit `b989687`), which
-has not been built. The trial R19t (record `runs/r19t_engine_ready_south.rst`,
+layer setting and drops its long-net slew resizing (commit `b989687`), built
+since but not yet judged by sign-off. The trial R19t (record `runs/r19t_engine_ready_south.rst`,
 not on main) put the engine's `out_ready` on its south edge, where the
 specification has the output port: its engine ran whole (`so-e7t`, excerpt in
 `runs/so_e7t_engine.txt`) and missed only the drop limit (0.405% against
