@@ -114,9 +114,14 @@ for inst in accumulators:
 # Pins
 # ----------------------------------------------------------------------------
 # Inputs on the north edge and outputs on the south edge, both over the logic.
+# The output port's handshake input (out_ready) joins the outputs on the
+# south edge, where the specification's pin plan puts the out_ port and the
+# finalize unit that it stalls.
 ports = fp.signal_ports(block)
-inputs = [bterm.getName() for bterm in ports if bterm.getIoType() == "INPUT"]
-outputs = [bterm.getName() for bterm in ports if bterm.getIoType() == "OUTPUT"]
+inputs = [bterm.getName() for bterm in ports
+          if bterm.getIoType() == "INPUT" and not bterm.getName().startswith("out_")]
+outputs = [bterm.getName() for bterm in ports
+           if bterm.getIoType() == "OUTPUT" or bterm.getName().startswith("out_")]
 others = [bterm.getName() for bterm in ports if bterm.getIoType() not in ("INPUT", "OUTPUT")]
 if others:
     fp.fail("ports with no direction: %s" % " ".join(others))

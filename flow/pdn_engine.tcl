@@ -36,11 +36,16 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # ----------------------------------------------------------------------------
-# Extra M6 straps over the PV lanes
+# Extra M6 straps over the PV lanes and the accumulator row
 # ----------------------------------------------------------------------------
 # The PV lanes lie east of the V banks and north of the accumulator row. A
 # second M6 pair is added halfway between the grid's pairs there, joined to
-# the M5 straps with the grid's own M5-M6 via.
+# the M5 straps with the grid's own M5-M6 via. Since the output port moved to
+# the south edge (record R19t), the pairs also run from the core's bottom
+# over the accumulator row: so-e7t's worst drop (0.405%) was a leaf clock
+# buffer in the gap between two accumulators, under the lowest pair. A via
+# goes only where an M5 strap runs under the new pair, as the M5 straps stop
+# at the accumulators' halos.
 set banks {}
 set accumulators {}
 foreach inst [$block getInsts] {
@@ -71,10 +76,12 @@ set pv_right [[$block getCoreArea] xMax]
 if {$pv_top <= $pv_bottom} {
   error "pdn: no PV lane region between the accumulators and the V banks"
 }
+set strap_bottom [[$block getCoreArea] yMin]
 
 set m5 [[ord::get_db_tech] findLayer M5]
 set m6 [[ord::get_db_tech] findLayer M6]
 set added 0
+set vias 0
 foreach net_name {VDD VSS} {
   set net   [$block findNet $net_name]
   set swire [lindex [$net getSWires] 0]
@@ -91,7 +98,7 @@ foreach net_name {VDD VSS} {
     }
     set tall [expr {[$sbox getDY] > [$sbox getDX]}]
     if {[$sbox getTechLayer] eq $m5 && $tall} {
-      lappend m5_straps [list [$sbox xMin] [$sbox xMax]]
+      lappend m5_straps [list [$sbox xMin] [$sbox xMax] [$sbox yMin] [$sbox yMax]]
     }
     if {[$sbox getTechLayer] eq $m6 && !$tall} {
       lappend m6_straps [list [$sbox yMin] [$sbox yMax]]
@@ -105,21 +112,22 @@ foreach net_name {VDD VSS} {
     lassign $strap y1 y2
     set y1 [expr {$y1 + $pitch / 2}]
     set y2 [expr {$y2 + $pitch / 2}]
-    if {$y1 < $pv_bottom || $y2 > $pv_top} {
+    if {$y1 < $strap_bottom || $y2 > $pv_top} {
       continue
     }
     odb::dbSBox_create $swire $m6 $pv_left $y1 $pv_right $y2 STRIPE
     incr added
     foreach m5_strap $m5_straps {
-      lassign $m5_strap x1 x2
-      if {$x1 < $pv_left || $x2 > $pv_right} {
+      lassign $m5_strap x1 x2 m5_y1 m5_y2
+      if {$x1 < $pv_left || $x2 > $pv_right || $m5_y1 > $y1 || $m5_y2 < $y2} {
         continue
       }
       odb::dbSBox_create $swire $via [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] STRIPE
+      incr vias
     }
   }
 }
-puts "pdn: $added extra M6 straps over the PV lanes"
+puts "pdn: $added extra M6 straps over the PV lanes and the accumulator row, $vias vias to M5"
 
 # ----------------------------------------------------------------------------
 # Checks and database

@@ -44,8 +44,11 @@ FLOW_TARGET = {"dat_engine": "engine-", "dat_tile": "tile-"}
 # ----------------------------------------------------------------------------
 # Pin edges
 # ----------------------------------------------------------------------------
-# The engine goes by direction. The tile goes by name, first match wins.
+# The engine goes by direction, but for the output port's names, which stand
+# on the south edge whatever their direction. The tile goes by name, first
+# match wins.
 ENGINE_EDGES = {"INPUT": "north", "OUTPUT": "south"}
+ENGINE_SOUTH = ["out_*"]
 TILE_EDGES = [
     ("north", ["kv_*", "q_*"]),
     ("south", ["out_*", "clk", "rst_n", "test_mode", "scan_*"]),
@@ -376,6 +379,8 @@ def pin_edge(block, bterm):
 
 def wanted_edge(level, bterm):
     if level == "dat_engine":
+        if any(fnmatch.fnmatchcase(bterm.getName(), pattern) for pattern in ENGINE_SOUTH):
+            return "south"
         return ENGINE_EDGES.get(bterm.getIoType())
     name = bterm.getName()
     for edge, patterns in TILE_EDGES:

@@ -35,6 +35,8 @@ FAULTS = [
      ["cell_in_halo.py", "--macro", "u_accum.g_file[[]1[]]*", "--distance", "1.0"]),
     ("dat_engine", "pin_on_south",      "clean",    "layout",    "pin_sides",
      ["pin_moved.py", "--port", "kv_data[0]", "--edge", "south"]),
+    ("dat_engine", "ready_on_north",    "clean",    "layout",    "pin_sides",
+     ["pin_moved.py", "--port", "out_ready", "--edge", "north"]),
     ("dat_engine", "bank_turned_r90",   "clean",    "layout",    "macro_rotation",
      ["macro_turned.py", "--macro", "u_kv_banks/g_bank[[]0[]]*", "--orient", "R90", "--halo", "2.0"]),
     ("dat_engine", "bank_pins_west",    "clean",    "layout",    "macro_pin_edge",
