@@ -50,15 +50,22 @@ module dat_tile_bist (
   logic [3:0]  wait_count;
   logic [3:0]  engine_idle;
   logic [31:0] engine_fail;
+  logic        top_idle;
 
-  // Engine status registers
+  // Status registers. The top's empty flag is registered like the engines'
+  // idle flags, so that the check in CHECK reads both from the last cycle of
+  // HOLD, with the ports held since HOLD began: the flag is formed in the
+  // landing buffer across the tile from this controller, and that path
+  // missed setup at the slow corner in one cycle (record R18).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_idle <= 4'd0;
       engine_fail <= 32'd0;
+      top_idle    <= 1'b0;
     end else begin
       engine_idle <= engine_idle_raw;
       engine_fail <= engine_fail_raw;
+      top_idle    <= top_empty;
     end
   end
 
@@ -119,7 +126,7 @@ module dat_tile_bist (
 
         CHECK: begin
           answer <= 1'b1;
-          if (top_empty && engine_idle == 4'hf) begin
+          if (top_idle && engine_idle == 4'hf) begin
             refused       <= 1'b0;
             running       <= 1'b1;
             done          <= 1'b0;
