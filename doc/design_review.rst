@@ -331,3 +331,26 @@ The passes to GDS found the weaknesses listed below.
        where the engine's M5 pins end 0.09 to 0.18 um away.
      - Those 104 stacks are cut above M3 and their M3 pads stretched to the
        same net's stack one rail further out (R12).
+   * - I-13
+     - The engine's floorplan put every input on its north edge, so
+       ``out_ready`` stood there, about 400 um from the tile's output path
+       for the upper engines, while the specification places the output
+       port on the engine's south edge. so-t7's worst setup path (-97.8 ps
+       at SS) and flat timing's worst (-220.41 ps) ran through it. The
+       engine's pin-side check went by direction alone and passed it.
+     - ``out_*`` inputs stand on the south edge, and the pin-side check
+       wants them there (R19t, taken in at R20). Its engine first missed
+       the drop limit by 0.005 points at a leaf clock buffer between two
+       accumulators; with the extra M6 straps running over the accumulator
+       row it read 0.399% (so-e8), a thin margin.
+   * - I-14
+     - The BIST controller's check read the top's empty flag in the same
+       cycle, a path from the landing buffer's valid registers in the north
+       band to the controller in the south band, which missed setup by
+       50.5 ps at SS (so-t7).
+     - The controller registers the flag, as it registered the engines'
+       idle flags, so the check reads it from HOLD's last cycle. The ports
+       are held from HOLD's first cycle, so the flag cannot turn from empty
+       to busy in between; a tile that empties in that very cycle is now
+       answered BUSY, one cycle early for it, as the engines already were
+       (R20; the tile's bench, coverage and mutants pass).

@@ -59,6 +59,8 @@ R18c   dat_tile    2      GDS, so-t7    -97.8      -798.2      -0.9       0     
 R18d   dat_tile    2      ECO, so-t8p   -150.1     -7,160      -16.6      n/a       40     n/a         ``r18d_tile_eco_ports.rst``
 R19t   dat_engine  2      GDS, so-e7t   +18.2      0           +1.7       0         0      7,970       ``r19t_engine_ready_south.rst``
 R19t   dat_tile    2      global route  -262.9     n/a         -23.5      6         n/a    n/a         ``r19t_engine_ready_south.rst``
+R20    dat_engine  2      GDS, so-e8    +15.7      0           +2.5       0         0      7,965       ``r20_rebuild_ready_south.rst``
+R20a   dat_tile    2      global route  -27.5      n/a         -17.4      0         n/a    n/a         ``r20_rebuild_ready_south.rst``
 =====  ==========  =====  ============  =========  ==========  =========  ========  =====  ==========  ===========================
 
 R11c's and earlier flow figures of routed layouts were read without the
@@ -102,3 +104,8 @@ R19t is a trial outside main with ``out_ready`` on the engine's south
 edge: the engine's whole sign-off run in a separate work tree (so-e7t,
 hold at FF, cells um2 the engine's standard cells), and the tile to global
 route in the flow's own mode (hold at FF).
+R20 builds both levels again from synthesis on a new machine with R19t's
+pin change, extra M6 straps over the engine's accumulator row and a
+register on the BIST controller's empty flag: the engine's whole sign-off
+run so-e8 (hold at FF, cells um2 the engine's standard cells), R20a the
+tile's global route in the flow's own mode (hold at FF).

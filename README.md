@@ -12,8 +12,8 @@ BIST for all 35 SRAM macros. The specification is in `doc/spec.rst`, the
 ports and registers in `doc/interface.rst`, and the review findings in
 `doc/design_review.rst`.
 
-![placed engine of R10: K and V banks dark at the west edge with a gap between the rows, accumulators dark at the south, units coloured](runs/dat_engine.png)
-![placed tile of R18: engines light grey, KV logic blue in the north band and along the engines' north edges, output path orange in the south band](runs/dat_tile.png)
+![placed engine of R20: K and V banks dark at the west edge with a gap between the rows, accumulators dark at the south, units coloured](runs/dat_engine.png)
+![placed tile of R20: engines light grey, KV logic blue in the north band and along the lower engines' north edges, output path orange in the south band, the middle channel and along the upper engines' south edges](runs/dat_tile.png)
 
 ## Status
 
@@ -136,7 +136,12 @@ nearly all the BIST controller's collar select and command reaching the
 landing buffer across the upper engine, so a register stage
 (`dat_tile_collar_stage`) now stands beside each group of collars (commit
 `e13ac5f`, record R18). It is a tile change; the engine's RTL and netlist
-are unchanged. Later RTL changes need a reason from a report, a review or a
+are unchanged. A second change had a report as its reason: so-t7 missed
+setup by 50.5 ps from the landing buffer's valid registers through the
+top's empty flag into the BIST controller's state, so the controller now
+registers that flag as it registers the engines' idle flags (commit
+`321bb2a`, record R20); the tile's bench, coverage and mutants passed on
+it. Later RTL changes need a reason from a report, a review or a
 failing test. The outlines that follow
 from the frozen netlists are derived in the specification (Section 6.3).
 
