@@ -190,7 +190,11 @@ tile_ECO_CLOCK_SLEW   ?= 62
 # 280 ps in R18d it resized 436 buffers in three rounds, long nets included,
 # and with the rest of that ECO setup at SS fell from -97.8 to -150.1 ps
 # (worst in the output path) while the pins over 320 ps fell from 299 to 173.
-engine_ECO_DATA_SLEW  ?=
+# The engine's ECO picks its sizes with its hold buffers (flow/eco.tcl,
+# ECO_HOLD = separate): so-e8 read 321.7 ps on two loads of a 140 um net
+# against 320 ps at SS, so drivers whose loads see over 300 ps in the flow
+# take the next drive.
+engine_ECO_DATA_SLEW  ?= 300
 tile_ECO_DATA_SLEW    ?=
 engine_ECO_SIZE_SETUP ?=
 tile_ECO_SIZE_SETUP   ?= 1

@@ -5,6 +5,8 @@ source flow/setup.tcl
 set block   [ord::get_db_block]
 set reports $::env(REPORT_DIR)
 file mkdir $reports
+# Data slew sizes picked with the hold buffers (section "Data slew by sizing")
+set sizes_file $reports/8_eco_sizes.txt
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
@@ -177,7 +179,7 @@ if {$child_spef} {
   }
 } elseif {$separate} {
   set picks $reports/8_eco_hold_loads.txt
-  file delete $picks
+  file delete $picks $sizes_file
   exec env ECO_PICK_OUT=$picks $::env(ECO_OPENROAD) -exit flow/eco.tcl >@ stdout 2>@ stderr
   if {![file exists $picks]} {
     error "eco: the pick session wrote no $picks"
@@ -207,6 +209,105 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 if {[info exists ::env(HEADROOM_LAYER)]} {
   set_routing_layers -signal M2-$::env(HEADROOM_LAYER) -clock M4-$::env(TOP_LAYER)
   set_global_routing_layer_adjustment $::env(HEADROOM_LAYER) 1.0
+}
+
+# ----------------------------------------------------------------------------
+# Data slew by sizing, for a level whose hold is picked in a session of its own
+# ----------------------------------------------------------------------------
+# With ECO_HOLD = separate, ECO_DATA_SLEW_PS, where set, sizes up the driver
+# of every net that a load pin sees above it at SS, to the next drive of its
+# own kind (AND2x2 to AND2x4), in the pick session, which lists the changes in
+# 8_eco_sizes.txt for this session to apply ahead of the hold buffers. The
+# hold picks then read the new sizes. so-e8 (R20's engine) read 321.7 ps at
+# SS on two loads of an AND2x2 that drives a 140 um net, against 320 ps.
+proc eco_drive {master} {
+  # The drive of an ASAP7 cell name: x2 is 2, xp5 is 0.5, xp33 is 0.33
+  if {![regexp {^(.*x)(p?)([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> kind fraction digits strong vt]} {
+    return {}
+  }
+  set drive [expr {$fraction eq "p" ? "0.$digits" : $digits}]
+  return [list $kind $drive $vt]
+}
+proc eco_next_drive {master} {
+  set own [eco_drive $master]
+  if {$own eq {}} {
+    return {}
+  }
+  lassign $own kind drive vt
+  set best {}
+  set best_drive {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set other [eco_drive [$candidate getName]]
+      if {$other eq {}} {
+        continue
+      }
+      lassign $other other_kind other_drive other_vt
+      if {$other_kind ne $kind || $other_vt ne $vt || $other_drive <= $drive} {
+        continue
+      }
+      if {$best eq {} || $other_drive < $best_drive} {
+        set best [$candidate getName]
+        set best_drive $other_drive
+      }
+    }
+  }
+  return $best
+}
+if {[info exists ::env(ECO_PICK_OUT)] && [info exists ::env(ECO_DATA_SLEW_PS)]
+    && $::env(ECO_DATA_SLEW_PS) ne ""} {
+  set limit $::env(ECO_DATA_SLEW_PS)
+  set sized {}
+  set stuck 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"
+          || [[$output getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set worst 0.0
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq ""} {
+          continue
+        }
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew]} {
+          set worst [expr {max($worst, $slew)}]
+        }
+      }
+      if {$worst <= $limit} {
+        continue
+      }
+      set bigger [eco_next_drive [$master getName]]
+      if {$bigger eq {}} {
+        puts [format "eco: %s (%s) has no larger drive, %.1f ps at its loads" \
+          [$inst getName] [$master getName] $worst]
+        incr stuck
+        continue
+      }
+      puts [format "eco: %s from %s to %s, %.1f ps at its loads" [$inst getName] [$master getName] $bigger $worst]
+      lappend sized [list [$inst getName] $bigger]
+      break
+    }
+  }
+  foreach entry $sized {
+    lassign $entry name bigger
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $bigger]
+  }
+  set channel [open $sizes_file w]
+  foreach entry $sized {
+    puts $channel $entry
+  }
+  close $channel
+  puts "eco: [llength $sized] drivers sized up for data slew over $limit ps, $stuck at their largest drive"
 }
 
 # ----------------------------------------------------------------------------
@@ -255,6 +356,25 @@ if {$separate} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
       error "eco: $name is not run with ECO_HOLD = separate"
     }
+  }
+  if {[file exists $sizes_file]} {
+    set channel [open $sizes_file]
+    set count 0
+    foreach line [split [string trim [read $channel]] "\n"] {
+      if {$line eq ""} {
+        continue
+      }
+      lassign $line inst_name master_name
+      set inst [$block findInst $inst_name]
+      set master [[ord::get_db] findMaster $master_name]
+      if {$inst eq "NULL" || $master eq "NULL"} {
+        error "eco: listed size $inst_name $master_name not found"
+      }
+      $inst swapMaster $master
+      incr count
+    }
+    close $channel
+    puts "eco: $count drivers sized up from $sizes_file"
   }
   set ::hold_batch_procs_only 1
   source flow/hold_batch.tcl
