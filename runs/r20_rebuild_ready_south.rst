@@ -70,14 +70,20 @@ margin is thin.
 Its one miss is data slew: two loads of ``_1890_`` (AND2x2 at (71.4,
 121.2) um), a net of about 140 um down to four buffers in the south, read
 321.7 and 321.5 ps at SS against 320 ps. The engine's ECO picks hold
-buffers in a session of its own and had no slew section. A sizing pick in
-that session (branch ``eco-slew``, ``ECO_DATA_SLEW_PS`` = 300) sized the
-one driver over 300 ps in the flow's reading (321.6 ps) to AND2x4; the
-ECO then read +16.0 ps setup at SS and +7.5 ps hold at FF. Its SS timing
-view differed from this build's only in the area line (14,390.686 against
-14,390.627 um2), but the tile's stages take the views' content as input,
-so taking it in would have restarted the tile from its floorplan; it is
-left for the next tile build and not judged by sign-off.
+buffers in a session of its own and had no slew
+section. Commit ``f8fedbd`` adds one to that session (``ECO_DATA_SLEW_PS``,
+300 ps for the engine): it sized the one driver over 300 ps in the flow's
+reading (321.6 ps) to AND2x4, and the ECO then read +16.0 ps setup at SS
+and +7.5 ps hold at FF. so-e9t, the whole run on that engine in a separate
+work tree (R20's engine copied up to its detailed route, the change applied
+there before the commit, its ECO, final stage and views run again at 8
+threads; ``-j 2``, excerpt in ``so_e9t_engine.txt``), ended ``SIGNOFF
+PASS`` with 27 checks: setup +16.0 ps, hold +2.48 ps, drop 0.399%, data
+slew within its limit. Its timing views differed from this build's only in
+the area line (14,390.686 against 14,390.627 um2), but the tile's stages
+take the views' content as input, so taking it in would have restarted the
+tile from its floorplan. R20's tile was built and judged on so-e8's engine;
+the next build takes the sized one.
 
 4 Tile
 ======
@@ -109,3 +115,75 @@ path net at about 400 to 420 ps. The detailed route was started.
 The detailed route (4,848 s at 14 threads, bounded at 11 iterations) went
 from 18,053 violations after its first pass to 293 after the eleventh, with
 nothing on M8 or M9. The ECO's route starts from those.
+
+The ECO (``flow/eco_tile.tcl`` and the hold batch, 4,657 s) read the
+extracted routes at -137.5 ps setup and -24.3 ps hold at SS, +75.1 and
+-24.3 ps at FF. Its port section read the 976 port registers at 513.1 to
+632.2 ps against a mean of 576.5 ps over 4,398 registers and put two BUFx4
+ahead of each of the landing buffer's and the query's port clock gates
+(then 530.5 to 632.2 ps about 583.7 ps); no clock buffer was resized (worst
+load slew 56.7 ps). Setup repair by sizing, with 6,299 cells on long nets
+kept out, reached -98.0 ps; the hold batch put in 2,015 buffers in two
+rounds. 4,092 nets were rerouted, and the route, bounded at 11 iterations
+and not stopped by DRT-1231 this time, ended with 253 violations (15,184
+after its first pass). The final stage then read -135.4 ps setup and
++0.4 ps hold at SS, +65.8 and +3.3 ps at FF.
+
+The worst setup path before the ECO, from ``u_out/add_eps`` to
+``u_out/sum[16]`` (-137.5 ps), is the output path's sum of squares: the
+select drives 73 loads through one BUFx10 (94.9 fF), then eight logic
+levels with x1 cells, 892 ps of data against the 833 ps period, and a
+launch clock 26 ps later than the capture clock after pessimism removal
+(branches ``clkbuf_2_3__f`` and ``clkbuf_2_0__f`` of the south region).
+Of the 400 worst endpoints before the ECO, 86 are in ``u_out/u_norm``, 70
+are the output buffer's write data, 59 in ``u_out/u_square`` and 69 in
+``u_out/sum`` and ``sum_carry``; the engines' ``out_ready`` has one
+endpoint at -5.3 ps, and the scan inputs (cut by sign-off in func and
+bist) nine.
+
+5 Sign-off of the tile
+======================
+
+so-t9 (``signoff run signoff/dat_tile.toml -j 14 --record``, excerpt in
+``so_t9_tile.txt``) ended ``SIGNOFF FAIL`` with 22 checks passing; failed
+drc, slack and levels, open routing, lvs, clocks and electrical.
+
+==========================  ==============================  ==============================
+Item                        so-t7 (R18)                     so-t9 (R20)
+==========================  ==============================  ==============================
+Setup, SS                   -97.8 ps on 40 endpoints        -135.4 ps on 154 (output path arithmetic)
+Hold                        -0.9 ps at FF on 1              met at SS, TT and FF
+Port skew, SS               69.3 ps, 606 of 973 over        52.2 ps, 8 over
+Clock slew, TT              83.1 ps on 13 pins              60.8 ps on 9 pins
+Data slew over 320 ps, SS   299 pins                        355 pins (command_addr[6], 545 ps)
+Router violations           1                               253
+LVS shorts                  1                               7 (one joins VDD and VSS)
+DRC markers                 0 on the windows run            2 M5.S.1, 4 M6.AUX.3
+VDD / VSS drop              1.460% / 1.289%                 1.35% / 1.32%
+==========================  ==============================  ==============================
+
+* The worst setup endpoint is ``u_out/u_norm/rest[20]`` from
+  ``u_out/u_norm/minuend_kept[20]``; the engines' ``out_ready`` and the
+  BIST controller's empty flag, so-t7's two groups, are gone from the list.
+* levels fails because the engine run in the build folder is so-e8, which
+  failed on data slew; the sized engine (so-e9t) passes, and the tile is not
+  yet built on it.
+* The router's violations and the LVS shorts lie in the south band by the
+  middle channel (x 140 to 144 um, y 7 to 30 um), among the output path's
+  cells that the ECO sized and buffered, and on the engines' east edges.
+* The drop maps are ``dat_tile_ir_VDD_so_t9.png`` and
+  ``dat_tile_ir_VSS_so_t9.png`` (``scripts/ir_map.py`` on so-t9's voltages).
+
+6 Decision and what is open
+===========================
+
+The pin move and the BIST flag register did what they were for: the two
+path groups of so-t7 are gone, the global route has no overflow, hold and
+port skew are nearly met. The tile still misses, now in the output path's
+arithmetic, which the ECO's reroute of 4,092 nets took from -98.0 to
+-135.4 ps and where it left its router violations and shorts. Next: the
+output path's sum of squares and norm (its 73-load select and x1 cells
+ahead of the route, or a stage in the RTL with a report as its reason), a
+data slew repair of the BIST command address that keeps long nets' routes,
+and an ECO that reroutes fewer nets; the tile is built again on the sized
+engine.

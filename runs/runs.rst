@@ -61,6 +61,8 @@ R19t   dat_engine  2      GDS, so-e7t   +18.2      0           +1.7       0     
 R19t   dat_tile    2      global route  -262.9     n/a         -23.5      6         n/a    n/a         ``r19t_engine_ready_south.rst``
 R20    dat_engine  2      GDS, so-e8    +15.7      0           +2.5       0         0      7,965       ``r20_rebuild_ready_south.rst``
 R20a   dat_tile    2      global route  -27.5      n/a         -17.4      0         n/a    n/a         ``r20_rebuild_ready_south.rst``
+R20b   dat_tile    2      GDS, so-t9    -135.4     -5,556      +0.4       0         253    3,818       ``r20_rebuild_ready_south.rst``
+R20e   dat_engine  2      GDS, so-e9t   +16.0      0           +2.5       0         0      7,965       ``r20_rebuild_ready_south.rst``
 =====  ==========  =====  ============  =========  ==========  =========  ========  =====  ==========  ===========================
 
 R11c's and earlier flow figures of routed layouts were read without the
@@ -108,4 +110,8 @@ R20 builds both levels again from synthesis on a new machine with R19t's
 pin change, extra M6 straps over the engine's accumulator row and a
 register on the BIST controller's empty flag: the engine's whole sign-off
 run so-e8 (hold at FF, cells um2 the engine's standard cells), R20a the
-tile's global route in the flow's own mode (hold at FF).
+tile's global route in the flow's own mode (hold at FF), R20b sign-off's
+whole run so-t9 of the tile after its ECO (hold the worst corner, the
+router's violations, cells the tile's own), and R20e the engine with the
+ECO's slew sizing (commit ``f8fedbd``), judged by so-e9t in a separate
+work tree.

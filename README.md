@@ -17,110 +17,98 @@ ports and registers in `doc/interface.rst`, and the review findings in
 
 ## Status
 
+The figures here come from R20 (record `runs/r20_rebuild_ready_south.rst`):
+both levels built again from synthesis on a new machine, whose build
+folder started empty, with the engine's `out_ready` on its south edge,
+extra M6 straps over the engine's accumulator row and a register on the
+BIST controller's empty flag (flow and RTL of commit `321bb2a`).
+
 The engine is **signed off** on the build that the flow now makes: its
-whole run `so-e6` (`signoff run signoff/dat_engine.toml -j 6 --record`,
-excerpt in `runs/so_e6_engine.txt`, figures in `runs/signoff.csv`) ended
-`SIGNOFF PASS` with 27 checks, on R16's engine with the tile RTL of commit
-`e13ac5f` in its bench (flow of commit `901f765`, whose engine outputs are
-byte-identical to R16's). That engine is R14's layout with a hold ECO on the
-routed database (61 hold buffers, record `runs/r16_rebuild.rst`). Earlier
-builds passed as so-e2 (R10), so-e3 (R13) and so-e5 (R16).
-The tile is **not signed off**. Its seventh pass (R18: BIST command stages
-in the RTL, placed again, SRAM clock branches, the tile's ECO in the chain;
-flow of commit `901f765`, record `runs/r18_tile_bist_stage.rst`) was judged
-by the whole run `so-t7` (`signoff run signoff/dat_tile.toml -j 8 --record`,
-excerpt in `runs/so_t7_tile.txt`), which ended `SIGNOFF FAIL` with 22 checks
-passing: setup misses by 97.8 ps at SS on 40 endpoints (so-t6: 124.3 ps on
-415), hold by 0.9 ps at FF on one endpoint (so-t6: 34.0 ps at SS), one router
-violation and one LVS short are left, the ECO's route put 14 nets on M8,
-and port skew, clock slew and data slew miss. The static drop at virus
-power, 1.460% VDD and 1.289% VSS, meets its 2% limit. crossings failed on
-the scan inputs, whose setup the SDC now cuts in func and bist; with their
-entry in `signoff/dat_tile.toml`, `so-t7c` (`--only crossings`) passed.
-R18d ran the tile's ECO again on R18's routes with buffers ahead of the port
-clock gates and slew resizing on long nets (commit `39fd20b`, record
-`runs/r18d_tile_eco_ports.rst`). The partial run `so-t8p` (`--only
-clocks,routing,slack,electrical`, excerpt in `runs/so_t8p_tile.txt`) passed
-port skew at every corner and found no net above M7, but read -150.1 ps
-setup on 171 endpoints, -16.6 ps hold at FF and 40 router violations, so
-R18d is not the tile's result. The flow now keeps its port clock change and
-layer setting and drops its long-net slew resizing (commit `b989687`), built
-since but not yet judged by sign-off. The trial R19t (record `runs/r19t_engine_ready_south.rst`,
-not on main) put the engine's `out_ready` on its south edge, where the
-specification has the output port: its engine ran whole (`so-e7t`, excerpt in
-`runs/so_e7t_engine.txt`) and missed only the drop limit (0.405% against
-0.4%), and its tile reached global route with 6 overflowing edges and
--262.9 ps, so no detailed route was started.
+whole run `so-e9t` (`signoff run signoff/dat_engine.toml -j 2`, excerpt in
+`runs/so_e9t_engine.txt`) ended `SIGNOFF PASS` with 27 checks, on R20's
+engine with the ECO's data slew sizing of commit `f8fedbd`, run in a
+separate work tree with that change applied before the commit. R20's
+engine without the sizing, on which R20's tile was built, failed `so-e8`
+(`--record`, excerpt in `runs/so_e8_engine.txt`) on data slew alone: two
+loads of one 140 um net at 321.7 ps against 320 ps at SS. The sized
+engine's timing views differ from that one's only in their area line, but
+the tile's stages take the views' content as input, so the next `make`
+builds the tile again from its floorplan; that tile is not built yet.
+Earlier engines passed as so-e2 (R10), so-e3 (R13), so-e5 and so-e6 (R16),
+with `out_ready` on the north edge.
+
+The tile is **not signed off**. R20's tile was judged by the whole run
+`so-t9` (`signoff run signoff/dat_tile.toml -j 14 --record`, excerpt in
+`runs/so_t9_tile.txt`): `SIGNOFF FAIL` with 22 checks passing; failed drc, slack and levels, open routing, lvs, clocks and electrical. Setup misses by 135.4 ps at SS on
+154 endpoints, all in the output path's RMS arithmetic (`u_out/u_norm`,
+`u_square`, the sum of squares, the output buffer's write data); the
+engines' `out_ready`, so-t7's worst, is no longer among them, nor the BIST
+controller's empty flag. Hold passes at every corner. Port skew misses by
+10.5 ps on 8 of 973 registers (so-t7: 69.3 ps on 606), clock slew by
+0.8 ps at TT on 9 pins (so-t7: 83.1 ps), data slew on 355 pins at SS. The
+ECO's route, after 2,015 hold buffers and 4,092 rerouted nets, left 253
+router violations in the south band beside the middle channel, and LVS
+finds 7 shorts there, one joining VDD, VSS and two clock leaves. The static
+drop at virus power, 1.35% VDD and 1.32% VSS, meets its 2% limit.
 Each figure names its run: R-numbers are the records in `runs/`; `so-e2` to
 `so-e6` are the engine's whole sign-off runs on R10, R13, R14, R16 and R16
-again; `so-e7t` the engine's whole run of trial R19t; `so-t3` the parts run
-on R12's routed tile; `so-t4` to `so-t7` the whole runs on R14, R16, R17 and
-R18; `so-t5ir` and `so-t5l` the drop and levels checks of R16's tile run
-again alone; `so-t7c` the crossings check of R18 run again alone; `so-t8p`
-the partial run on R18d; and `ci` the rehearsal of `.ci/run` on a clean
-clone (see Test command).
+again; `so-e7t` the engine's whole run of trial R19t; `so-e8` and `so-e9t`
+the engine's whole runs on R20 before and after the ECO's slew sizing;
+`so-t3` the parts run on R12's routed tile; `so-t4` to `so-t7` the whole
+runs on R14, R16, R17 and R18; `so-t5ir` and `so-t5l` the drop and levels
+checks of R16's tile run again alone; `so-t7c` the crossings check of R18
+run again alone; `so-t8p` the partial run on R18d; `so-t9` the whole run
+on R20's tile; and `ci` the rehearsal of `.ci/run` on a clean clone (see
+Test command). Rows that name an R18 or earlier run are from builds that
+the flow no longer makes; they stay as the record of those runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Engine sign-off | SIGNOFF PASS | PASS, 27 checks, on the engine as the flow now builds it (so-e6); earlier PASS on R10 (so-e2), R13 (so-e3) and R16 (so-e5); FAIL on R14 before the ECO (so-e4, FF hold -0.36 ps) | so-e6 |
-| Engine setup at SS | WNS >= 0 at 833 ps | +11.9 ps (func, bist) | so-e6 |
-| Engine hold | >= 0 at SS, TT, FF | +3.27 ps worst (FF) | so-e6 |
-| Engine clock slew at TT | <= 60 ps | 38.5 ps | so-e6 |
-| Engine skew at port registers | 5% of the period | 24.7 ps port skew, 37.8 ps over all flops | so-e6 |
-| Engine static IR at virus power | <= 0.4% | 0.274% (1.92 mV); maps of so-e2 in `runs/dat_engine_ir_*_so_e2.png` | so-e6 |
-| Engine power at virus | n/a | 32.14 mW, of which macros 11.07 mW and clock 7.04 mW | so-e6 |
-| Engine DRC, LVS, routing, equivalence, RTL match, gate-level bench with BIST | clean | pass, no router violation | so-e6 |
-| Mutants at the engine | 85% and 70% | 29 of 30 and 18 of 20 (survivors 12, 90 and 93 named in the run's notes) | so-e6 |
-| Coverage | 90% lines and branches | pass at both levels | so-e6, so-t7 |
-| Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.125 - 128 = 0.125 at 2 lanes | so-e6 |
-| Tile function checks | pass | design, bench (12 of 12 runs), gate-level bench with BIST (16 of 16), coverage, mutants (survivors 20 and 21 proved to change no output by `make mutant-proofs`; survivor 99 changes `out_last` only while `out_valid` is low, where the interface leaves it undefined), size, equivalence, RTL match, levels: pass; crossings failed in so-t7 on the scan inputs and passed with their entry (so-t7c) | so-t7, so-t7c |
-| Tile global route | no overflow | 0 overflowing edges, no repair on the global routes | R18 |
-| Tile detailed route | no violation | 1 router violation after the ECO's route (a VDD short on M3 by the output path; R17: 66), and 14 nets with wires on M8 along the engines' east edges from the ECO's route; with the top layer set ahead of that route (`flow/eco.tcl`), R18d's route left none above M7 but 40 violations | R18, so-t7; R18d, so-t8p |
-| Tile setup | WNS >= 0 at 833 ps | -97.8 ps at SS on 40 of 10,807 endpoints (u_out/engine_out_ready[1] into engine 1, the landing buffer's strobes into the BIST controller), met at TT; output setup met; the BIST command paths of so-t6 are gone | so-t7 |
-| Tile hold | >= 0 | met at SS and TT; -0.9 ps at FF on 1 endpoint (engine 0's out_data[16] into the output intake), after the tile's ECO (710 hold buffers) | so-t7 |
-| Tile skew at port registers | 41.7 ps | 69.3 ps at SS (606 of 973 registers over, the landing buffer's port registers early), 44.8 ps at TT; R18d, with buffers ahead of the port clock gates: 20.2 ps at SS, 29.5 ps at TT, 35.5 ps at FF, pass | so-t7; so-t8p |
-| Tile clock slew at TT | <= 60 ps | 83.1 ps on 13 of 4,561 clock pins (output intake registers; R17: 67.1 ps) | so-t7 |
-| Tile data slew | <= 320 ps | 299 pins over at SS (u_kv/_3627_/B1 470 ps), 193 at TT, 197 at FF (R17: 117 at SS) | so-t7 |
-| Static IR, top, at virus power | <= 2.0% | 1.460% VDD (10.2 mV), 1.289% VSS (9.0 mV), with the feed points on the three M9 straps under each pad; maps in `runs/dat_tile_ir_*_so_t7.png` (before: so-t6's 1.897% VSS in `runs/dat_tile_ir_*_so_t6.png`, so-t5ir's 2.065% in `runs/dat_tile_ir_*_so_t5.png`) | so-t7 |
-| Tile LVS, DRC | clean | LVS: 1 short, VDD to an output-path clock leaf at the router's M3 short (R17: 2); DRC: no marker on the 306 of 1,530 windows that the deck ran (R17: 2 M6.AUX.3) | so-t7 |
-| Virus power over workload | >= 1.3 | engine 1.170 (21.637 against 18.493 mW), tile's own cells 1.179 (6.867 against 5.825 mW) | `scripts/power_ratio.py` on R18 |
-| SLVT share | <= 32% of cells | 0.24% engine, 5.16% tile | `scripts/power_ratio.py` on R18 |
-| Scan chains | <= 1,500 flops, no clock mixing | engine: 6 chains of up to 1,346 flops (8,072) shift correctly; tile: 28 chains (36,833 scan flops with the engines') shift correctly, longest 1,460; scan inputs reach only SI pins and scan outputs, every SE from `scan_en` | `scripts/scan_shift.py` on R16 (engine) and R18 (tile) |
-| No control output unknown after reset | 0 | 0 of 101 signals | `scripts/xprop.py` on R18 |
-| Clock tree, engine | 400 ps latency, 80 ps skew | SS 246.8 to 299.9 ps, skew 53.1 ps; FF latest 183.6 ps, skew 41.0 ps: pass | `scripts/clock_tree.tcl` (so-e6 parasitics) |
-| Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | SS: registers 462.8 to 612.6 ps (skew 149.8 ps), engines within 8.3 ps: fails latency and skew; FF: 289.5 to 361.9 ps, skew 72.4 ps: pass (R17: SS 483.8 to 609.9 ps) | `scripts/clock_tree.tcl` (so-t7 parasitics) |
-| Flat timing of the assembled tile | met at SS and FF in every mode | fails: -220.41 ps setup at SS (func and bist, through engine 1's pins), SS hold met; FF hold -13.52 ps (func and bist), -4.96 ps (shift) (R17: -181.65 ps setup, -28.17 ps SS hold) | `scripts/flat_timing.py` on so-t7 and so-e6 parasitics |
-| Engine starting utilization | 56% | 56.0% | so-e6 |
-| Top channels | <= 10 um | 9.92 um widest | R18 |
+| Engine sign-off | SIGNOFF PASS | PASS, 27 checks, on R20's engine with the ECO's slew sizing (so-e9t); FAIL without it (so-e8, data slew on 2 pins, 321.7 ps); earlier PASS on R10, R13 and R16 (so-e2, so-e3, so-e5, so-e6) | so-e9t, so-e8 |
+| Engine setup at SS | WNS >= 0 at 833 ps | +16.0 ps (so-e8: +15.7 ps) | so-e9t |
+| Engine hold | >= 0 at SS, TT, FF | +2.48 ps worst (FF) | so-e9t |
+| Engine static IR at virus power | <= 0.4% | 0.399% VDD (2.79 mV at a leaf clock buffer between two accumulators; R19t so-e7t: 0.405%), 0.23% VSS; maps in `runs/dat_engine_ir_*_so_e8.png` | so-e9t, so-e8 |
+| Engine power at virus | n/a | 32.11 mW | so-e9t |
+| Engine DRC, LVS, routing, equivalence, RTL match, gate-level bench with BIST, mutants, coverage | clean, 85% and 70% mutants, 90% coverage | pass | so-e9t |
+| Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.125 - 128 = 0.125 at 2 lanes | so-e9t |
+| Tile function checks | pass | design, bench (12 of 12 runs), gate-level bench with BIST (16 of 16), coverage, mutants (survivors 20, 21 and 99 as before; 20 and 21 proved to change no output by `make mutant-proofs`), crossings, size, equivalence, RTL match: pass | so-t9 |
+| Tile global route | no overflow | 0 overflowing edges, -27.5 ps at SS in the flow's reading | R20a |
+| Tile detailed route | no violation | 253 router violations after the ECO's route, south band at x 140 to 144 um (R18: 1) | R20, so-t9 |
+| Tile setup | WNS >= 0 at 833 ps | -135.4 ps at SS on 154 of 10,809 endpoints, output path arithmetic; TT met (R18 so-t7: -97.8 ps on 40) | so-t9 |
+| Tile hold | >= 0 | met at SS, TT and FF | so-t9 |
+| Tile skew at port registers | 41.7 ps | 52.2 ps at SS, 8 of 973 over (R18 so-t7: 69.3 ps, 606 over) | so-t9 |
+| Tile clock slew at TT | <= 60 ps | 60.8 ps on 9 of 4,562 clock pins | so-t9 |
+| Tile data slew | <= 320 ps | 355 pins over at SS (BIST command address, 545 ps), 173 at TT, 169 at FF | so-t9 |
+| Static IR, top, at virus power | <= 2.0% | 1.35% VDD (9.4 mV), 1.32% VSS (9.2 mV); maps in `runs/dat_tile_ir_*_so_t9.png` | so-t9 |
+| Tile LVS, DRC | clean | LVS: 7 shorts at the router's violations, one joining VDD and VSS; DRC: 2 M5.S.1 markers among the output path's cells and 4 M6.AUX.3 on the engines' east edges. The levels check fails because the engine run in the build folder is so-e8 | so-t9 |
+| Virus power over workload | >= 1.3 | on R20 not finished when this was written; R18: engine 1.170, tile 1.179 | `scripts/power_ratio.py` on R20 |
+| SLVT share | <= 32% of cells | 0.25% engine, 4.02% tile | `scripts/power_ratio.py` on R20 |
+| Macro power | 10.0 mW an engine, 45.0 mW the tile | 10.00 and 45.00 mW | `scripts/power_ratio.py` on R20 |
+| Scan chains | <= 1,500 flops, no clock mixing | engine: 6 chains of up to 1,346 flops (8,072) shift correctly; tile: 28 chains (36,834 scan flops with the engines') shift correctly, longest 1,461 | `scripts/scan_shift.py` on R20 |
+| No control output unknown after reset | 0 | 0 of 101 signals | `scripts/xprop.py` on R20 |
+| Clock tree, engine | 400 ps latency, 80 ps skew | SS 246.1 to 298.1 ps, skew 52.0 ps; FF skew 40.6 ps: pass | `scripts/clock_tree.tcl` (so-e8 parasitics) |
+| Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | on R20 not finished when this was written; R18 failed at SS (skew 149.8 ps) | `scripts/clock_tree.tcl` (so-t9 parasitics) |
+| Flat timing of the assembled tile | met at SS and FF in every mode | fails: -145.22 ps setup at SS in func and bist (engine 1's last scan flop to `scan_out[6]` across the die, read within its bound by the tile's run through the engine's view; then the output path, -135.37 ps, as sign-off), SS hold met (+15.73 ps), FF hold -7.81 ps in func; shift met at SS; bist and shift at FF not finished when this was written | `scripts/flat_timing.py` on so-t9 and so-e8 parasitics |
+| Engine starting utilization | 56% | 56.0% | R20 |
+| Top channels | <= 10 um | 9.92 um widest | R20 |
 
 What is closed: the specification, interface and review tables; the model;
 the RTL of both levels (frozen); the testbench; constraints for every mode;
 the flow from synthesis to GDS with scan, clock trees, routing, fill and a
-hold ECO on the routed database; the engine, signed off, with its GDS, LEF
-and timing views for each corner; the own checks listed under Test command,
-each seen to fail on a planted fault.
+timing ECO on the routed database; the engine, signed off as the flow now
+builds it, with its GDS, LEF and timing views for each corner; the own
+checks listed under Test command, each seen to fail on a planted fault.
 
 What is open is listed in `signoff/pending`, one row a miss, and in the
-design review's Section 3. At the tile, on R18 (so-t7): setup (-97.8 ps at
-SS on 40 endpoints, control paths across the die from the output path and
-the landing buffer's strobes), hold (-0.9 ps at FF on one endpoint), port
-skew (69.3 ps at SS, 44.8 ps at TT), clock slew at TT (83.1 ps), 299 data
-slews at SS, one router violation with one LVS short, 14 nets on M8 from the
-ECO's route, and the clock tree's latency and skew at SS. The ECO of commit
-`b989687` (port clock gate buffers, the top layer set ahead of its route,
-no slew resizing on long nets) is not signed off: the build folder holds
-the tile's ECO of commit `b989687`, built after these records under its
-stamp (2,592 hold buffers, 4,529 nets rerouted, a clean retry after DRT-1231
-twice, 53 router violations; the flow's own reading -98.4 ps setup at SS and
--1.0 ps hold at FF), which no sign-off run has judged yet. The worst setup path and flat timing's worst end on
-the engines' `out_ready`, which stands on the engine's north edge against
-the specification's pin plan; trial R19t moves it south and leaves the
-engine's drop (0.405%) and the tile's global route to mend. The SS latency follows
-from the engine's clock pin on its north edge, which the trunk reaches only
-at its top (record R16), and the output path's gated groups trail the plain
-registers. The virus-to-workload power ratio (I-2) is open. The figures of
-the tile come from the flow of commit `901f765` (R18), and R18d's from
-commit `39fd20b`.
+design review's Section 3. At the tile, on R20 (so-t9): setup in the output
+path's arithmetic (-135.4 ps at SS), port skew (52.2 ps), clock slew at TT
+(60.8 ps), data slew (355 pins at SS, worst the BIST command address, which
+no stage repairs: repair on the global routes is off at the tile and the
+ECO keeps off long nets), 253 router violations with 7 LVS shorts from the
+ECO's route, and the clock tree at SS. The ECO made setup worse after its
+sizing (-98.0 to -135.4 ps) by rerouting 4,092 nets. The next tile build
+also takes the engine's slew sizing. The virus-to-workload power ratio
+(I-2) is open.
 
 ## RTL freeze
 
@@ -184,10 +172,11 @@ levels with coverage and mutants at the tile, the engine flow through
 placement with scan, the target checks, and `signoff run --early` on both
 levels.
 
-The last rehearsal of `.ci/run` on a clean clone (commit `b989687`, with an
-empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 43 minutes,
-while other runs shared the machine. The commits after it change records,
-documents and comments only.
+The last rehearsal of `.ci/run` on a clean clone (commit `321bb2a`, with an
+empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 45 minutes,
+while other runs shared the machine. The commits after it change the
+engine's ECO stage, which `make ci` does not reach, records, documents and
+comments.
 
 `make signoff` builds both levels to GDS (engine views one corner a session)
 and runs `signoff run` on both, then the project's own checks:
