@@ -226,7 +226,7 @@ The passes to GDS found the weaknesses listed below.
        routed engine (1.184 after its clock tree, 1.256 placed), under the
        1.3 the block owner asks for; 1.170 in the signed-off engine R10 and
        1.192 in R11's tile's own cells; 1.170 and 1.212 on R16; 1.170 and
-       1.194 on R17; 1.170 and 1.179 on R18.
+       1.194 on R17; 1.170 and 1.179 on R18; 1.170 and 1.180 on R20.
        The clock takes about half of the cell power, and it is the same in
        both runs.
      - Open. More gating of registers that idle in the workload, or a clock
@@ -267,7 +267,10 @@ The passes to GDS found the weaknesses listed below.
        port registers spread 69 ps about the mean at SS; R18d's ECO put
        two buffers ahead of each of the landing buffer's and the query's
        port clock gates, and sign-off then read 20 to 36 ps at every
-       corner, a pass (not yet built in the main flow).
+       corner, a pass. R20, built with them and with ``out_ready`` on the
+       engine's south edge, reads 523 to 640 ps at SS (skew 117 ps) with
+       the engines within 13 ps, passes at FF, and misses port skew by
+       10.5 ps on 8 registers at SS (so-t9).
    * - I-5
      - With the direct ``rst_n`` term of I-1, ``kv_ready`` and ``q_ready``
        also fed the port logic that counts transfers, so ``rst_n`` reached

@@ -174,6 +174,20 @@ VDD / VSS drop              1.460% / 1.289%                 1.35% / 1.32%
 * The drop maps are ``dat_tile_ir_VDD_so_t9.png`` and
   ``dat_tile_ir_VSS_so_t9.png`` (``scripts/ir_map.py`` on so-t9's voltages).
 
+Own checks on R20's netlists (tile) and so-t9's and so-e8's parasitics:
+the target checks pass at both levels (the fault case ``ready_on_north`` is
+caught); xprop passes (0 of 101 control outputs unknown); the scan shift
+passes at the engine (6 chains, 8,072 flops, longest 1,346) and the tile
+(28 chains, 36,834 flops, longest 1,461); the engine's clock tree passes
+(SS 246.1 to 298.1 ps, skew 52.0 ps; FF skew 40.6 ps); the tile's fails at
+SS (registers 523.3 to 639.9 ps, skew 116.7 ps, engines within 13.3 ps) and
+passes at FF (308.6 to 382.7 ps, skew 74.1 ps); flat timing fails
+(-145.22 ps setup at SS in func and bist, from engine 1's last scan flop to
+``scan_out[6]``, then the output path at -135.37 ps; FF hold -7.81 ps in
+func, bist and shift); the power ratio fails (1.170 engine, 1.180 tile,
+under 1.3); SLVT 0.25% and 4.02% of cells; macro power 10.00 and
+45.00 mW.
+
 6 Decision and what is open
 ===========================
 

@@ -81,14 +81,14 @@ the flow no longer makes; they stay as the record of those runs.
 | Tile data slew | <= 320 ps | 355 pins over at SS (BIST command address, 545 ps), 173 at TT, 169 at FF | so-t9 |
 | Static IR, top, at virus power | <= 2.0% | 1.35% VDD (9.4 mV), 1.32% VSS (9.2 mV); maps in `runs/dat_tile_ir_*_so_t9.png` | so-t9 |
 | Tile LVS, DRC | clean | LVS: 7 shorts at the router's violations, one joining VDD and VSS; DRC: 2 M5.S.1 markers among the output path's cells and 4 M6.AUX.3 on the engines' east edges. The levels check fails because the engine run in the build folder is so-e8 | so-t9 |
-| Virus power over workload | >= 1.3 | on R20 not finished when this was written; R18: engine 1.170, tile 1.179 | `scripts/power_ratio.py` on R20 |
+| Virus power over workload | >= 1.3 | engine 1.170 (21.609 against 18.470 mW), tile's own cells 1.180 (6.836 against 5.794 mW): fails | `scripts/power_ratio.py` on R20 |
 | SLVT share | <= 32% of cells | 0.25% engine, 4.02% tile | `scripts/power_ratio.py` on R20 |
 | Macro power | 10.0 mW an engine, 45.0 mW the tile | 10.00 and 45.00 mW | `scripts/power_ratio.py` on R20 |
 | Scan chains | <= 1,500 flops, no clock mixing | engine: 6 chains of up to 1,346 flops (8,072) shift correctly; tile: 28 chains (36,834 scan flops with the engines') shift correctly, longest 1,461 | `scripts/scan_shift.py` on R20 |
 | No control output unknown after reset | 0 | 0 of 101 signals | `scripts/xprop.py` on R20 |
 | Clock tree, engine | 400 ps latency, 80 ps skew | SS 246.1 to 298.1 ps, skew 52.0 ps; FF skew 40.6 ps: pass | `scripts/clock_tree.tcl` (so-e8 parasitics) |
-| Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | on R20 not finished when this was written; R18 failed at SS (skew 149.8 ps) | `scripts/clock_tree.tcl` (so-t9 parasitics) |
-| Flat timing of the assembled tile | met at SS and FF in every mode | fails: -145.22 ps setup at SS in func and bist (engine 1's last scan flop to `scan_out[6]` across the die, read within its bound by the tile's run through the engine's view; then the output path, -135.37 ps, as sign-off), SS hold met (+15.73 ps), FF hold -7.81 ps in func; shift met at SS; bist and shift at FF not finished when this was written | `scripts/flat_timing.py` on so-t9 and so-e8 parasitics |
+| Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | SS: registers 523.3 to 639.9 ps (skew 116.7 ps), engines within 13.3 ps: fails latency and skew; FF: 308.6 to 382.7 ps, skew 74.1 ps: pass (R18: SS 462.8 to 612.6 ps, skew 149.8 ps) | `scripts/clock_tree.tcl` (so-t9 parasitics) |
+| Flat timing of the assembled tile | met at SS and FF in every mode | fails: -145.22 ps setup at SS in func and bist (engine 1's last scan flop to `scan_out[6]` across the die, which the tile's run, through the engine's view, reads no worse than its -135.4 ps worst; then the output path, -135.37 ps, as sign-off), SS hold met (+15.73 ps), FF hold -7.81 ps in func, bist and shift; shift met at SS (R18: -220.41 ps setup through out_ready, FF hold -13.52 ps) | `scripts/flat_timing.py` on so-t9 and so-e8 parasitics |
 | Engine starting utilization | 56% | 56.0% | R20 |
 | Top channels | <= 10 um | 9.92 um widest | R20 |
 
