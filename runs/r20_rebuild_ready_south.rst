@@ -151,7 +151,7 @@ drc, slack and levels, open routing, lvs, clocks and electrical.
 ==========================  ==============================  ==============================
 Item                        so-t7 (R18)                     so-t9 (R20)
 ==========================  ==============================  ==============================
-Setup, SS                   -97.8 ps on 40 endpoints        -135.4 ps on 154 (output path arithmetic)
+Setup, SS                   -97.8 ps on 40 endpoints        -135.4 ps on 154 (worst in u_norm)
 Hold                        -0.9 ps at FF on 1              met at SS, TT and FF
 Port skew, SS               69.3 ps, 606 of 973 over        52.2 ps, 8 over
 Clock slew, TT              83.1 ps on 13 pins              60.8 ps on 9 pins
@@ -163,8 +163,9 @@ VDD / VSS drop              1.460% / 1.289%                 1.35% / 1.32%
 ==========================  ==============================  ==============================
 
 * The worst setup endpoint is ``u_out/u_norm/rest[20]`` from
-  ``u_out/u_norm/minuend_kept[20]``; the engines' ``out_ready`` and the
-  BIST controller's empty flag, so-t7's two groups, are gone from the list.
+  ``u_out/u_norm/minuend_kept[20]``; so-t7's two groups (the engines'
+  ``out_ready``, the BIST controller's empty flag) no longer lead; the whole
+  list of 154 endpoints was not read.
 * levels fails because the engine run in the build folder is so-e8, which
   failed on data slew; the sized engine (so-e9t) passes, and the tile is not
   yet built on it.
@@ -192,8 +193,9 @@ under 1.3); SLVT 0.25% and 4.02% of cells; macro power 10.00 and
 ===========================
 
 The pin move and the BIST flag register did what they were for: the two
-path groups of so-t7 are gone, the global route has no overflow, hold and
-port skew are nearly met. The tile still misses, now in the output path's
+path groups of so-t7 no longer lead (in the flow's reading before the ECO,
+one ``out_ready`` endpoint at -5.3 ps was left), the global route has no
+overflow, hold is met and port skew nearly so. The tile still misses, now in the output path's
 arithmetic, which the ECO's reroute of 4,092 nets took from -98.0 to
 -135.4 ps and where it left its router violations and shorts. Next: the
 output path's sum of squares and norm (its 73-load select and x1 cells

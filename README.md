@@ -40,10 +40,12 @@ with `out_ready` on the north edge.
 The tile is **not signed off**. R20's tile was judged by the whole run
 `so-t9` (`signoff run signoff/dat_tile.toml -j 14 --record`, excerpt in
 `runs/so_t9_tile.txt`): `SIGNOFF FAIL` with 22 checks passing; failed drc, slack and levels, open routing, lvs, clocks and electrical. Setup misses by 135.4 ps at SS on
-154 endpoints, all in the output path's RMS arithmetic (`u_out/u_norm`,
-`u_square`, the sum of squares, the output buffer's write data); the
-engines' `out_ready`, so-t7's worst, is no longer among them, nor the BIST
-controller's empty flag. Hold passes at every corner. Port skew misses by
+154 endpoints, the worst in the output path's RMS arithmetic
+(`u_out/u_norm`, then `u_square`; before the ECO, the flow's extraction
+also put the sum of squares and the output buffer's write data among the
+400 worst); the engines' `out_ready` (so-t7's worst) and the BIST
+controller's empty flag no longer lead. The whole list of 154 was not
+read. Hold passes at every corner. Port skew misses by
 10.5 ps on 8 of 973 registers (so-t7: 69.3 ps on 606), clock slew by
 0.8 ps at TT on 9 pins (so-t7: 83.1 ps), data slew on 355 pins at SS. The
 ECO's route, after 2,015 hold buffers and 4,092 rerouted nets, left 253
@@ -74,7 +76,7 @@ the flow no longer makes; they stay as the record of those runs.
 | Tile function checks | pass | design, bench (12 of 12 runs), gate-level bench with BIST (16 of 16), coverage, mutants (survivors 20, 21 and 99 as before; 20 and 21 proved to change no output by `make mutant-proofs`), crossings, size, equivalence, RTL match: pass | so-t9 |
 | Tile global route | no overflow | 0 overflowing edges, -27.5 ps at SS in the flow's reading | R20a |
 | Tile detailed route | no violation | 253 router violations after the ECO's route, south band at x 140 to 144 um (R18: 1) | R20, so-t9 |
-| Tile setup | WNS >= 0 at 833 ps | -135.4 ps at SS on 154 of 10,809 endpoints, output path arithmetic; TT met (R18 so-t7: -97.8 ps on 40) | so-t9 |
+| Tile setup | WNS >= 0 at 833 ps | -135.4 ps at SS on 154 of 10,809 endpoints, worst in the output path's arithmetic; TT met (R18 so-t7: -97.8 ps on 40) | so-t9 |
 | Tile hold | >= 0 | met at SS, TT and FF | so-t9 |
 | Tile skew at port registers | 41.7 ps | 52.2 ps at SS, 8 of 973 over (R18 so-t7: 69.3 ps, 606 over) | so-t9 |
 | Tile clock slew at TT | <= 60 ps | 60.8 ps on 9 of 4,562 clock pins | so-t9 |
