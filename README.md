@@ -174,11 +174,10 @@ levels with coverage and mutants at the tile, the engine flow through
 placement with scan, the target checks, and `signoff run --early` on both
 levels.
 
-The last rehearsal of `.ci/run` on a clean clone (commit `321bb2a`, with an
-empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 45 minutes,
-while other runs shared the machine. The commits after it change the
-engine's ECO stage, which `make ci` does not reach, records, documents and
-comments.
+The last rehearsal of `.ci/run` on a clean clone (commit `f8fedbd`, with an
+empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 51 minutes,
+while other runs shared the machine. The commits after it change records,
+documents and comments only.
 
 `make signoff` builds both levels to GDS (engine views one corner a session)
 and runs `signoff run` on both, then the project's own checks:
