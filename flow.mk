@@ -92,7 +92,7 @@ engine-place: engine-tap
 	@$(STAMP) --stamp $(ENGINE)/5_place.sha256 --log $(ENGINE)/logs/5_place.log \
 	  --inputs $(ENGINE)/4_tap.odb $(ENGINE_SDC) flow/place.tcl flow/port_cells.tcl flow/scan.tcl flow/setup.tcl \
 	  --outputs $(ENGINE)/5_place.odb $(ENGINE)/5_place.def $(ENGINE)/5_place.v \
-	  -- env $(ENGINE_ENV) INPUT_DB=$(ENGINE)/4_tap.odb SDC=$(ENGINE_SDC) PLACE_DENSITY=0.65 \
+	  -- env $(ENGINE_ENV) INPUT_DB=$(ENGINE)/4_tap.odb SDC=$(ENGINE_SDC) PLACE_DENSITY=$(engine_PLACE_DENSITY) \
 	    SCAN_CHAINS="$(ENGINE_CHAINS)" SCAN_EXCLUDE="$(SYNC_FLOPS)" \
 	    OUT_DB=$(ENGINE)/5_place.odb OUT_DEF=$(ENGINE)/5_place.def REPORT_DIR=$(ENGINE)/reports \
 	    $(OPENROAD) -exit flow/place.tcl
@@ -113,6 +113,20 @@ CTS_BUFFERS    := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 FILL_CELLS     := $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 \
                     FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
 SETUP_MARGIN   ?= 5
+# Setup margin of the tree stage's repair, where it differs from
+# SETUP_MARGIN. The tile's repair after the tree times the placement
+# estimate, which read R20's output path 137.5 ps better than its extracted
+# routes (u_out/add_eps to u_out/sum[16]: +10.2 against -137.5 ps at SS; the
+# extracted wire capacitance of u_out's nets was 1.19 times the estimate,
+# 1.31 in u_square, against 1.01 over all the tile's nets).
+engine_CTS_SETUP_MARGIN ?=
+tile_CTS_SETUP_MARGIN   ?= 30
+# Target density of global placement. The tile's cells take 6.7% of its free
+# area, so the target binds only where they gather: R20's output path sat at
+# 0.65 in the south band, where its routes came out 19% longer than the
+# estimate (31% in u_square) and the router left its violations.
+engine_PLACE_DENSITY ?= 0.65
+tile_PLACE_DENSITY   ?= 0.50
 HOLD_MARGIN    ?= 10
 engine_HOLD_MARGIN ?= $(HOLD_MARGIN)
 tile_HOLD_MARGIN   ?= $(HOLD_MARGIN)
@@ -269,7 +283,7 @@ $(1)-cts: $(1)-place
 	  --inputs $(2)/5_place.odb $(4) flow/cts.tcl flow/timing.tcl flow/setup.tcl $$($(1)_CTS_INPUTS) \
 	  --outputs $(2)/6_cts.odb \
 	  -- env $(3) $(5) $$($(1)_CTS_ENV) CORNERS="SS FF" INPUT_DB=$(2)/5_place.odb SDC=$(4) CTS_BUFFERS="$$(CTS_BUFFERS)" \
-	    SETUP_MARGIN=$$(SETUP_MARGIN) HOLD_MARGIN=$$($(1)_HOLD_MARGIN) \
+	    SETUP_MARGIN=$$(or $$($(1)_CTS_SETUP_MARGIN),$$(SETUP_MARGIN)) HOLD_MARGIN=$$($(1)_HOLD_MARGIN) \
 	    OUT_DB=$(2)/6_cts.odb REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/cts.tcl
 
@@ -442,7 +456,7 @@ tile-place: tile-tap
 	@$(STAMP) --stamp $(TILE)/5_place.sha256 --log $(TILE)/logs/5_place.log \
 	  --inputs $(TILE)/4_tap.odb $(TILE_SDC) flow/place.tcl flow/port_cells.tcl flow/scan.tcl flow/setup.tcl \
 	  --outputs $(TILE)/5_place.odb $(TILE)/5_place.def $(TILE)/5_place.v \
-	  -- env $(TILE_ENV) INPUT_DB=$(TILE)/4_tap.odb SDC=$(TILE_SDC) PLACE_DENSITY=0.65 \
+	  -- env $(TILE_ENV) INPUT_DB=$(TILE)/4_tap.odb SDC=$(TILE_SDC) PLACE_DENSITY=$(tile_PLACE_DENSITY) \
 	    PORT_CELLS="kv_ready q_ready out_valid rst_n" MACRO_PIN_CELLS="dat_engine" \
 	    ALLOWED_UNCONSTRAINED="$(TILE_UNCONSTRAINED)" \
 	    SCAN_CHAINS="$(TILE_CHAINS)" SCAN_EXCLUDE="$(SYNC_FLOPS)" \
@@ -455,7 +469,7 @@ tile-place: tile-tap
 	    --width 300 --lef $(LEF_CELLS) $(LEF_RAM) $(LEF_OUTBUF) $(ENGINE)/dat_engine.lef
 
 $(eval $(call backend,tile,$(TILE),$(TILE_ENV),$(TILE_SDC),\
-  TOP_LAYER=M7 HEADROOM_LAYER=M8 MACRO_CLOCK_PINS="clk" MACRO_CLOCK_KEEP="dat_engine" HOLD_KEEP_SETUP=1 \
+  TOP_LAYER=M7 HEADROOM_LAYER=M8 MACRO_CLOCK_PINS="clk" MACRO_CLOCK_KEEP="dat_engine" HOLD_KEEP_SETUP=1 MAX_FANOUT=24 \
   CTS_ARGS="$(tile_CTS_ARGS)" ALLOW_CONGESTION=30,\
   $(ENGINE)/6_final.gds,$(LEF_RAM) $(LEF_OUTBUF) $(ENGINE)/dat_engine.lef))
 
