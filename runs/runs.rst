@@ -63,6 +63,8 @@ R20    dat_engine  2      GDS, so-e8    +15.7      0           +2.5       0     
 R20a   dat_tile    2      global route  -27.5      n/a         -17.4      0         n/a    n/a         ``r20_rebuild_ready_south.rst``
 R20b   dat_tile    2      GDS, so-t9    -135.4     -5,556      +0.4       0         253    3,818       ``r20_rebuild_ready_south.rst``
 R20e   dat_engine  2      GDS, so-e9t   +16.0      0           +2.5       0         0      7,965       ``r20_rebuild_ready_south.rst``
+R21a   dat_tile    2      global route  -11.6      n/a         -19.1      0         n/a    n/a         ``r21_tile_spread.rst``
+R21b   dat_tile    2      GDS, flow     -29.8      n/a         -11.2      0         42     n/a         ``r21_tile_spread.rst``
 =====  ==========  =====  ============  =========  ==========  =========  ========  =====  ==========  ===========================
 
 R11c's and earlier flow figures of routed layouts were read without the
@@ -115,3 +117,9 @@ whole run so-t9 of the tile after its ECO (hold the worst corner, the
 router's violations, cells the tile's own), and R20e the engine with the
 ECO's slew sizing (commit ``f8fedbd``), judged by so-e9t in a separate
 work tree.
+R21 builds the tile again from its floorplan on so-e9t's engine with a
+placement density of 0.50, a fan-out limit of 24 from the tree on and a
+30 ps setup margin at the tree stage (commit ``c1eeb5b``): R21a is its
+global route in the flow's own mode (hold at FF), R21b the final stage's
+own reading after the ECO (setup at SS, which the scan inputs set, hold at
+FF, the ECO route's violations); sign-off's whole run was not made on it.

@@ -13,7 +13,7 @@ ports and registers in `doc/interface.rst`, and the review findings in
 `doc/design_review.rst`.
 
 ![placed engine of R20: K and V banks dark at the west edge with a gap between the rows, accumulators dark at the south, units coloured](runs/dat_engine.png)
-![placed tile of R20: engines light grey, KV logic blue in the north band and along the lower engines' north edges, output path orange in the south band, the middle channel and along the upper engines' south edges](runs/dat_tile.png)
+![placed tile of R21: engines light grey, KV logic blue in the north band and along the lower engines' north edges, output path orange spread over the south band, up the middle channel and along the upper engines' south edges](runs/dat_tile.png)
 
 ## Status
 
@@ -21,7 +21,9 @@ The figures here come from R20 (record `runs/r20_rebuild_ready_south.rst`):
 both levels built again from synthesis on a new machine, whose build
 folder started empty, with the engine's `out_ready` on its south edge,
 extra M6 straps over the engine's accumulator row and a register on the
-BIST controller's empty flag (flow and RTL of commit `321bb2a`).
+BIST controller's empty flag (flow and RTL of commit `321bb2a`). The tile's
+rows that name R21 or so-t10p come from R21, the tile built again from its
+floorplan with the flow of commit `c1eeb5b`.
 
 The engine is **signed off** on the build that the flow now makes: its
 whole run `so-e9t` (`signoff run signoff/dat_engine.toml -j 2`, excerpt in
@@ -37,21 +39,24 @@ builds the tile again from its floorplan; that tile is not built yet.
 Earlier engines passed as so-e2 (R10), so-e3 (R13), so-e5 and so-e6 (R16),
 with `out_ready` on the north edge.
 
-The tile is **not signed off**. R20's tile was judged by the whole run
-`so-t9` (`signoff run signoff/dat_tile.toml -j 14 --record`, excerpt in
-`runs/so_t9_tile.txt`): `SIGNOFF FAIL` with 22 checks passing; failed drc, slack and levels, open routing, lvs, clocks and electrical. Setup misses by 135.4 ps at SS on
-154 endpoints, the worst in the output path's RMS arithmetic
-(`u_out/u_norm`, then `u_square`; before the ECO, the flow's extraction
-also put the sum of squares and the output buffer's write data among the
-400 worst); the engines' `out_ready` (so-t7's worst) and the BIST
-controller's empty flag no longer lead. The whole list of 154 was not
-read. Hold passes at every corner. Port skew misses by
-10.5 ps on 8 of 973 registers (so-t7: 69.3 ps on 606), clock slew by
-0.8 ps at TT on 9 pins (so-t7: 83.1 ps), data slew on 355 pins at SS. The
-ECO's route, after 2,015 hold buffers and 4,092 rerouted nets, left 253
-router violations in the south band beside the middle channel, and LVS
-finds 7 shorts there, one joining VDD, VSS and two clock leaves. The static
-drop at virus power, 1.35% VDD and 1.32% VSS, meets its 2% limit.
+The tile is **not signed off**. R21 (record `runs/r21_tile_spread.rst`,
+commit `c1eeb5b`) built it again from its floorplan on so-e9t's engine with
+a placement density of 0.50, a fan-out limit of 24 from the tree on and a
+30 ps setup margin at the tree stage, after R20's output path had read
++10.2 ps on the placement estimate and -137.5 ps extracted, its nets'
+wire capacitance 1.19 times the estimate where its cells gathered. Its
+partial sign-off run `so-t10p` (`--only
+parasitics,corners,slack,clocks,electrical,routing`, excerpt in
+`runs/so_t10p_tile.txt`) ended `SIGNOFF FAIL`: setup met (+3.3 ps at SS)
+and port skew met; hold misses after the ECO's route (-9.6 ps at SS on one
+endpoint, -8.9 ps at FF on 13), clock slew at TT (79.0 ps on 24 pins), data
+slew on 20 pins, and 42 router violations with 7 shorts at the engines'
+east edges by the die's centre. drc, lvs, ir, levels, the function checks
+and the own checks were not run on R21: their rows below and in
+`signoff/pending` are R20's (so-t9 and the own checks on R20), a tile that
+the flow no longer makes. R20's tile was judged by the whole run `so-t9`
+(excerpt in `runs/so_t9_tile.txt`): `SIGNOFF FAIL` with 22 checks passing;
+its drop, 1.35% VDD and 1.32% VSS, met its 2% limit.
 Each figure names its run: R-numbers are the records in `runs/`; `so-e2` to
 `so-e6` are the engine's whole sign-off runs on R10, R13, R14, R16 and R16
 again; `so-e7t` the engine's whole run of trial R19t; `so-e8` and `so-e9t`
@@ -60,7 +65,7 @@ the engine's whole runs on R20 before and after the ECO's slew sizing;
 runs on R14, R16, R17 and R18; `so-t5ir` and `so-t5l` the drop and levels
 checks of R16's tile run again alone; `so-t7c` the crossings check of R18
 run again alone; `so-t8p` the partial run on R18d; `so-t9` the whole run
-on R20's tile; and `ci` the rehearsal of `.ci/run` on a clean clone (see
+on R20's tile; `so-t10p` the partial run on R21's tile; and `ci` the rehearsal of `.ci/run` on a clean clone (see
 Test command). Rows that name an R18 or earlier run are from builds that
 the flow no longer makes; they stay as the record of those runs.
 
@@ -74,13 +79,13 @@ the flow no longer makes; they stay as the record of those runs.
 | Engine DRC, LVS, routing, equivalence, RTL match, gate-level bench with BIST, mutants, coverage | clean, 85% and 70% mutants, 90% coverage | pass | so-e9t |
 | Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.125 - 128 = 0.125 at 2 lanes | so-e9t |
 | Tile function checks | pass | design, bench (12 of 12 runs), gate-level bench with BIST (16 of 16), coverage, mutants (survivors 20, 21 and 99 as before; 20 and 21 proved to change no output by `make mutant-proofs`), crossings, size, equivalence, RTL match: pass | so-t9 |
-| Tile global route | no overflow | 0 overflowing edges, -27.5 ps at SS in the flow's reading | R20a |
-| Tile detailed route | no violation | 253 router violations after the ECO's route, south band at x 140 to 144 um (R18: 1) | R20, so-t9 |
-| Tile setup | WNS >= 0 at 833 ps | -135.4 ps at SS on 154 of 10,809 endpoints, worst in the output path's arithmetic; TT met (R18 so-t7: -97.8 ps on 40) | so-t9 |
-| Tile hold | >= 0 | met at SS, TT and FF | so-t9 |
-| Tile skew at port registers | 41.7 ps | 52.2 ps at SS, 8 of 973 over (R18 so-t7: 69.3 ps, 606 over) | so-t9 |
-| Tile clock slew at TT | <= 60 ps | 60.8 ps on 9 of 4,562 clock pins | so-t9 |
-| Tile data slew | <= 320 ps | 355 pins over at SS (BIST command address, 545 ps), 173 at TT, 169 at FF | so-t9 |
+| Tile global route | no overflow | 0 overflowing edges, -11.6 ps at SS in the flow's reading (R20: -27.5 ps) | R21a |
+| Tile detailed route | no violation | 42 router violations after the ECO's route, 7 shorts, at the engines' east edges by the die's centre (R20 so-t9: 253) | R21, so-t10p |
+| Tile setup | WNS >= 0 at 833 ps | +3.3 ps at SS, met (R20 so-t9: -135.4 ps on 154 endpoints in the output path's arithmetic) | so-t10p |
+| Tile hold | >= 0 | -9.6 ps at SS on 1 endpoint, -2.2 ps at TT on 3, -8.9 ps at FF on 13, after the ECO's route (R20 so-t9: met) | so-t10p |
+| Tile skew at port registers | 41.7 ps | met (R20 so-t9: 52.2 ps, 8 of 973 over) | so-t10p |
+| Tile clock slew at TT | <= 60 ps | 79.0 ps on 24 of 4,562 clock pins (R20 so-t9: 60.8 ps on 9) | so-t10p |
+| Tile data slew | <= 320 ps | 20 pins over at SS (464.9 ps), 2 at TT and FF (R20 so-t9: 355 at SS) | so-t10p |
 | Static IR, top, at virus power | <= 2.0% | 1.35% VDD (9.4 mV), 1.32% VSS (9.2 mV); maps in `runs/dat_tile_ir_*_so_t9.png` | so-t9 |
 | Tile LVS, DRC | clean | LVS: 7 shorts at the router's violations, one joining VDD and VSS; DRC: 2 M5.S.1 markers among the output path's cells and 4 M6.AUX.3 on the engines' east edges. The levels check fails because the engine run in the build folder is so-e8 | so-t9 |
 | Virus power over workload | >= 1.3 | engine 1.170 (21.609 against 18.470 mW), tile's own cells 1.180 (6.836 against 5.794 mW): fails | `scripts/power_ratio.py` on R20 |
@@ -102,15 +107,13 @@ builds it, with its GDS, LEF and timing views for each corner; the own
 checks listed under Test command, each seen to fail on a planted fault.
 
 What is open is listed in `signoff/pending`, one row a miss, and in the
-design review's Section 3. At the tile, on R20 (so-t9): setup in the output
-path's arithmetic (-135.4 ps at SS), port skew (52.2 ps), clock slew at TT
-(60.8 ps), data slew (355 pins at SS, worst the BIST command address, which
-no stage repairs: repair on the global routes is off at the tile and the
-ECO keeps off long nets), 253 router violations with 7 LVS shorts from the
-ECO's route, and the clock tree at SS. The ECO made setup worse after its
-sizing (-98.0 to -135.4 ps) by rerouting 4,092 nets. The next tile build
-also takes the engine's slew sizing. The virus-to-workload power ratio
-(I-2) is open.
+design review's Section 3. At the tile, on R21 (so-t10p): hold after the
+ECO's route (-9.6 ps at SS, -8.9 ps at FF), clock slew at TT (79.0 ps on 24
+pins), data slew (20 pins at SS), 42 router violations with 7 shorts at the
+engines' east edges by the die's centre; drc, lvs, ir, levels, the function
+checks and the own checks not yet run on R21. From R20's runs: DRC
+markers, LVS shorts, the tile's clock tree at SS, flat timing and the
+virus-to-workload power ratio (I-2).
 
 ## RTL freeze
 
@@ -174,10 +177,10 @@ levels with coverage and mutants at the tile, the engine flow through
 placement with scan, the target checks, and `signoff run --early` on both
 levels.
 
-The last rehearsal of `.ci/run` on a clean clone (commit `f8fedbd`, with an
-empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 51 minutes,
+The last rehearsal of `.ci/run` on a clean clone (commit `c1eeb5b`, with an
+empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 44 minutes,
 while other runs shared the machine. The commits after it change records,
-documents and comments only.
+documents and the pending list only.
 
 `make signoff` builds both levels to GDS (engine views one corner a session)
 and runs `signoff run` on both, then the project's own checks:
