@@ -333,11 +333,11 @@ $(1)-eco: $(1)-route
 	    OUT_DB=$(2)/8_eco.odb REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/eco.tcl
 
-$(1)-final: $(1)-$(if $($(1)_ECO2),eco2,$(if $($(1)_ECO),eco,route))
+$(1)-final: $(1)-$(or $($(1)_ECO_LAST),$(if $($(1)_ECO),eco,route))
 	@$$(STAMP) --stamp $(2)/9_final.sha256 --log $(2)/logs/9_final.log \
-	  --inputs $(2)/$(if $($(1)_ECO2),8_eco2,$(if $($(1)_ECO),8_eco,8_route)).odb $(4) flow/final.tcl flow/extract.tcl flow/timing.tcl flow/setup.tcl \
+	  --inputs $(2)/8_$(or $($(1)_ECO_LAST),$(if $($(1)_ECO),eco,route)).odb $(4) flow/final.tcl flow/extract.tcl flow/timing.tcl flow/setup.tcl \
 	  --outputs $(2)/6_final.odb $(2)/6_final.def $(2)/6_final.v \
-	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/$(if $($(1)_ECO2),8_eco2,$(if $($(1)_ECO),8_eco,8_route)).odb SDC=$(4) \
+	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/8_$(or $($(1)_ECO_LAST),$(if $($(1)_ECO),eco,route)).odb SDC=$(4) \
 	    OUT_DIR=$(2) REPORT_DIR=$(2)/reports \
 	    $$(OPENROAD) -exit flow/final.tcl
 	@$$(STAMP) --stamp $(2)/9_gds.sha256 --log $(2)/logs/9_gds.log \
@@ -480,13 +480,17 @@ tile-place: tile-tap
 # 320) take the next drive in up to four rounds, and a repeater of
 # ECO2_REPEATER after that; the nets in the first round's violations are
 # routed again; hold is batched at ECO2_HOLD_MARGIN.
-tile_ECO2             ?= 1
 tile_ECO2_CLOCK_SLEW  ?= 57
 tile_ECO2_SPLIT       ?= 100
 tile_ECO2_DATA_SLEW   ?= 300
 tile_ECO2_HOLD_MARGIN ?= 12
 tile_ECO2_REPEATER    ?= BUFx4_ASAP7_75t_L
 tile_ECO2_ROUTE_END_ITER ?= 20
+# The third round (flow/eco3_tile.tcl): the second's edits on its routed
+# database, registers never resized (R22), hold batched at ECO3_HOLD_MARGIN.
+tile_ECO3_HOLD_MARGIN ?= 10
+# The last ECO round, whose database the final stage reads
+tile_ECO_LAST         ?= eco3
 TILE_BACKEND   = TOP_LAYER=M7 HEADROOM_LAYER=M8 MACRO_CLOCK_PINS="clk" MACRO_CLOCK_KEEP="dat_engine" HOLD_KEEP_SETUP=1 MAX_FANOUT=24 \
   CTS_ARGS="$(tile_CTS_ARGS)" ALLOW_CONGESTION=30
 $(eval $(call backend,tile,$(TILE),$(TILE_ENV),$(TILE_SDC),$(TILE_BACKEND),\
@@ -507,6 +511,23 @@ tile-eco2: tile-eco
 	    ECO2_DRC_IN=$(TILE)/reports/8_eco_drc.rpt GRT_ARGS="$(tile_GRT_ARGS)" \
 	    ROUTE_THREADS="$(tile_ROUTE_THREADS)" ROUTE_END_ITERATION="$(tile_ECO2_ROUTE_END_ITER)" \
 	    ECO_OPENROAD=$(OPENROAD) OUT_DB=$(TILE)/8_eco2.odb REPORT_DIR=$(TILE)/reports/eco2 \
+	    $(OPENROAD) -exit flow/eco.tcl
+
+.PHONY: tile-eco3
+tile-eco3: tile-eco2
+	@$(STAMP) --stamp $(TILE)/8_eco3.sha256 --log $(TILE)/logs/8_eco3.log \
+	  --inputs $(TILE)/8_eco2.odb $(TILE)/reports/eco2/8_eco_drc.rpt $(TILE_SDC) flow/eco.tcl flow/eco2_tile.tcl flow/eco3_tile.tcl \
+	    flow/extract.tcl flow/hold_batch.tcl flow/timing.tcl flow/setup.tcl \
+	  --outputs $(TILE)/8_eco3.odb \
+	  -- env $(TILE_ENV) $(TILE_BACKEND) CORNERS="SS TT FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(TILE)/8_eco2.odb \
+	    SDC=$(TILE_SDC) FILL_CELLS="$(FILL_CELLS)" SETUP_MARGIN=$(SETUP_MARGIN) \
+	    HOLD_MARGIN=$(tile_ECO3_HOLD_MARGIN) LAYER_ADJUSTMENTS="$(tile_LAYER_ADJUST)" \
+	    ECO_PARASITICS=child ECO_TCL=flow/eco3_tile.tcl ECO_HOLD=batch $(HOLD_BATCH) \
+	    ECO2_CLOCK_SLEW_PS=$(tile_ECO2_CLOCK_SLEW) ECO2_SPLIT_UM=$(tile_ECO2_SPLIT) ECO2_REPEATER=$(tile_ECO2_REPEATER) \
+	    ECO_CLOCK_SIZES="$(ECO_CLOCK_SIZES)" ECO2_DATA_SLEW_PS=$(tile_ECO2_DATA_SLEW) \
+	    ECO2_DRC_IN=$(TILE)/reports/eco2/8_eco_drc.rpt GRT_ARGS="$(tile_GRT_ARGS)" \
+	    ROUTE_THREADS="$(tile_ROUTE_THREADS)" ROUTE_END_ITERATION="$(tile_ECO2_ROUTE_END_ITER)" \
+	    ECO_OPENROAD=$(OPENROAD) OUT_DB=$(TILE)/8_eco3.odb REPORT_DIR=$(TILE)/reports/eco3 \
 	    $(OPENROAD) -exit flow/eco.tcl
 
 tile-views: $(addprefix tile-views-,$(CORNERS))
