@@ -489,8 +489,14 @@ tile_ECO2_ROUTE_END_ITER ?= 20
 # The third round (flow/eco3_tile.tcl): the second's edits on its routed
 # database, registers never resized (R22), hold batched at ECO3_HOLD_MARGIN.
 tile_ECO3_HOLD_MARGIN ?= 10
-# The last ECO round, whose database the final stage reads
-tile_ECO_LAST         ?= eco3
+# Setup repair by threshold-voltage swaps on the last round's routed
+# database (flow/vt_tile.tcl): data cells of register paths under
+# VT_SETUP_MARGIN (ps) take their SL twins, whose outline and pins are the
+# same, so nothing is routed again (so-t12 on R22: -6.3 ps at SS on one
+# register path across the die).
+tile_VT_SETUP_MARGIN  ?= 10
+# The last ECO step, whose database the final stage reads
+tile_ECO_LAST         ?= vt
 TILE_BACKEND   = TOP_LAYER=M7 HEADROOM_LAYER=M8 MACRO_CLOCK_PINS="clk" MACRO_CLOCK_KEEP="dat_engine" HOLD_KEEP_SETUP=1 MAX_FANOUT=24 \
   CTS_ARGS="$(tile_CTS_ARGS)" ALLOW_CONGESTION=30
 $(eval $(call backend,tile,$(TILE),$(TILE_ENV),$(TILE_SDC),$(TILE_BACKEND),\
@@ -529,6 +535,16 @@ tile-eco3: tile-eco2
 	    ROUTE_THREADS="$(tile_ROUTE_THREADS)" ROUTE_END_ITERATION="$(tile_ECO2_ROUTE_END_ITER)" \
 	    ECO_OPENROAD=$(OPENROAD) OUT_DB=$(TILE)/8_eco3.odb REPORT_DIR=$(TILE)/reports/eco3 \
 	    $(OPENROAD) -exit flow/eco.tcl
+
+.PHONY: tile-vt
+tile-vt: tile-eco3
+	@$(STAMP) --stamp $(TILE)/8_vt.sha256 --log $(TILE)/logs/8_vt.log \
+	  --inputs $(TILE)/8_eco3.odb $(TILE_SDC) flow/vt_tile.tcl flow/extract.tcl flow/timing.tcl flow/setup.tcl \
+	  --outputs $(TILE)/8_vt.odb \
+	  -- env $(TILE_ENV) $(TILE_BACKEND) CORNERS="SS TT FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(TILE)/8_eco3.odb \
+	    SDC=$(TILE_SDC) VT_SETUP_MARGIN_PS=$(tile_VT_SETUP_MARGIN) VT_OPENROAD=$(OPENROAD) \
+	    OUT_DB=$(TILE)/8_vt.odb REPORT_DIR=$(TILE)/reports/vt \
+	    $(OPENROAD) -exit flow/vt_tile.tcl
 
 tile-views: $(addprefix tile-views-,$(CORNERS))
 tile-views-%: tile-place
