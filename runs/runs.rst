@@ -65,6 +65,9 @@ R20b   dat_tile    2      GDS, so-t9    -135.4     -5,556      +0.4       0     
 R20e   dat_engine  2      GDS, so-e9t   +16.0      0           +2.5       0         0      7,965       ``r20_rebuild_ready_south.rst``
 R21a   dat_tile    2      global route  -11.6      n/a         -19.1      0         n/a    n/a         ``r21_tile_spread.rst``
 R21b   dat_tile    2      GDS, flow     -29.8      n/a         -11.2      0         42     n/a         ``r21_tile_spread.rst``
+R22a   dat_tile    2      ECO, second   -32.4      n/a         -3.3       n/a       38     n/a         ``r22_tile_eco_rounds.rst``
+R22b   dat_tile    2      GDS, so-t12   -6.3       -6.3        +5.9       n/a       28     3,816       ``r22_tile_eco_rounds.rst``
+R22c   dat_tile    2      GDS, so-t13p  +17.4      0           +5.9       n/a       28     n/a         ``r22_tile_eco_rounds.rst``
 =====  ==========  =====  ============  =========  ==========  =========  ========  =====  ==========  ===========================
 
 R11c's and earlier flow figures of routed layouts were read without the
@@ -123,3 +126,10 @@ placement density of 0.50, a fan-out limit of 24 from the tree on and a
 global route in the flow's own mode (hold at FF), R21b the final stage's
 own reading after the ECO (setup at SS, which the scan inputs set, hold at
 FF, the ECO route's violations); sign-off's whole run was not made on it.
+R22 repairs R21's routed tile on its database: R22a is the second ECO
+round in the flow's own reading (setup at SS, which the scan inputs set,
+hold at FF, the round's router violations), R22b the third round judged by
+sign-off's whole run so-t12 (hold the worst corner, the router's
+violations, cells the tile's own), and R22c the threshold-voltage step
+after it, judged by the partial run so-t13p (slack, clocks, electrical,
+routing, LVS, levels).

@@ -22,8 +22,10 @@ both levels built again from synthesis on a new machine, whose build
 folder started empty, with the engine's `out_ready` on its south edge,
 extra M6 straps over the engine's accumulator row and a register on the
 BIST controller's empty flag (flow and RTL of commit `321bb2a`). The tile's
-rows that name R21 or so-t10p come from R21, the tile built again from its
-floorplan with the flow of commit `c1eeb5b`.
+rows come from R22 (record `runs/r22_tile_eco_rounds.rst`): R21's tile,
+built again from its floorplan with the flow of commit `c1eeb5b`, repaired
+on its routed database by the ECO rounds and the threshold-voltage step of
+commits `1e12dfb`, `c4d8c9b` and `29ea8af`.
 
 The engine is **signed off** on the build that the flow now makes: its
 whole run `so-e9t` (`signoff run signoff/dat_engine.toml -j 2`, excerpt in
@@ -39,24 +41,24 @@ builds the tile again from its floorplan; that tile is not built yet.
 Earlier engines passed as so-e2 (R10), so-e3 (R13), so-e5 and so-e6 (R16),
 with `out_ready` on the north edge.
 
-The tile is **not signed off**. R21 (record `runs/r21_tile_spread.rst`,
-commit `c1eeb5b`) built it again from its floorplan on so-e9t's engine with
-a placement density of 0.50, a fan-out limit of 24 from the tree on and a
-30 ps setup margin at the tree stage, after R20's output path had read
-+10.2 ps on the placement estimate and -137.5 ps extracted, its nets'
-wire capacitance 1.19 times the estimate where its cells gathered. Its
-partial sign-off run `so-t10p` (`--only
-parasitics,corners,slack,clocks,electrical,routing`, excerpt in
-`runs/so_t10p_tile.txt`) ended `SIGNOFF FAIL`: setup met (+3.3 ps at SS)
-and port skew met; hold misses after the ECO's route (-9.6 ps at SS on one
-endpoint, -8.9 ps at FF on 13), clock slew at TT (79.0 ps on 24 pins), data
-slew on 20 pins, and 42 router violations with 7 shorts at the engines'
-east edges by the die's centre. drc, lvs, ir, levels, the function checks
-and the own checks were not run on R21: their rows below and in
-`signoff/pending` are R20's (so-t9 and the own checks on R20), a tile that
-the flow no longer makes. R20's tile was judged by the whole run `so-t9`
-(excerpt in `runs/so_t9_tile.txt`): `SIGNOFF FAIL` with 22 checks passing;
-its drop, 1.35% VDD and 1.32% VSS, met its 2% limit.
+The tile is **not signed off**. R22 repairs R21's routed tile on its
+database: a second ECO round split a clock leaf whose port registers lay
+150 um apart, sized 39 data drivers, added 2 repeaters and 487 hold
+buffers; a third round, which resizes no register, added 120 hold buffers;
+a threshold-voltage step swapped 7 cells of one register path to SLVT.
+Sign-off's whole run `so-t12` on the third round (excerpt in
+`runs/so_t12_tile.txt`) ended `SIGNOFF FAIL` with 22 checks passing: hold,
+clock slew, data slew, port skew, the static drop (1.35% VDD, 1.38% VSS)
+and the function checks met; setup missed by 6.3 ps on one register path,
+which the threshold-voltage step closed: the partial run `so-t13p` on it
+(excerpt in `runs/so_t13p_tile.txt`) reads setup +17.4 ps and hold +5.9 ps,
+and passes slack, clocks, electrical and levels. Open in both: 32
+violations in the routing check, 2 LVS shorts and 2 DRC markers, all at
+the engines' corner where the channels meet (one V6 cut short beside it in
+the middle channel). DRC, the drop, the function checks and the own checks
+were not run again on R22c, whose layout differs from R22b's only in the
+7 cells' flavour.
+
 Each figure names its run: R-numbers are the records in `runs/`; `so-e2` to
 `so-e6` are the engine's whole sign-off runs on R10, R13, R14, R16 and R16
 again; `so-e7t` the engine's whole run of trial R19t; `so-e8` and `so-e9t`
@@ -65,7 +67,9 @@ the engine's whole runs on R20 before and after the ECO's slew sizing;
 runs on R14, R16, R17 and R18; `so-t5ir` and `so-t5l` the drop and levels
 checks of R16's tile run again alone; `so-t7c` the crossings check of R18
 run again alone; `so-t8p` the partial run on R18d; `so-t9` the whole run
-on R20's tile; `so-t10p` the partial run on R21's tile; and `ci` the rehearsal of `.ci/run` on a clean clone (see
+on R20's tile; `so-t10p` the partial run on R21's tile; `so-t11` the whole
+run on R22's second round, stopped after 21 checks; `so-t12` the whole run
+on R22's third round; `so-t13p` the partial run on R22's last step; and `ci` the rehearsal of `.ci/run` on a clean clone (see
 Test command). Rows that name an R18 or earlier run are from builds that
 the flow no longer makes; they stay as the record of those runs.
 
@@ -78,42 +82,42 @@ the flow no longer makes; they stay as the record of those runs.
 | Engine power at virus | n/a | 32.11 mW | so-e9t |
 | Engine DRC, LVS, routing, equivalence, RTL match, gate-level bench with BIST, mutants, coverage | clean, 85% and 70% mutants, 90% coverage | pass | so-e9t |
 | Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.125 - 128 = 0.125 at 2 lanes | so-e9t |
-| Tile function checks | pass | design, bench (12 of 12 runs), gate-level bench with BIST (16 of 16), coverage, mutants (survivors 20, 21 and 99 as before; 20 and 21 proved to change no output by `make mutant-proofs`), crossings, size, equivalence, RTL match: pass | so-t9 |
+| Tile function checks | pass | design, bench (12 of 12 runs), gate-level bench with BIST (16 of 16), coverage, mutants (survivors 20, 21 and 99 as before; 20 and 21 proved to change no output by `make mutant-proofs`), crossings, size, equivalence, RTL match: pass | so-t12 |
 | Tile global route | no overflow | 0 overflowing edges, -11.6 ps at SS in the flow's reading (R20: -27.5 ps) | R21a |
-| Tile detailed route | no violation | 42 router violations after the ECO's route, 7 shorts, at the engines' east edges by the die's centre (R20 so-t9: 253) | R21, so-t10p |
-| Tile setup | WNS >= 0 at 833 ps | +3.3 ps at SS, met (R20 so-t9: -135.4 ps on 154 endpoints in the output path's arithmetic) | so-t10p |
-| Tile hold | >= 0 | -9.6 ps at SS on 1 endpoint, -2.2 ps at TT on 3, -8.9 ps at FF on 13, after the ECO's route (R20 so-t9: met) | so-t10p |
-| Tile skew at port registers | 41.7 ps | met (R20 so-t9: 52.2 ps, 8 of 973 over) | so-t10p |
-| Tile clock slew at TT | <= 60 ps | 79.0 ps on 24 of 4,562 clock pins (R20 so-t9: 60.8 ps on 9) | so-t10p |
-| Tile data slew | <= 320 ps | 20 pins over at SS (464.9 ps), 2 at TT and FF (R20 so-t9: 355 at SS) | so-t10p |
-| Static IR, top, at virus power | <= 2.0% | 1.35% VDD (9.4 mV), 1.32% VSS (9.2 mV); maps in `runs/dat_tile_ir_*_so_t9.png` | so-t9 |
-| Tile LVS, DRC | clean | LVS: 7 shorts at the router's violations, one joining VDD and VSS; DRC: 2 M5.S.1 markers among the output path's cells and 4 M6.AUX.3 on the engines' east edges. The levels check fails because the engine run in the build folder is so-e8 | so-t9 |
-| Virus power over workload | >= 1.3 | engine 1.170 (21.609 against 18.470 mW), tile's own cells 1.180 (6.836 against 5.794 mW): fails | `scripts/power_ratio.py` on R20 |
-| SLVT share | <= 32% of cells | 0.25% engine, 4.02% tile | `scripts/power_ratio.py` on R20 |
-| Macro power | 10.0 mW an engine, 45.0 mW the tile | 10.00 and 45.00 mW | `scripts/power_ratio.py` on R20 |
-| Scan chains | <= 1,500 flops, no clock mixing | engine: 6 chains of up to 1,346 flops (8,072) shift correctly; tile: 28 chains (36,834 scan flops with the engines') shift correctly, longest 1,461 | `scripts/scan_shift.py` on R20 |
-| No control output unknown after reset | 0 | 0 of 101 signals | `scripts/xprop.py` on R20 |
+| Tile detailed route | no violation | 28 router violations after the third ECO round; sign-off's routing check 32, 5 shorts, at the engines' corner where the channels meet (R21 so-t10p: 42) | R22b, so-t12, so-t13p |
+| Tile setup | WNS >= 0 at 833 ps | +17.4 ps at SS after the threshold-voltage step (so-t12 before it: -6.3 ps on 1 register path) | so-t13p |
+| Tile hold | >= 0 | +5.9 ps worst (R21 so-t10p: -9.6 ps at SS, -8.9 ps at FF) | so-t12, so-t13p |
+| Tile skew at port registers | 41.7 ps | met | so-t12, so-t13p |
+| Tile clock slew at TT | <= 60 ps | met (R21 so-t10p: 79.0 ps on 24 pins) | so-t12, so-t13p |
+| Tile data slew | <= 320 ps | met (R21 so-t10p: 20 pins at SS) | so-t12, so-t13p |
+| Static IR, top, at virus power | <= 2.0% | 1.35% VDD (9.45 mV), 1.38% VSS (9.66 mV); maps in `runs/dat_tile_ir_*_so_t12.png` | so-t12 |
+| Tile LVS, DRC | clean | LVS: 2 shorts, VDD, VSS, `engine_out_data[12]` and `net13062` at the engines' corner, and `net8948` to `net8987` on M5 beside it; DRC: 2 M6.AUX.3 markers at (139.57, 242.24) um on the 306 windows run; levels pass | so-t12, so-t13p |
+| Virus power over workload | >= 1.3 | engine 1.170 (21.609 against 18.470 mW), tile's own cells 1.183 (6.915 against 5.848 mW): fails | `scripts/power_ratio.py` on R22b |
+| SLVT share | <= 32% of cells | 0.25% engine, 1.97% tile | `scripts/power_ratio.py` on R22b |
+| Macro power | 10.0 mW an engine, 45.0 mW the tile | 10.00 and 45.00 mW | `scripts/power_ratio.py` on R22b |
+| Scan chains | <= 1,500 flops, no clock mixing | engine: 6 chains of up to 1,346 flops (8,072) shift correctly (R20); tile: 28 chains (36,834 scan flops with the engines') shift correctly, longest 1,461 (R22b) | `scripts/scan_shift.py` |
+| No control output unknown after reset | 0 | 0 of 101 signals | `scripts/xprop.py` on R22b |
 | Clock tree, engine | 400 ps latency, 80 ps skew | SS 246.1 to 298.1 ps, skew 52.0 ps; FF skew 40.6 ps: pass | `scripts/clock_tree.tcl` (so-e8 parasitics) |
-| Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | SS: registers 523.3 to 639.9 ps (skew 116.7 ps), engines within 13.3 ps: fails latency and skew; FF: 308.6 to 382.7 ps, skew 74.1 ps: pass (R18: SS 462.8 to 612.6 ps, skew 149.8 ps) | `scripts/clock_tree.tcl` (so-t9 parasitics) |
-| Flat timing of the assembled tile | met at SS and FF in every mode | fails: -145.22 ps setup at SS in func and bist (engine 1's last scan flop to `scan_out[6]` across the die, which the tile's run, through the engine's view, reads no worse than its -135.4 ps worst; then the output path, -135.37 ps, as sign-off), SS hold met (+15.73 ps), FF hold -7.81 ps in func, bist and shift; shift met at SS (R18: -220.41 ps setup through out_ready, FF hold -13.52 ps) | `scripts/flat_timing.py` on so-t9 and so-e8 parasitics |
+| Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | SS: registers 448.5 to 563.3 ps (skew 114.8 ps), `u_engine2` 45.4 ps from the mean: fails; FF: 282.6 to 349.0 ps, skew 66.5 ps: pass | `scripts/clock_tree.tcl` (so-t12 parasitics) |
+| Flat timing of the assembled tile | met at SS and FF in every mode | fails: -95.12 ps setup at SS in func and bist (engine 0's last scan flop to `scan_out[0]` across the die), SS hold met (+16.62 ps); FF hold -17.65 ps in every mode on paths from the tile's registers into the engines, which the tile's run through the engine's view reads as met; shift met at SS (R20: -145.22 ps, -7.81 ps) | `scripts/flat_timing.py` on so-t12 and so-e9t parasitics |
 | Engine starting utilization | 56% | 56.0% | R20 |
 | Top channels | <= 10 um | 9.92 um widest | R20 |
 
 What is closed: the specification, interface and review tables; the model;
 the RTL of both levels (frozen); the testbench; constraints for every mode;
-the flow from synthesis to GDS with scan, clock trees, routing, fill and a
-timing ECO on the routed database; the engine, signed off as the flow now
+the flow from synthesis to GDS with scan, clock trees, routing, fill, three
+ECO rounds and a threshold-voltage step on the routed database; the engine, signed off as the flow now
 builds it, with its GDS, LEF and timing views for each corner; the own
 checks listed under Test command, each seen to fail on a planted fault.
 
 What is open is listed in `signoff/pending`, one row a miss, and in the
-design review's Section 3. At the tile, on R21 (so-t10p): hold after the
-ECO's route (-9.6 ps at SS, -8.9 ps at FF), clock slew at TT (79.0 ps on 24
-pins), data slew (20 pins at SS), 42 router violations with 7 shorts at the
-engines' east edges by the die's centre; drc, lvs, ir, levels, the function
-checks and the own checks not yet run on R21. From R20's runs: DRC
-markers, LVS shorts, the tile's clock tree at SS, flat timing and the
-virus-to-workload power ratio (I-2).
+design review's Section 3. At the tile, on R22 (so-t12, so-t13p): the
+routes at the engines' corner where the channels meet (32 violations in
+the routing check, 2 LVS shorts, 2 DRC markers); the tile's clock tree at
+SS (latency 563.3 ps, skew 114.8 ps); flat timing (engine scan flops to
+`scan_out` at SS, -95.12 ps; boundary hold at FF, -17.65 ps); and the
+virus-to-workload power ratio (I-2). DRC, the drop, the function checks
+and the own checks were not run again on R22c's threshold-voltage step.
 
 ## RTL freeze
 
@@ -177,10 +181,12 @@ levels with coverage and mutants at the tile, the engine flow through
 placement with scan, the target checks, and `signoff run --early` on both
 levels.
 
-The last rehearsal of `.ci/run` on a clean clone (commit `c1eeb5b`, with an
+The last rehearsal of `.ci/run` on a clean clone (commit `c4d8c9b`, with an
 empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 44 minutes,
-while other runs shared the machine. The commits after it change records,
-documents and the pending list only.
+while other runs shared the machine. The commits after it add the tile's
+threshold-voltage stage (`flow/vt_tile.tcl`, a rule in `flow.mk` that
+`make ci` does not reach; `make -n ci` was run on it) and change records,
+documents and the pending list.
 
 `make signoff` builds both levels to GDS (engine views one corner a session)
 and runs `signoff run` on both, then the project's own checks:
