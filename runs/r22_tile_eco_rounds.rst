@@ -35,14 +35,16 @@ The data pins: the flow read slews over 1 ns at the engines' input pins of
 the ``kv_scale`` nets (``net8382``), which sign-off does not list (the
 engines' pins are timed through their views); sign-off's 20 pins are the
 outputs and loads of standard cells. A first trial of the second round,
-which counted the engines' pins and every clock load, resized 135 cells and
-split the tile's region roots (FF hold -11.2 to -30.1 ps before its hold
-batch, which then added 1,837 buffers); it was stopped, and the round reads
+which counted the engines' pins and every clock load, resized 135 cells in
+its third data-slew round alone and split the tile's region roots (FF
+hold -11.2 to -30.1 ps before its hold batch, which then added 1,837
+buffers); it was stopped, and the round reads
 the pins that sign-off judges: data slew at standard-cell pins, clock slew
-at registers' clock pins at TT. A second trial, a session that made the round's edits on the same
-database without routing, counted clock gates' pins too, and resized two region roots for ``u_kv/gen_slice[0].u_slice_gate``
-(78.0 ps at TT in the flow, not listed by sign-off), which took FF hold
-from -11.2 to -20.9 ps; clock gates were then left out.
+at registers' clock pins at TT. A second trial, a session that made the
+round's edits on the same database without routing, counted clock gates'
+pins too, and resized two region roots for
+``u_kv/gen_slice[0].u_slice_gate`` (78.0 ps at TT in the flow, not listed
+by sign-off), which took FF hold from -11.2 to -20.9 ps; clock gates were then left out.
 
 2 Second round (``flow/eco2_tile.tcl``, R22a)
 =============================================
