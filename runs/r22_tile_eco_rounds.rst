@@ -199,10 +199,12 @@ so-t13p (``--only
 parasitics,corners,slack,clocks,electrical,lvs,levels,routing``, its own
 ``--out``; excerpt in ``so_t13p_tile.txt``) ended ``SIGNOFF PARTIAL``:
 slack passes (setup +17.4 ps, hold +5.9 ps), clocks, electrical, corners,
-parasitics and levels pass; routing and LVS are open as in so-t12. DRC, the
-drop, the function checks and the own checks were not run again on R22c;
-their figures are R22b's, whose layout differs only in the 7 cells'
-flavour.
+parasitics and levels pass; routing and LVS are open as in so-t12.
+so-t14p (``--only ir,power,placement,grid,macros``, its own ``--out``;
+excerpt in ``so_t14p_tile.txt``) passes all five on R22c, the drop at
+1.35% VDD and 1.38% VSS as in so-t12. DRC, the function checks and the own
+checks were not run again on R22c; their figures are R22b's, whose layout
+differs only in the 7 cells' flavour.
 
 7 Decision and what is open
 ===========================

@@ -55,9 +55,10 @@ which the threshold-voltage step closed: the partial run `so-t13p` on it
 and passes slack, clocks, electrical and levels. Open in both: 32
 violations in the routing check, 2 LVS shorts and 2 DRC markers, all at
 the engines' corner where the channels meet (one V6 cut short beside it in
-the middle channel). DRC, the drop, the function checks and the own checks
-were not run again on R22c, whose layout differs from R22b's only in the
-7 cells' flavour.
+the middle channel). The partial run `so-t14p` on R22c passes the drop
+(1.35% VDD, 1.38% VSS, as so-t12), power, placement, grid and macros. DRC,
+the function checks and the own checks were not run again on R22c, whose
+layout differs from R22b's only in the 7 cells' flavour.
 
 Each figure names its run: R-numbers are the records in `runs/`; `so-e2` to
 `so-e6` are the engine's whole sign-off runs on R10, R13, R14, R16 and R16
@@ -69,7 +70,8 @@ checks of R16's tile run again alone; `so-t7c` the crossings check of R18
 run again alone; `so-t8p` the partial run on R18d; `so-t9` the whole run
 on R20's tile; `so-t10p` the partial run on R21's tile; `so-t11` the whole
 run on R22's second round, stopped after 21 checks; `so-t12` the whole run
-on R22's third round; `so-t13p` the partial run on R22's last step; and `ci` the rehearsal of `.ci/run` on a clean clone (see
+on R22's third round; `so-t13p` and `so-t14p` the partial runs on R22's
+last step; and `ci` the rehearsal of `.ci/run` on a clean clone (see
 Test command). Rows that name an R18 or earlier run are from builds that
 the flow no longer makes; they stay as the record of those runs.
 
@@ -116,8 +118,8 @@ routes at the engines' corner where the channels meet (32 violations in
 the routing check, 2 LVS shorts, 2 DRC markers); the tile's clock tree at
 SS (latency 563.3 ps, skew 114.8 ps); flat timing (engine scan flops to
 `scan_out` at SS, -95.12 ps; boundary hold at FF, -17.65 ps); and the
-virus-to-workload power ratio (I-2). DRC, the drop, the function checks
-and the own checks were not run again on R22c's threshold-voltage step.
+virus-to-workload power ratio (I-2). DRC, the function checks and the own
+checks were not run again on R22c's threshold-voltage step.
 
 ## RTL freeze
 
