@@ -92,7 +92,7 @@ the flow no longer makes; they stay as the record of those runs.
 | Tile skew at port registers | 41.7 ps | met | so-t12, so-t13p |
 | Tile clock slew at TT | <= 60 ps | met (R21 so-t10p: 79.0 ps on 24 pins) | so-t12, so-t13p |
 | Tile data slew | <= 320 ps | met (R21 so-t10p: 20 pins at SS) | so-t12, so-t13p |
-| Static IR, top, at virus power | <= 2.0% | 1.35% VDD (9.45 mV), 1.38% VSS (9.66 mV); maps in `runs/dat_tile_ir_*_so_t12.png` | so-t12 |
+| Static IR, top, at virus power | <= 2.0% | 1.35% VDD (9.45 mV), 1.38% VSS (9.66 mV); maps in `runs/dat_tile_ir_*_so_t12.png` | so-t12, so-t14p |
 | Tile LVS, DRC | clean | LVS: 2 shorts, VDD, VSS, `engine_out_data[12]` and `net13062` at the engines' corner, and `net8948` to `net8987` on M5 beside it; DRC: 2 M6.AUX.3 markers at (139.57, 242.24) um on the 306 windows run; levels pass | so-t12, so-t13p |
 | Virus power over workload | >= 1.3 | engine 1.170 (21.609 against 18.470 mW), tile's own cells 1.183 (6.915 against 5.848 mW): fails | `scripts/power_ratio.py` on R22b |
 | SLVT share | <= 32% of cells | 0.25% engine, 1.97% tile | `scripts/power_ratio.py` on R22b |
@@ -183,12 +183,10 @@ levels with coverage and mutants at the tile, the engine flow through
 placement with scan, the target checks, and `signoff run --early` on both
 levels.
 
-The last rehearsal of `.ci/run` on a clean clone (commit `c4d8c9b`, with an
+The last rehearsal of `.ci/run` on a clean clone (commit `409909d`, with an
 empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 44 minutes,
-while other runs shared the machine. The commits after it add the tile's
-threshold-voltage stage (`flow/vt_tile.tcl`, a rule in `flow.mk` that
-`make ci` does not reach; `make -n ci` was run on it) and change records,
-documents and the pending list.
+while other runs shared the machine. The commits after it change records
+and documents only.
 
 `make signoff` builds both levels to GDS (engine views one corner a session)
 and runs `signoff run` on both, then the project's own checks:
