@@ -251,17 +251,23 @@ tile when all 512 of its words have landed.
 In steady state the loop from the last K beat of tile ``i`` to the first
 computed token of tile ``i + 1`` adds the credit and bus latency to every
 2,048 cycles. The target is at most 0.67 cycles per token above
-``256 / PV_LANES``, that is 21 cycles per tile set.
+``256 / PV_LANES``, that is 21 cycles per tile set. The target holds for
+passes of any length, with every head's next query waiting and the output
+ready.
 
 3.3 Pass switch and finalize
 ----------------------------
 
-A pass ends at the end of its last tile. The engine switches the accumulator
-set, copies ``lambda``, ``Z1`` and ``Z2``, and starts finalize only when the
-previous finalize has finished. Until then the engine stalls before the next
-tile. Finalize of pass ``p`` and accumulation of pass ``p + 1`` never touch
-the same macro. A query loaded while a pass runs waits in the second query
-register and starts with the next tile after the running pass ends.
+A pass ends at the end of its last tile. At the pass's last update the
+engine copies ``lambda``, ``Z1`` and ``Z2`` and frees the pass's query
+register (Section 2.6). Finalize starts when the previous finalize has
+finished, and a pass starts only when the finalize that last used its
+accumulator set has finished. Until then the engine stalls before the
+pass's first tile. An engine whose output is held therefore holds at most
+four queries: two ended passes and two in its query registers. Finalize of
+pass ``p`` and accumulation of pass ``p + 1`` never touch the same macro. A
+query loaded while a pass runs waits in the second query register and starts
+with the next tile after the running pass ends.
 
 4. Memories
 ===========
