@@ -139,6 +139,11 @@ overflow flag (``OVF`` register). When ``a`` is ``ONE`` the product equals
 ``a`` is 0 (first token) the old contents are discarded, so the accumulator set
 needs no clearing between passes.
 
+For a pass of ``L`` tokens, each map's ``Y / Z`` lies below the value that
+exact arithmetic gives with the same ``a`` and ``w`` by less than ``2L``
+units of 2^-17, because the two floors lose less than two units of ``Y`` a
+token and ``Z`` never falls below 1.0.
+
 ``Y`` for two maps and two passes lies in four ``fakeregfile_64x64`` macros, a
 map and a pass set each, with elements ``2i`` and ``2i + 1`` in bits 31:0 and
 63:32 of entry ``i``. At 4 lanes, lanes 0 and 1 update one entry of map 1 and
