@@ -83,7 +83,8 @@ Bits       Field           Meaning
 
 Queries to one head are taken in order. A query to a head whose two query
 registers are full stalls the query port until one frees, including queries to
-other heads behind it.
+other heads behind it. The port may take the first two beats of that query
+before it stalls.
 
 2.3 Output
 ----------
@@ -93,7 +94,10 @@ Each head result leaves as eight beats with the same ``out_head``;
 while ``out_valid`` is high. Beat ``b`` carries elements ``16b`` to
 ``16b + 15``. Results leave in the order in which the output path took them
 from the engines: round robin, starting after the engine served last, over
-the engines with a result waiting. Results of one head leave in pass order.
+the engines with a result waiting. After reset the search starts at engine 0.
+An engine's result waits while the engine offers it and fewer than two of its
+results are held in the output buffer. Results of one head leave in pass
+order.
 
 3. Engine ports
 ===============
@@ -134,16 +138,19 @@ Port                Dir    Width  Edge    Function
 ==================  =====  =====  ======  ==================================================
 
 The sender starts a tile set on ``kv_`` only at a tile-set boundary and only
-while ``kv_credit`` is high. The engine never refuses a KV word. ``kv_credit``
-falls within three cycles of the first word of a tile set that takes the last
-free bank pair.
+while ``kv_credit`` is high. The engine never refuses a KV word, and
+``kv_valid`` may be high in consecutive cycles. ``kv_credit`` falls within
+three cycles of the first word of a tile set that takes the last free bank
+pair.
 
 A BIST read compares the word read at ``mbist_addr`` with ``mbist_data`` in
 every bit. The fail bits include every command at most 8 cycles after it is
-given at the pins, and ``mbist_clear`` takes effect in the same time. The
-engine leaves its macros to the datapath while ``mbist_en`` is low. The
-``mbist_fail`` bits are, in order: K bank 0, K bank 1, V bank 0, V bank 1,
-map 1 set 0, map 2 set 0, map 1 set 1, map 2 set 1.
+given at the pins, and ``mbist_clear`` takes effect in the same time. A read
+given in the cycle before ``mbist_clear`` may keep its fail bit, and the bits
+of earlier reads are cleared. The engine leaves its macros to the datapath
+while ``mbist_en`` is low. The ``mbist_fail`` bits are, in order: K bank 0,
+K bank 1, V bank 0, V bank 1, map 1 set 0, map 2 set 0, map 1 set 1, map 2
+set 1.
 
 4. Register ring
 ================
