@@ -181,11 +181,14 @@ The ring inputs are registered at the pins, so the node passes every flit to
 * A busy node turns the request into a response with status BUSY in the same
   slot.
 
-When an access completes, the node sends its response in the first empty slot.
-A response echoes the request's ``write``, ``tile`` and ``addr`` fields. A read
-response carries the register value; a write response carries 0. The node
-takes a new request once its response has left. The
-status codes are listed below.
+With ``clk`` at 1.2 GHz and ``ring_clk`` at 100 MHz, an access, a BIST start
+included, is answered within 6 ``ring_clk`` cycles after the node takes it, in
+the first empty slot after that. An access that the core answers, other than a
+BIST start, takes exactly 5. A response echoes the request's ``write``,
+``tile`` and ``addr`` fields. A response carries data 0 unless it answers a
+read with OK, in which case it carries the register value. The node takes a
+new request in any slot after the one that carries its response. The status
+codes are listed below.
 
 ======  ========  ========================================================
 Code    Name      Meaning
@@ -219,7 +222,7 @@ ignore writes. The register map is listed below.
 Address  Name             Access  Reset        Function
 =======  ===============  ======  ===========  ======================================================
 0x00     ``ID``           RO      0x44415404   bits 31:8 0x444154, bits 7:4 version 0, bits 3:0 ``PV_LANES``
-0x01     ``STATUS``       RO      0            bits 3:0 engine ``h`` busy, bit 4 landing buffer holds data, bit 5 BIST running
+0x01     ``STATUS``       RO      0            bits 5:0, activity flags listed below
 0x02     ``OVF``          RW1C    0            bits 3:0 sticky overflow of engine ``h``
 0x04+h   ``GAIN[h]``      RW      0x1000       bits 15:0, gain of head ``h``, UQ4.12
 0x08     ``EPS``          RW      0x0001       bits 15:0, RMS epsilon in units of 2^-18
@@ -229,9 +232,20 @@ Address  Name             Access  Reset        Function
 0x13     ``BIST_FAIL1``   RO      0            fail bits 2:0: landing buffer 0, landing buffer 1, output buffer
 =======  ===============  ======  ===========  ======================================================
 
-The output path samples ``GAIN[h]`` and ``EPS`` once per head result, in the
-cycle after the result's last element arrives. A write that is acknowledged
-before that cycle applies to the result; a later one applies to later results.
+The ``STATUS`` bits are set while the conditions listed below hold.
+
+=========  ==========================================================================================
+Bits       Condition
+=========  ==========================================================================================
+3:0        engine ``h`` holds a query, a tile, a pass, a finalize or a result (its ``mbist_idle`` is low)
+4          the landing buffer or the KV bus holds a beat that has not reached the engines
+5          BIST running
+=========  ==========================================================================================
+
+Each head result is normalized with one value of its ``GAIN[h]`` and of
+``EPS``. A write to either whose response leaves the node before the result's
+query header is taken applies to the result, and one that the node takes after
+the result's first output beat does not. In between, the order is free.
 
 5. Resets
 =========
@@ -273,7 +287,11 @@ The controller then holds the enables low for 4 cycles, returns the macros to
 the datapath, applies a synchronous reset to the datapath for 4 cycles, sets
 ``BIST_STATUS`` done, and releases the ports. An accepted start clears
 ``done`` and the fail bits of the previous run. ``GAIN``, ``EPS`` and ``OVF``
-keep their values. A run takes about 2,600 cycles.
+keep their values. ``kv_ready`` and ``q_ready`` are released 2,584 ``clk``
+cycles after the core acknowledges the start (Section 4.2). Seen at the ports,
+with ``clk`` at 1.2 GHz and ``ring_clk`` at 100 MHz, they rise at the 2,619th
+``clk`` edge after the ``ring_clk`` edge that registers the start's request
+flit, or one edge earlier or later with the phase of the two clocks.
 
 The controller stands in the south of the tile. Its commands (the collar
 select, the enable block, the operation, its data and address, and the
