@@ -83,7 +83,8 @@ Bits       Field           Meaning
 
 Queries to one head are taken in order. A query to a head whose two query
 registers are full stalls the query port until one frees, including queries to
-other heads behind it.
+other heads behind it. The port may take the first two beats of that query
+before it stalls.
 
 2.3 Output
 ----------
@@ -93,7 +94,10 @@ Each head result leaves as eight beats with the same ``out_head``;
 while ``out_valid`` is high. Beat ``b`` carries elements ``16b`` to
 ``16b + 15``. Results leave in the order in which the output path took them
 from the engines: round robin, starting after the engine served last, over
-the engines with a result waiting. Results of one head leave in pass order.
+the engines with a result waiting. After reset the search starts at engine 0.
+An engine's result waits while the engine offers it and fewer than two of its
+results are held in the output buffer. Results of one head leave in pass
+order.
 
 3. Engine ports
 ===============
@@ -134,16 +138,19 @@ Port                Dir    Width  Edge    Function
 ==================  =====  =====  ======  ==================================================
 
 The sender starts a tile set on ``kv_`` only at a tile-set boundary and only
-while ``kv_credit`` is high. The engine never refuses a KV word. ``kv_credit``
-falls within three cycles of the first word of a tile set that takes the last
-free bank pair.
+while ``kv_credit`` is high. The engine never refuses a KV word, and
+``kv_valid`` may be high in consecutive cycles. ``kv_credit`` falls within
+three cycles of the first word of a tile set that takes the last free bank
+pair.
 
 A BIST read compares the word read at ``mbist_addr`` with ``mbist_data`` in
 every bit. The fail bits include every command at most 8 cycles after it is
-given at the pins, and ``mbist_clear`` takes effect in the same time. The
-engine leaves its macros to the datapath while ``mbist_en`` is low. The
-``mbist_fail`` bits are, in order: K bank 0, K bank 1, V bank 0, V bank 1,
-map 1 set 0, map 2 set 0, map 1 set 1, map 2 set 1.
+given at the pins, and ``mbist_clear`` takes effect in the same time. A read
+given in the cycle before ``mbist_clear`` may keep its fail bit, and the bits
+of earlier reads are cleared. The engine leaves its macros to the datapath
+while ``mbist_en`` is low. The ``mbist_fail`` bits are, in order: K bank 0,
+K bank 1, V bank 0, V bank 1, map 1 set 0, map 2 set 0, map 1 set 1, map 2
+set 1.
 
 4. Register ring
 ================
@@ -174,11 +181,14 @@ The ring inputs are registered at the pins, so the node passes every flit to
 * A busy node turns the request into a response with status BUSY in the same
   slot.
 
-When an access completes, the node sends its response in the first empty slot.
-A response echoes the request's ``write``, ``tile`` and ``addr`` fields. A read
-response carries the register value; a write response carries 0. The node
-takes a new request once its response has left. The
-status codes are listed below.
+With ``clk`` at 1.2 GHz and ``ring_clk`` at 100 MHz, an access, a BIST start
+included, is answered within 6 ``ring_clk`` cycles after the node takes it, in
+the first empty slot after that. An access that the core answers, other than a
+BIST start, takes exactly 5. A response echoes the request's ``write``,
+``tile`` and ``addr`` fields. A response carries data 0 unless it answers a
+read with OK, in which case it carries the register value. The node takes a
+new request in any slot after the one that carries its response. The status
+codes are listed below.
 
 ======  ========  ========================================================
 Code    Name      Meaning
@@ -212,7 +222,7 @@ ignore writes. The register map is listed below.
 Address  Name             Access  Reset        Function
 =======  ===============  ======  ===========  ======================================================
 0x00     ``ID``           RO      0x44415404   bits 31:8 0x444154, bits 7:4 version 0, bits 3:0 ``PV_LANES``
-0x01     ``STATUS``       RO      0            bits 3:0 engine ``h`` busy, bit 4 landing buffer holds data, bit 5 BIST running
+0x01     ``STATUS``       RO      0            bits 5:0, activity flags listed below
 0x02     ``OVF``          RW1C    0            bits 3:0 sticky overflow of engine ``h``
 0x04+h   ``GAIN[h]``      RW      0x1000       bits 15:0, gain of head ``h``, UQ4.12
 0x08     ``EPS``          RW      0x0001       bits 15:0, RMS epsilon in units of 2^-18
@@ -222,9 +232,20 @@ Address  Name             Access  Reset        Function
 0x13     ``BIST_FAIL1``   RO      0            fail bits 2:0: landing buffer 0, landing buffer 1, output buffer
 =======  ===============  ======  ===========  ======================================================
 
-The output path samples ``GAIN[h]`` and ``EPS`` once per head result, in the
-cycle after the result's last element arrives. A write that is acknowledged
-before that cycle applies to the result; a later one applies to later results.
+The ``STATUS`` bits are set while the conditions listed below hold.
+
+=========  ==========================================================================================
+Bits       Condition
+=========  ==========================================================================================
+3:0        engine ``h`` holds a query, a tile, a pass, a finalize or a result (its ``mbist_idle`` is low)
+4          the landing buffer or the KV bus holds a beat that has not reached the engines
+5          BIST running
+=========  ==========================================================================================
+
+Each head result is normalized with one value of its ``GAIN[h]`` and of
+``EPS``. A write to either whose response leaves the node before the result's
+query header is taken applies to the result, and one that the node takes after
+the result's first output beat does not. In between, the order is free.
 
 5. Resets
 =========
@@ -266,7 +287,11 @@ The controller then holds the enables low for 4 cycles, returns the macros to
 the datapath, applies a synchronous reset to the datapath for 4 cycles, sets
 ``BIST_STATUS`` done, and releases the ports. An accepted start clears
 ``done`` and the fail bits of the previous run. ``GAIN``, ``EPS`` and ``OVF``
-keep their values. A run takes about 2,600 cycles.
+keep their values. ``kv_ready`` and ``q_ready`` are released 2,584 ``clk``
+cycles after the core acknowledges the start (Section 4.2). Seen at the ports,
+with ``clk`` at 1.2 GHz and ``ring_clk`` at 100 MHz, they rise at the 2,619th
+``clk`` edge after the ``ring_clk`` edge that registers the start's request
+flit, or one edge earlier or later with the phase of the two clocks.
 
 The controller stands in the south of the tile. Its commands (the collar
 select, the enable block, the operation, its data and address, and the

@@ -139,6 +139,11 @@ overflow flag (``OVF`` register). When ``a`` is ``ONE`` the product equals
 ``a`` is 0 (first token) the old contents are discarded, so the accumulator set
 needs no clearing between passes.
 
+For a pass of ``L`` tokens, each map's ``Y / Z`` lies below the value that
+exact arithmetic gives with the same ``a`` and ``w`` by less than ``2L``
+units of 2^-17, because the two floors lose less than two units of ``Y`` a
+token and ``Z`` never falls below 1.0.
+
 ``Y`` for two maps and two passes lies in four ``fakeregfile_64x64`` macros, a
 map and a pass set each, with elements ``2i`` and ``2i + 1`` in bits 31:0 and
 63:32 of entry ``i``. At 4 lanes, lanes 0 and 1 update one entry of map 1 and
@@ -251,17 +256,23 @@ tile when all 512 of its words have landed.
 In steady state the loop from the last K beat of tile ``i`` to the first
 computed token of tile ``i + 1`` adds the credit and bus latency to every
 2,048 cycles. The target is at most 0.67 cycles per token above
-``256 / PV_LANES``, that is 21 cycles per tile set.
+``256 / PV_LANES``, that is 21 cycles per tile set. The target holds for
+passes of any length, with every head's next query waiting and the output
+ready.
 
 3.3 Pass switch and finalize
 ----------------------------
 
-A pass ends at the end of its last tile. The engine switches the accumulator
-set, copies ``lambda``, ``Z1`` and ``Z2``, and starts finalize only when the
-previous finalize has finished. Until then the engine stalls before the next
-tile. Finalize of pass ``p`` and accumulation of pass ``p + 1`` never touch
-the same macro. A query loaded while a pass runs waits in the second query
-register and starts with the next tile after the running pass ends.
+A pass ends at the end of its last tile. At the pass's last update the
+engine copies ``lambda``, ``Z1`` and ``Z2`` and frees the pass's query
+register (Section 2.6). Finalize starts when the previous finalize has
+finished, and a pass starts only when the finalize that last used its
+accumulator set has finished. Until then the engine stalls before the
+pass's first tile. An engine whose output is held therefore holds at most
+four queries: two ended passes and two in its query registers. Finalize of
+pass ``p`` and accumulation of pass ``p + 1`` never touch the same macro. A
+query loaded while a pass runs waits in the second query register and starts
+with the next tile after the running pass ends.
 
 4. Memories
 ===========
