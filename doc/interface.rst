@@ -274,9 +274,10 @@ First flit after ``ring_rst_n`` rises          flits are dropped for 2 ``ring_cl
 BIST starts by a write of 1 to ``BIST_CTRL`` bit 0. The controller first
 holds ``kv_ready`` and ``q_ready`` low for 4 cycles and then checks that the
 tile is idle: every engine reports ``mbist_idle``, the landing buffer, the
-query distributor and the output path are empty. If the tile is busy, or BIST
-is already running, the write is answered BUSY and the ports are released.
-Otherwise the write is answered OK and BIST runs.
+query distributor and the output path are empty. If the tile is busy, the
+write is answered BUSY and the ports are released. Otherwise the write is
+answered OK and BIST runs. A start while BIST is running is answered BUSY at
+once, and the ports stay held until the run ends.
 
 The controller holds every macro enable low for 4 cycles, hands the macros to
 the collars, and runs March C- on all 35 macros at once, over addresses 0 to
