@@ -38,3 +38,23 @@ def reference_pass(query, qscale, lam, length, tiles, gain, eps):
     keys, values, kscales, vscales = pass_inputs(tiles, length)
     out = diff_attention(query, keys, values, qscale, kscales, vscales, lam)
     return out, rms_norm(out, gain, eps)
+
+
+# ============================================================================
+# Normalized BF16 elements
+# ============================================================================
+# An element may differ from the exact normalization by the factor's error,
+# at most 2^-10 relative, and by two roundings to BF16 of at most 2^-8 each,
+# the stored element's and the scaled one's
+NORM_RELATIVE = (1 + 2.0 ** -8) ** 2 * (1 + 2.0 ** -10) - 1
+
+
+def norm_excess(model, exact):
+    # Worst element's error over its own bound, above 1 a miss
+    model = np.asarray(model, dtype=np.float64)
+    exact = np.asarray(exact, dtype=np.float64)
+    error = np.abs(model - exact)
+    bound = NORM_RELATIVE * np.abs(exact)
+    ratio = np.where(bound > 0, error / np.where(bound > 0, bound, 1.0), np.where(error > 0, np.inf, 0.0))
+    worst = int(np.argmax(ratio))
+    return float(ratio[worst]), worst

@@ -427,6 +427,123 @@ def test_norm_factor():
         assert abs(fm * 2.0 ** (fe - 15) / exact - 1) <= 1.0 / root + 2.0 ** -14
 
 
+# ============================================================================
+# RMS normalization against the real-valued formula
+# ============================================================================
+NORM_GAINS = [0x1000, 0x0001, 0x0C00, 0x2C00, 0xFFFF]
+
+
+def norm_rows(rng, level):
+    # A Gaussian row, an alternating row and a row of mixed sizes, each with
+    # its V scale for an RMS near 2^level
+    rows = [gen_cases.rms_row(rng, level)]
+    target = 2.0 ** (16 + level)
+    for pattern in ([9, -9], [127, -1, -64, 3, 1, -127, 40, -2]):
+        row = [pattern[e % len(pattern)] for e in range(128)]
+        rms = np.sqrt(np.mean(np.square(row)))
+        rows.append((row, max(1, int(round(target / rms)))))
+    return rows
+
+
+def one_token_pass(row, vscale):
+    keys = [[0] * 128 for _ in range(32)]
+    values = [list(row)] + [[0] * 128 for _ in range(31)]
+    tiles = [dm.Tile(keys, values, 0x0100, vscale)]
+    query = [0] * 128
+    result = dm.run_pass(query, 0x0100, 0, 1, tiles)
+    return result, query, tiles
+
+
+def implied_factor(stored, normalized):
+    # Range of factors f for which every element rounds to the model's
+    # output, RNE(stored * f) = normalized, from the BF16 rounding intervals
+    low, high = 0.0, np.inf
+    for xb, yb in zip(stored, normalized):
+        x = abs(dm.bf16_to_float(xb))
+        y = abs(dm.bf16_to_float(yb))
+        if x == 0 or y == 0 or (yb & 0x7F80) == 0x7F80:
+            continue
+        exponent = ((yb >> 7) & 0xFF) - 134
+        below = 2.0 ** (exponent - 2) if yb & 0x7F == 0 else 2.0 ** (exponent - 1)
+        low = max(low, (y - below) / x)
+        high = min(high, (y + 2.0 ** (exponent - 1)) / x)
+    return low, high
+
+
+def norm_passes(eps, level):
+    # Passes at the RMS 2^level and a quarter step below, with every gain
+    rng = random.Random(700 + 37 * eps - 4 * level)
+    for offset in (0.0, -0.25):
+        for row, vscale in norm_rows(rng, level + offset):
+            result, query, tiles = one_token_pass(row, vscale)
+            for gain in NORM_GAINS:
+                yield result, query, tiles, gain
+
+
+@pytest.mark.parametrize("eps", [0, 1])
+@pytest.mark.parametrize("level", [-3, -4, -5, -6, -7, -8, -9, -10])
+def test_one_token_norm_against_formula(eps, level):
+    misses = []
+    for result, query, tiles, gain in norm_passes(eps, level):
+        step = result.steps1[0]
+        assert (step.path, step.a, step.beta, result.z1, result.z2) == ("first", 0, 32768, 32768, 32768)
+        out, exact = fr.reference_pass(query, 0x0100, 0, 1, tiles, gain, eps)
+        assert result.out == [2 * tiles[0].vscale * v for v in tiles[0].values[0]]
+        assert np.array_equal(np.array(result.out) * 2.0 ** -17, out)
+
+        model = [dm.bf16_to_float(bits) for bits in dm.normalize_result(result.out, gain, eps)]
+        excess, worst = fr.norm_excess(model, exact)
+        if excess > 1:
+            rms = np.sqrt(np.mean(out ** 2))
+            misses.append(f"RMS 2^{np.log2(rms):.2f} gain 0x{gain:04X}: element {worst} {model[worst]:.6g} "
+                          f"against {exact[worst]:.6g}, {abs(model[worst] / exact[worst] - 1) * 100:.2f}% off")
+    assert not misses, (f"{len(misses)} passes off by more than {fr.NORM_RELATIVE * 100:.3f}% of an element\n"
+                        + "\n".join(misses))
+
+
+@pytest.mark.parametrize("eps", [0, 1])
+@pytest.mark.parametrize("level", [-3, -4, -5, -6, -7, -8, -9, -10])
+def test_one_token_norm_factor(eps, level):
+    # The factor that every element's rounding allows must reach within
+    # 2^-10 of gain / sqrt(mean(x^2) + eps)
+    misses = []
+    for result, query, tiles, gain in norm_passes(eps, level):
+        out, _ = fr.reference_pass(query, 0x0100, 0, 1, tiles, gain, eps)
+        factor = gain * 2.0 ** -12 / np.sqrt(np.mean(out ** 2) + eps * 2.0 ** -18)
+        stored = [bf16_of_float(x) for x in out]
+        low, high = implied_factor(stored, dm.normalize_result(result.out, gain, eps))
+        if low > high:
+            misses.append(f"gain 0x{gain:04X}: no single factor gives every element")
+        elif low > factor * (1 + 2.0 ** -10) or high < factor * (1 - 2.0 ** -10):
+            nearest = low if low > factor else high
+            misses.append(f"RMS 2^{np.log2(np.sqrt(np.mean(out ** 2))):.2f} gain 0x{gain:04X}: factor "
+                          f"{low:.6g} to {high:.6g} against {factor:.6g}, {abs(nearest / factor - 1) * 100:.3f}% off")
+    assert not misses, f"{len(misses)} factors off by more than 2^-10\n" + "\n".join(misses)
+
+
+def test_exact_norm_case():
+    # Results of +/-1920 at the reset values give +/-0.99123 in every element
+    x = 1920 * 2.0 ** -17
+    y = x / np.sqrt(x * x + 2.0 ** -18)
+    assert (bf16_of_float(y), bf16_of_float(-y)) == (0x3F7E, 0xBF7E)
+
+    case = gen_cases.case_norm()
+    kv_beats = [beat for tile_set in case.tile_sets[:1] for beat in dm.encode_tile_set(tile_set)]
+    q_beats = [beat for query in case.queries[:4] for beat in dm.encode_query(query)]
+    assert kv_beats[0][0] == 0x0100010001000100
+    assert kv_beats[256][0] == 0x0078007800780078
+    assert all(data == int("f808" * 32, 16) for _, data in kv_beats[256:264])
+    assert q_beats[::9] == [(head << 48) | (0x0100 << 16) for head in range(4)]
+    assert not any(q_beats[k] for k in range(36) if k % 9)
+
+    result = dm.run_tile(kv_beats, q_beats)
+    for head in range(4):
+        assert [list(run.out) for run in result.passes[head]] == [[1920, -1920] * 64]
+        elements = gen_cases.result_elements(result.beats[head])
+        assert elements == [0x3F7E, 0xBF7E] * 64, \
+            f"head {head}: 0x{elements[0]:04X} and 0x{elements[1]:04X} where 0x3F7E and 0xBF7E are exact"
+
+
 def test_overflow_flag():
     y, clamped = dm.pv_update([(1 << 31) - 100] * 128, 32768, 1 << 23, [127] * 128)
     assert clamped and int(y[0]) == (1 << 31) - 1
