@@ -40,6 +40,10 @@ module dat_tile_tb;
   localparam logic [31:0] GAIN_RESET = 32'h0000_1000;
   localparam logic [31:0] EPS_RESET  = 32'h0000_0001;
 
+  // Results of +/-1920 normalized at the reset values, +/-0.99123 in every
+  // element (0x3F7E even, 0xBF7E odd)
+  localparam logic [255:0] EXACT_BEAT = {8{32'hBF7E_3F7E}};
+
   typedef struct packed {
     logic        valid;
     logic        resp;
@@ -197,6 +201,8 @@ module dat_tile_tb;
   logic [255:0] held_data          = '0;
   logic [1:0]   held_head          = '0;
   logic         held_last          = 1'b0;
+  bit           exact_check        = 1'b0;
+  int           exact_checked      = 0;
 
   // Throughput and activity
   longint       set_start          [SET_MAX] = '{default: -1};
@@ -470,6 +476,13 @@ module dat_tile_tb;
       return;
     end
     expected = exp_mem[head * EXP_MAX + pointer % exp_count[head]];
+    if (exact_check && pointer < 8) begin
+      exact_checked++;
+      if (out_data !== EXACT_BEAT) begin
+        fail($sformatf("head %0d beat %0d of the exact-value result is %h, expected 3F7E and BF7E in turn",
+                       head, pointer, out_data[31:0]));
+      end
+    end
     if (out_data !== expected) begin
       fail($sformatf("head %0d result %0d beat %0d mismatch", head, pointer / 8, pointer % 8));
       $display("  expected %h", expected);
@@ -879,10 +892,16 @@ module dat_tile_tb;
     q_on = 1'b1;
   endtask
 
+  // Beats checked since the streams last started
+  function automatic int checked_since_start();
+    return exp_pointer[0] + exp_pointer[1] + exp_pointer[2] + exp_pointer[3];
+  endfunction
+
   task automatic wait_results();
     int total;
     total = (exp_count[0] + exp_count[1] + exp_count[2] + exp_count[3]) * repeats;
-    while (beats_checked < total || kv_index < kv_count * repeats || queries_sent < query_count * repeats) begin
+    while (checked_since_start() < total || kv_index < kv_count * repeats
+           || queries_sent < query_count * repeats) begin
       @(posedge clk);
     end
     // Stay a while for extra beats and unused vectors
@@ -979,6 +998,51 @@ module dat_tile_tb;
     if (test_name == "workload" || test_name == "virus") begin
       $display("FIGURE stream_start_ns %0.1f", real'(kv_first_cycle) * period_ns);
       $display("FIGURE stream_end_ns %0.1f", real'(kv_last_cycle) * period_ns);
+    end
+  endtask
+
+  // The norm case straight after reset, with GAIN and EPS at their reset
+  // values, then the EPS 0 and EPS 1 cases with gains of their own. All
+  // passes are one token long.
+  task automatic test_norm();
+    string names [3];
+    bit    good;
+    names = '{"norm", "norm_eps0", "norm_eps1"};
+    load_case(names[0]);
+
+    // Inputs of the exact-value passes
+    good = kv_mem[0][575:512] === {4{16'h0100}} && kv_mem[256][575:512] === {4{16'h0078}};
+    for (int w = 0; w < 8; w++) begin
+      good = good && kv_mem[256 + w][511:0] === {32{16'hF808}};
+    end
+    for (int k = 0; k < 4; k++) begin
+      good = good && q_mem[9 * k] === {78'd0, 2'(k), 16'h0000, 16'h0100, 16'h0000};
+      for (int b = 1; b < 9; b++) begin
+        good = good && q_mem[9 * k + b] === '0;
+      end
+      good = good && {16'd0, cfg_mem[k]} === GAIN_RESET;
+    end
+    good = good && {16'd0, cfg_mem[4]} === EPS_RESET;
+    if (!good) begin
+      fail("case norm does not open with the exact-value passes at the reset values");
+    end
+
+    exact_check = 1'b1;
+    start_streams();
+    wait_results();
+    check_overflow();
+    exact_check = 1'b0;
+    if (exact_checked != 32) begin
+      fail($sformatf("%0d of the 32 exact-value beats checked", exact_checked));
+    end
+
+    for (int k = 1; k < 3; k++) begin
+      restart_streams();
+      load_case(names[k]);
+      write_config();
+      start_streams();
+      wait_results();
+      check_overflow();
     end
   endtask
 
@@ -1446,8 +1510,8 @@ module dat_tile_tb;
       test_name = "workload";
     end
     case (test_name)
-      "workload", "virus", "lengths", "lambda", "range": case_name = test_name;
-      default:                                          case_name = "short";
+      "workload", "virus", "lengths", "lambda", "range", "norm": case_name = test_name;
+      default:                                                  case_name = "short";
     endcase
     void'($value$plusargs("case=%s", case_name));
     boot();
@@ -1456,6 +1520,7 @@ module dat_tile_tb;
     case (test_name)
       "workload", "virus", "lambda", "range":            test_stream();
       "lengths":                                        test_lengths();
+      "norm":                                           test_norm();
       "bist":                                           test_bist();
       "core_reset":                                     test_core_reset();
       "ring":                                           test_ring();
