@@ -268,8 +268,14 @@ def bf16_from_q17(x):
 
 
 def norm_factor(sum_squares, gain, eps):
-    v = (sum_squares >> 7) + eps
-    root = math.isqrt(v) if v else 1
+    # Radicand in units of 2^-42, aligned so that its top pair is nonzero
+    work = (sum_squares + (eps << 23)) << 1
+    pairs = 0
+    if work:
+        while work >> 70 == 0:
+            work <<= 2
+            pairs += 1
+    root = math.isqrt(work >> 22) if work else 1
     q = (gain << 40) // root
     if q == 0:
         return 0, 0
@@ -278,7 +284,7 @@ def norm_factor(sum_squares, gain, eps):
         mantissa = q >> (position - 15)
     else:
         mantissa = q << (15 - position)
-    return mantissa, position - 43
+    return mantissa, position - 42 + pairs
 
 
 def scale_bf16(xb, fm, fe):
@@ -303,9 +309,7 @@ def scale_bf16(xb, fm, fe):
 
 def normalize_result(out, gain, eps):
     stored = [bf16_from_q17(x) for x in out]
-    sum_squares = sum((x >> 8) ** 2 for x in out)
-    if sum_squares >= (1 << 56):
-        raise OverflowError("sum of squares left its 56-bit range")
+    sum_squares = sum(x * x for x in out)
     fm, fe = norm_factor(sum_squares, gain, eps)
     return [scale_bf16(xb, fm, fe) for xb in stored]
 

@@ -4,6 +4,7 @@
 import os
 import random
 import struct
+from fractions import Fraction
 
 import numpy as np
 import pytest
@@ -416,15 +417,16 @@ def test_output_scaling_against_exact():
 def test_norm_factor():
     rng = random.Random(63)
     for _ in range(2000):
-        sum_squares = rng.randint(0, 1 << 53) >> rng.randint(0, 53)
+        sum_squares = rng.randint(0, 1 << 69) >> rng.randint(0, 69)
         gain = rng.randint(1, 0xFFFF)
-        eps = rng.randint(1, 0xFFFF)
+        eps = rng.choice((0, 1, rng.randint(1, 0xFFFF)))
+        if sum_squares == 0 and eps == 0:
+            continue
         fm, fe = dm.norm_factor(sum_squares, gain, eps)
-        v = (sum_squares >> 7) + eps
-        exact = gain * 2.0 ** -12 / np.sqrt(v * 2.0 ** -18)
-        root = int(np.sqrt(v))
+        exact_squared = Fraction(gain, 1 << 12) ** 2 / (Fraction(sum_squares, 1 << 41) + Fraction(eps, 1 << 18))
+        ratio_squared = (Fraction(fm) * Fraction(2) ** (fe - 15)) ** 2 / exact_squared
         assert 1 << 15 <= fm < 1 << 16
-        assert abs(fm * 2.0 ** (fe - 15) / exact - 1) <= 1.0 / root + 2.0 ** -14
+        assert (1 - Fraction(1, 1 << 15)) ** 2 < ratio_squared < (1 + Fraction(1, 1 << 24)) ** 2
 
 
 def test_overflow_flag():
