@@ -409,7 +409,7 @@ def case_norm_eps0():
 
 def case_norm_eps1():
     return norm_case("norm_eps1", 0x5EED0009, [0x0800, 0x8000, 0x1800, 0x0400], 0x0001,
-                     [[-3.5, -5.5, -7.5, -9.5], [-10, -8.5, -6.5, -4.5]], exact=False)
+                     [[-3, -5.5, -7.5, -9.5], [-10, -8.5, -6.5, -4.5]], exact=False)
 
 
 CASES = {
