@@ -5,7 +5,7 @@ module dat_tile_norm (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
-  input  logic [48:0] radicand,
+  input  logic [69:0] radicand,
   input  logic [15:0] gain,
   output logic        done,
   output logic [15:0] factor_mantissa,
@@ -15,6 +15,7 @@ module dat_tile_norm (
 
   typedef enum logic [2:0] {
     IDLE,
+    ALIGN,
     ROOT,
     PREPARE,
     DIVIDE,
@@ -25,15 +26,17 @@ module dat_tile_norm (
   norm_state_t state;
   logic [1:0]  phase;
   logic [5:0]  count;
-  logic [55:0] work;
+  logic [71:0] work;
   logic [25:0] rest;
   logic [24:0] root;
   logic [24:0] divisor;
+  logic [5:0]  pairs;
   logic [5:0]  shift;
 
-  // The work register holds the radicand v during the square root, then the
-  // dividend GAIN << 40 as it turns into the quotient. The remainder
-  // register serves both steps.
+  // The work register holds the radicand V << 1 (units of 2^-42) while it is
+  // aligned and during the square root, then the dividend GAIN << 40 in its
+  // low 56 bits as it turns into the quotient. The remainder register serves
+  // both steps.
 
   // ==========================================================================
   // Trial subtraction
@@ -56,7 +59,7 @@ module dat_tile_norm (
 
   always_comb begin
     if (state == ROOT) begin
-      minuend    = {rest, work[49:48]};
+      minuend    = {rest, work[71:70]};
       subtrahend = {1'b0, root, 2'b01};
     end else begin
       minuend    = {2'b00, rest[24:0], work[55]};
@@ -89,7 +92,7 @@ module dat_tile_norm (
   logic work_zero;
 
   assign step      = (phase == 2'd2);
-  assign work_zero = (work == 56'd0);
+  assign work_zero = (work == 72'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -108,6 +111,12 @@ module dat_tile_norm (
       case (state)
         IDLE: begin
           if (start) begin
+            state <= ALIGN;
+          end
+        end
+
+        ALIGN: begin
+          if (work_zero || work[71:70] != 2'd0) begin
             state <= ROOT;
           end
         end
@@ -145,10 +154,22 @@ module dat_tile_norm (
   always_ff @(posedge clk) begin
     case (state)
       IDLE: begin
-        work  <= {7'd0, radicand};
+        work  <= {1'b0, radicand, 1'b0};
         rest  <= 26'd0;
         root  <= 25'd0;
         count <= 6'd0;
+        pairs <= 6'd0;
+      end
+
+      // Shifts by pairs keep the root's exponent an integer
+      ALIGN: begin
+        if (work[71:64] == 8'd0 && !work_zero) begin
+          work  <= {work[63:0], 8'd0};
+          pairs <= pairs + 6'd4;
+        end else if (work[71:70] == 2'd0 && !work_zero) begin
+          work  <= {work[69:0], 2'd0};
+          pairs <= pairs + 6'd1;
+        end
       end
 
       ROOT: begin
@@ -156,10 +177,10 @@ module dat_tile_norm (
           root  <= {root[23:0], fits};
           count <= (count == 6'd24) ? 6'd0 : count + 6'd1;
           if (count == 6'd24) begin
-            work <= {gain, 40'd0};
+            work <= {16'd0, gain, 40'd0};
             rest <= 26'd0;
           end else begin
-            work <= {work[53:0], 2'b00};
+            work <= {work[69:0], 2'b00};
             rest <= fits ? difference[25:0] : minuend_kept[25:0];
           end
         end
@@ -167,7 +188,7 @@ module dat_tile_norm (
 
       DIVIDE: begin
         if (step) begin
-          work  <= {work[54:0], fits};
+          work  <= {16'd0, work[54:0], fits};
           rest  <= {1'b0, fits ? difference[24:0] : minuend_kept[24:0]};
           count <= count + 6'd1;
         end
@@ -176,10 +197,10 @@ module dat_tile_norm (
 
       NORMALIZE: begin
         if (work[55:48] == 8'd0 && !work_zero) begin
-          work  <= {work[47:0], 8'd0};
+          work  <= {16'd0, work[47:0], 8'd0};
           shift <= shift + 6'd8;
         end else if (!work[55] && !work_zero) begin
-          work  <= {work[54:0], 1'b0};
+          work  <= {16'd0, work[54:0], 1'b0};
           shift <= shift + 6'd1;
         end
       end
@@ -196,9 +217,10 @@ module dat_tile_norm (
     end
   end
 
-  // Factor outputs, exponent 12 - shift from the leading one at 55 - shift
+  // Factor outputs, exponent 13 + pairs - shift from the leading one at
+  // 55 - shift
   assign factor_mantissa = work[55:40];
-  assign factor_exponent = 7'd12 - {1'b0, shift};
+  assign factor_exponent = 7'd13 + {1'b0, pairs} - {1'b0, shift};
   assign factor_zero     = work_zero;
 
 endmodule

@@ -182,9 +182,9 @@ module dat_tile_out (
   // One element a cycle, the low one of a beat in the cycle of its arrival
   // and the high one in the next, while ready is low. Stage 1 selects the
   // element, stage 2 forms X ^ sign for both users, the square rows are
-  // ready in stage 4 and the conversion in stage 6.
+  // ready in stage 5 and the conversion in stage 6.
   localparam int STAGES       = 6;
-  localparam int SQUARE_STAGE = 4;
+  localparam int SQUARE_STAGE = 5;
 
   logic              second_half;
   logic [5:0]        second_beat;
@@ -237,8 +237,8 @@ module dat_tile_out (
 
   // Conversion and square
   logic [15:0] converted;
-  logic [47:0] square_sum;
-  logic [47:0] square_carry;
+  logic [63:0] square_sum;
+  logic [63:0] square_carry;
 
   dat_tile_bf16 u_bf16 (
     .clk    (element_clk),
@@ -250,7 +250,7 @@ module dat_tile_out (
 
   dat_tile_square u_square (
     .clk       (element_clk),
-    .ones      (ones_2[31:8]),
+    .ones      (ones_2),
     .sign      (sign_2),
     .sum_row   (square_sum),
     .carry_row (square_carry)
@@ -280,60 +280,62 @@ module dat_tile_out (
   // Sum of squares
   // ==========================================================================
   // The sum is kept as two rows, so each square is added by two levels of
-  // full adders. EPS << 7 is added as one more row after the last square,
-  // which gives (S >> 7) + EPS exactly after the shift. The rows are then
-  // resolved a byte a cycle, the result shifting into the sum row.
-  logic [55:0] sum;
-  logic [55:0] sum_carry;
+  // full adders. EPS << 23 is added as one more row after the last square,
+  // which aligns it with the sum's units of 2^-41 of the mean. The rows are
+  // then resolved a byte a cycle, the result shifting into the sum row. The
+  // 128 squares add to at most 2^69 and EPS << 23 stays below 2^39, so the
+  // radicand fits its 70 bits.
+  logic [71:0] sum;
+  logic [71:0] sum_carry;
   logic        add_eps;
-  logic [2:0]  resolve_count;
+  logic [3:0]  resolve_count;
   logic        resolve_carry;
   logic        sum_ready;
-  logic [55:0] addend_sum;
-  logic [55:0] addend_carry;
-  logic [55:0] first_sum;
-  logic [55:0] first_majority;
-  logic [55:0] second_sum;
-  logic [55:0] second_majority;
+  logic [71:0] addend_sum;
+  logic [71:0] addend_carry;
+  logic [71:0] first_sum;
+  logic [71:0] first_majority;
+  logic [71:0] second_sum;
+  logic [71:0] second_majority;
   logic [8:0]  resolved;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       add_eps       <= 1'b0;
-      resolve_count <= 3'd0;
+      resolve_count <= 4'd0;
       sum_ready     <= 1'b0;
     end else begin
       add_eps   <= stage_valid[SQUARE_STAGE] & stage_last[SQUARE_STAGE];
-      sum_ready <= (resolve_count == 3'd1);
+      sum_ready <= (resolve_count == 4'd1);
       if (add_eps) begin
-        resolve_count <= 3'd7;
-      end else if (resolve_count != 3'd0) begin
-        resolve_count <= resolve_count - 3'd1;
+        resolve_count <= 4'd9;
+      end else if (resolve_count != 4'd0) begin
+        resolve_count <= resolve_count - 4'd1;
       end
     end
   end
 
-  assign addend_sum      = add_eps ? {33'd0, eps_sample, 7'd0} : {8'd0, square_sum};
-  assign addend_carry    = add_eps ? 56'd0 : {8'd0, square_carry};
+  assign addend_sum      = add_eps ? {33'd0, eps_sample, 23'd0} : {8'd0, square_sum};
+  assign addend_carry    = add_eps ? 72'd0 : {8'd0, square_carry};
   assign first_sum       = sum ^ sum_carry ^ addend_sum;
   assign first_majority  = (sum & sum_carry) | (sum & addend_sum) | (sum_carry & addend_sum);
-  assign second_sum      = first_sum ^ {first_majority[54:0], 1'b0} ^ addend_carry;
-  assign second_majority = (first_sum & {first_majority[54:0], 1'b0})
+  assign second_sum      = first_sum ^ {first_majority[70:0], 1'b0} ^ addend_carry;
+  assign second_majority = (first_sum & {first_majority[70:0], 1'b0})
                          | (first_sum & addend_carry)
-                         | ({first_majority[54:0], 1'b0} & addend_carry);
+                         | ({first_majority[70:0], 1'b0} & addend_carry);
   assign resolved        = {1'b0, sum[7:0]} + {1'b0, sum_carry[7:0]} + {8'd0, resolve_carry};
 
   always_ff @(posedge clk) begin
     if (state == SELECT) begin
-      sum           <= 56'd0;
-      sum_carry     <= 56'd0;
+      sum           <= 72'd0;
+      sum_carry     <= 72'd0;
       resolve_carry <= 1'b0;
     end else if (stage_valid[SQUARE_STAGE] || add_eps) begin
       sum       <= second_sum;
-      sum_carry <= {second_majority[54:0], 1'b0};
-    end else if (resolve_count != 3'd0) begin
-      sum           <= {resolved[7:0], sum[55:8]};
-      sum_carry     <= {8'd0, sum_carry[55:8]};
+      sum_carry <= {second_majority[70:0], 1'b0};
+    end else if (resolve_count != 4'd0) begin
+      sum           <= {resolved[7:0], sum[71:8]};
+      sum_carry     <= {8'd0, sum_carry[71:8]};
       resolve_carry <= resolved[8];
     end
   end
@@ -347,7 +349,7 @@ module dat_tile_out (
     .clk             (clk),
     .rst_n           (rst_n),
     .start           (sum_ready),
-    .radicand        (sum[55:7]),
+    .radicand        (sum[69:0]),
     .gain            (gain_sample),
     .done            (norm_done),
     .factor_mantissa (factor_mantissa),
