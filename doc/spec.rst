@@ -169,19 +169,33 @@ The top takes one head's whole result (64 beats) at a time, in round-robin
 order over the engines with a result waiting. For each element ``x`` (``X``
 its 32-bit integer) it forms the BF16 value ``xb`` of ``X * 2^-17``, rounded
 to nearest with ties to even (every nonzero value is normal; 0 gives +0), and
-writes ``xb`` to the output buffer. It also accumulates the sum of squares
-``S = sum((X >>> 8)^2)`` in 56 bits. After the last element:
+writes ``xb`` to the output buffer. It also accumulates the exact sum of
+squares ``S = sum(X^2)`` (units of 2^-34) in 72 bits. Each square is at most
+2^62 and ``EPS << 23`` is below 2^39, so the radicand ``V`` below fits in 70
+bits and the sum cannot overflow. After the last element:
 
-* ``v = (S >> 7) + EPS``, where ``EPS`` is the head-independent epsilon
-  register (units of 2^-18),
-* ``R = isqrt(v)`` (floor), with ``R = 1`` where ``v`` is 0,
+* ``V = S + (EPS << 23)`` is ``mean(x^2) + eps`` in units of 2^-41, where
+  ``EPS`` is the head-independent epsilon register (units of 2^-18),
+* ``W = (V << 1) << 2k`` (72 bits) is ``V`` in units of ``2^(-42 - 2k)``,
+  where ``k`` is the least number of bit pairs that sets bit 71 or 70 of
+  ``W`` (``k`` is 0 to 35, and 0 where ``V`` is 0),
+* ``R = isqrt(W >> 22)`` (floor) is the root in units of ``2^(-10 - k)``,
+  25 bits with its leading one at bit 24, and ``R = 1`` where ``V`` is 0,
 * ``Q = floor((GAIN[h] << 40) / R)``, where ``GAIN[h]`` is the head's gain
-  register (UQ4.12), so that ``gain / rms = Q * 2^-43``.
+  register (UQ4.12), so that ``gain / sqrt(mean(x^2) + eps) = Q * 2^(k - 42)``.
 
 ``Q`` is held as a 16-bit mantissa ``fm`` (the top 16 bits from its leading
-one, truncated) and an exponent ``fe = p - 43``, where ``p`` is the position
-of that leading one. Each stored ``xb`` (sign ``sx``, biased exponent ``ex``,
-mantissa ``mx`` with its hidden one, 8 bits) is then scaled on the way out:
+one, truncated) and an exponent ``fe = p - 42 + k``, where ``p`` is the
+position of that leading one, so that the factor is ``fm * 2^(fe - 15)``.
+With a nonzero gain and radicand, ``R`` is at least 2^24 and ``Q`` at least
+2^15. The root's floor raises the factor by less than ``1/R`` of its value,
+at most 2^-24, and the quotient's floor with the truncation to ``fm`` lowers
+it by less than 2^-15 of its value. The factor therefore lies between 2^-15
+below and 2^-24 above ``gain / sqrt(mean(x^2) + eps)`` (relative), and each
+output element carries this error on top of its two BF16 roundings. Each
+stored ``xb`` (sign
+``sx``, biased exponent ``ex``, mantissa ``mx`` with its hidden one, 8 bits)
+is then scaled on the way out:
 
 * ``P = mx * fm`` (24 bits), ``lead`` = 23 if ``P >= 2^23`` else 22,
 * the 8-bit mantissa is ``P >> (lead - 7)`` rounded to nearest with ties to even,
@@ -191,6 +205,19 @@ mantissa ``mx`` with its hidden one, 8 bits) is then scaled on the way out:
 
 A ``Q`` or ``xb`` of zero gives +0. The result leaves on the output port, 16
 elements a beat, eight beats a head result.
+
+The path takes the beats of one result at most one every two cycles, and the
+engine's finalize sends one every eight, so a result's intake lasts about
+512 cycles. The squares are reduced in three pipeline stages, and the sum's
+rows are resolved a byte a cycle over nine cycles. The factor is ready 266 to
+288 cycles after the last beat. Of these, the radicand's alignment takes 1 to
+12 cycles (8-bit and 2-bit shifts), the root 75, the division 169 and the
+quotient's normalization 1 to 12. The path takes the next result about 790
+cycles after it took the previous one, so four results take about 3,160
+cycles. This is within the shortest pass at 2 lanes (4,096 cycles). At 4
+lanes four one-tile passes that end together take longer than their 2,048
+cycles, and the engines then wait at finalize. The scaling of the stored
+beats overlaps the next result's intake and takes about 200 cycles a result.
 
 3. Schedule
 ===========
