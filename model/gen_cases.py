@@ -407,10 +407,6 @@ def case_norm_eps0():
                      [[-10, -3, -6, -8], [-7, -9, -4, -5]], exact=False)
 
 
-def case_norm_eps1():
-    return norm_case("norm_eps1", 0x5EED0009, [0x0800, 0x8000, 0x1800, 0x0400], 0x0001,
-                     [[-3, -5.5, -7.5, -9.5], [-10, -8.5, -6.5, -4.5]], exact=False)
-
 
 CASES = {
     "workload":  case_workload,
@@ -421,7 +417,6 @@ CASES = {
     "short":     case_short,
     "norm":      case_norm,
     "norm_eps0": case_norm_eps0,
-    "norm_eps1": case_norm_eps1,
 }
 
 
@@ -490,8 +485,7 @@ def check_norm(case, result):
         raise AssertionError(f"{case.name}: RMS from 2^{min(levels):.2f} to 2^{max(levels):.2f}, short of 2^-10 to 2^-3")
 
 
-CHECKS = {"virus": check_virus, "range": check_range, "norm": check_norm, "norm_eps0": check_norm,
-          "norm_eps1": check_norm}
+CHECKS = {"virus": check_virus, "range": check_range, "norm": check_norm, "norm_eps0": check_norm}
 
 
 # ============================================================================

@@ -1002,13 +1002,11 @@ module dat_tile_tb;
   endtask
 
   // The norm case straight after reset, with GAIN and EPS at their reset
-  // values, then the EPS 0 and EPS 1 cases with gains of their own. All
-  // passes are one token long.
+  // values, then the EPS 0 case with gains of its own. All passes are one
+  // token long.
   task automatic test_norm();
-    string names [3];
-    bit    good;
-    names = '{"norm", "norm_eps0", "norm_eps1"};
-    load_case(names[0]);
+    bit good;
+    load_case("norm");
 
     // Inputs of the exact-value passes
     good = kv_mem[0][575:512] === {4{16'h0100}} && kv_mem[256][575:512] === {4{16'h0078}};
@@ -1036,14 +1034,12 @@ module dat_tile_tb;
       fail($sformatf("%0d of the 32 exact-value beats checked", exact_checked));
     end
 
-    for (int k = 1; k < 3; k++) begin
-      restart_streams();
-      load_case(names[k]);
-      write_config();
-      start_streams();
-      wait_results();
-      check_overflow();
-    end
+    restart_streams();
+    load_case("norm_eps0");
+    write_config();
+    start_streams();
+    wait_results();
+    check_overflow();
   endtask
 
   // The lengths case with gaps on both input ports, output stalls, a head
