@@ -10,15 +10,16 @@ module norm_miter (
   input logic        clk,
   input logic        rst_n,
   input logic        start,
-  input logic [48:0] radicand,
+  input logic [69:0] radicand,
   input logic [15:0] gain
 );
 
   // State codes of dat_tile_norm
   localparam logic [2:0] IDLE   = 3'd0;
-  localparam logic [2:0] ROOT   = 3'd1;
-  localparam logic [2:0] DIVIDE = 3'd3;
-  localparam logic [2:0] FINISH = 3'd5;
+  localparam logic [2:0] ALIGN  = 3'd1;
+  localparam logic [2:0] ROOT   = 3'd2;
+  localparam logic [2:0] DIVIDE = 3'd4;
+  localparam logic [2:0] FINISH = 3'd6;
 
   // ==========================================================================
   // Copies
@@ -61,16 +62,18 @@ module norm_miter (
   // ==========================================================================
   logic [2:0]   state;
   logic [1:0]   phase;
-  logic [103:0] others_real;
-  logic [103:0] others_mutant;
+  logic [68:0]  others_real;
+  logic [68:0]  others_mutant;
   logic [65:0]  kept_real;
   logic [65:0]  kept_mutant;
 
   assign state = u_real.state;
   assign phase = u_real.phase;
 
-  assign others_real   = {u_real.count, u_real.root, u_real.divisor, u_real.shift, u_real.done};
-  assign others_mutant = {u_mutant.count, u_mutant.root, u_mutant.divisor, u_mutant.shift, u_mutant.done};
+  assign others_real   = {u_real.count, u_real.root, u_real.divisor, u_real.pairs, u_real.shift,
+                          u_real.done};
+  assign others_mutant = {u_mutant.count, u_mutant.root, u_mutant.divisor, u_mutant.pairs,
+                          u_mutant.shift, u_mutant.done};
 
   assign kept_real   = {u_real.minuend_kept, u_real.subtrahend_kept, u_real.difference_kept,
                         u_real.borrow_kept};
@@ -127,7 +130,7 @@ module norm_miter (
       if (state != IDLE && !(state == ROOT && phase != 2'd0)) begin
         assert (u_mutant.rest == u_real.rest);
       end
-      if (state != IDLE && !(state == ROOT && phase == 2'd0)) begin
+      if (state != IDLE && state != ALIGN && !(state == ROOT && phase == 2'd0)) begin
         assert (kept_mutant == kept_real);
       end
     end
