@@ -67,7 +67,8 @@
       "+test=lambda",
       "+test=range",
       "+test=core_reset",
-      "+test=ring"
+      "+test=ring",
+      "+test=norm"
     ]
   },
   "spec": "doc/spec.rst",

@@ -10,6 +10,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 FOLDERS = ["rtl/common", "rtl/engine", "rtl/tile"]
 BENCH_TOP = "tb/dat_tile_tb.sv"
+# The four-state bench runs in Icarus alone (scripts/xprop.py)
+XPROP_TOP = "tb/xprop_tb.sv"
 RUNS = ["workload", "virus", "bist", "lengths", "lambda", "range",
         "core_reset", "ring_reset", "ring", "backpressure"]
 LEVELS = {"dat_tile": ROOT / "design.json",
@@ -87,7 +89,7 @@ def plusargs():
 
 def bench_files(extra):
     others = sorted(path.relative_to(ROOT).as_posix() for path in (ROOT / "tb").glob("*.sv"))
-    return extra + [BENCH_TOP] + [name for name in others if name != BENCH_TOP]
+    return extra + [BENCH_TOP] + [name for name in others if name not in (BENCH_TOP, XPROP_TOP)]
 
 
 # ----------------------------------------------------------------------------
