@@ -197,10 +197,10 @@ With a nonzero gain and radicand, ``R`` is at least 2^24 and ``Q`` at least
 at most 2^-24, and the quotient's floor with the truncation to ``fm`` lowers
 it by less than 2^-15 of its value. The factor therefore lies between 2^-15
 below and 2^-24 above ``gain / sqrt(mean(x^2) + eps)`` (relative), and each
-output element carries this error on top of its two BF16 roundings. Each
-stored ``xb`` (sign
-``sx``, biased exponent ``ex``, mantissa ``mx`` with its hidden one, 8 bits)
-is then scaled on the way out:
+output element carries this error on top of its two BF16 roundings.
+
+Each stored ``xb`` (sign ``sx``, biased exponent ``ex``, mantissa ``mx`` with
+its hidden one, 8 bits) is then scaled on the way out:
 
 * ``P = mx * fm`` (24 bits), ``lead`` = 23 if ``P >= 2^23`` else 22,
 * the 8-bit mantissa is ``P >> (lead - 7)`` rounded to nearest with ties to even,
