@@ -80,9 +80,10 @@ xprop-faults: engine-final tile-final
 # ============================================================================
 # Equivalent mutants
 # ============================================================================
-# Two mutants of the tile's draw, last_parity in release_select and rest[16]
-# of the norm unit, are proved to change no output. Each proof has a twin
-# that must end in FAIL, which its expect option turns into a clean exit.
+# Two mutants are proved to change no output: last_parity in release_select,
+# a survivor of the tile's draw, and rest[16] of the norm unit. Each proof has
+# a twin that must end in FAIL, which its expect option turns into a clean
+# exit.
 SBY           ?= sby
 MUTANT_PROOFS := build/checks/mutant_proofs
 
@@ -159,6 +160,55 @@ gds-faults: tile-final
 	python3 tests/faults/gds_missing_lef.py
 
 # ============================================================================
+# Timing views against their blocks
+# ============================================================================
+# Each view must read every input's setup and hold no better than its routed
+# block does with the same derates. The fault run checks the model as
+# write_timing_model left it, without the input margins, which must fail.
+VIEW_ENGINE_LIBS = $(KIT_RAM) $(KIT_REGFILE)
+VIEW_TILE_LIBS   = $(KIT_RAM) $(KIT_OUTBUF) $(ENGINE)/dat_engine_$*.lib
+
+.PHONY: view-check view-check-faults
+view-check: $(addprefix view-check-engine-,$(CORNERS)) $(addprefix view-check-tile-,$(CORNERS))
+
+view-check-engine-%: engine-views
+	python3 scripts/view_check.py --level dat_engine --corner $* --db $(ENGINE)/6_final.odb \
+	  --spef $(ENGINE)/reports/9_final.spef --netlist $(ENGINE)/6_final.v --sdc $(ENGINE_SDC) \
+	  --view $(ENGINE)/dat_engine_$*.lib --macro-libs $(VIEW_ENGINE_LIBS) --out build/checks/view_check
+
+view-check-tile-%: tile-views
+	python3 scripts/view_check.py --level dat_tile --corner $* --db $(TILE)/6_final.odb \
+	  --spef $(TILE)/reports/9_final.spef --netlist $(TILE)/6_final.v --sdc $(TILE_SDC) \
+	  --view $(TILE)/dat_tile_$*.lib --macro-libs $(VIEW_TILE_LIBS) --out build/checks/view_check
+
+view-check-faults: engine-views
+	@mkdir -p build/checks/view_check_faults
+	@python3 scripts/view_check.py --level dat_engine --corner FF --db $(ENGINE)/6_final.odb \
+	  --spef $(ENGINE)/reports/9_final.spef --netlist $(ENGINE)/6_final.v --sdc $(ENGINE_SDC) \
+	  --view $(ENGINE)/dat_engine_FF.lib.raw --macro-libs $(VIEW_ENGINE_LIBS) \
+	  --out build/checks/view_check_faults > build/checks/view_check_faults/run.log 2>&1; \
+	status=$$?; tail -4 build/checks/view_check_faults/run.log; \
+	if [ $$status -eq 1 ] && grep -Eq 'FAIL \S+ (setup|hold): view' build/checks/view_check_faults/run.log; then \
+	  echo "view-check-faults: the unpadded view failed as it must"; \
+	else echo "view-check-faults: FAIL the unpadded view was not caught (exit $$status)"; exit 1; fi
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+# Layout, abstract, netlist and timing views of both levels as signed off
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: engine-views tile-views
+	@mkdir -p $(HANDOFF)
+	@for level in dat_engine dat_tile; do \
+	  for file in 6_final.gds 6_final.v $$level.lef $(foreach corner,$(CORNERS),$${level}_$(corner).lib); do \
+	    cp build/$$level/$$file $(HANDOFF)/$$(echo $$file | sed "s/^6_final/$$level/") || exit 1; \
+	  done; \
+	done
+	@cd $(HANDOFF) && sha256sum * > manifest.sha256 && cat manifest.sha256
+
+# ============================================================================
 # Virus power ratio, SLVT share and macro power
 # ============================================================================
 .PHONY: power-ratio power-ratio-faults
@@ -174,10 +224,10 @@ power-ratio-faults:
 # ============================================================================
 # Every level is built to GDS first. A failing step does not stop the others,
 # and the target fails at the end if any of them failed.
-OWN_CHECKS := xprop scan-shift clock-tree flat-timing power-ratio mutant-proofs
+OWN_CHECKS := xprop scan-shift clock-tree flat-timing power-ratio mutant-proofs view-check
 
 .PHONY: signoff
-signoff: engine-views tile-final
+signoff: engine-views tile-views
 	@status=0; \
 	$(SIGNOFF) run signoff/dat_engine.toml -j $(JOBS) || status=1; \
 	$(SIGNOFF) run signoff/dat_tile.toml -j $(JOBS) || status=1; \

@@ -380,7 +380,7 @@ engine-insertion: engine-final
 	    $(OPENROAD) -no_init -exit scripts/clock_tree.tcl
 engine-views-%: engine-final
 	@$(STAMP) --stamp $(ENGINE)/views_$*.sha256 --log $(ENGINE)/logs/views_$*.log \
-	  --inputs $(ENGINE)/6_final.odb $(ENGINE_SDC) flow/views.tcl flow/setup.tcl \
+	  --inputs $(ENGINE)/6_final.odb $(ENGINE_SDC) flow/views.tcl flow/extract.tcl flow/setup.tcl \
 	  --outputs $(ENGINE)/dat_engine_$*.lib $(if $(filter SS,$*),$(ENGINE)/dat_engine.lef) \
 	    $(if $(filter TT,$*),$(ENGINE)/dat_engine_power_TT.rpt) \
 	  -- env $(ENGINE_ENV) CORNER=$* INPUT_DB=$(ENGINE)/6_final.odb SDC=$(ENGINE_SDC) CLOCK_TREE_BUILT=1 \
@@ -546,12 +546,13 @@ tile-vt: tile-eco3
 	    OUT_DB=$(TILE)/8_vt.odb REPORT_DIR=$(TILE)/reports/vt \
 	    $(OPENROAD) -exit flow/vt_tile.tcl
 
+# One session a corner, from the final database with its clock tree and wires
 tile-views: $(addprefix tile-views-,$(CORNERS))
-tile-views-%: tile-place
+tile-views-%: tile-final
 	@$(STAMP) --stamp $(TILE)/views_$*.sha256 --log $(TILE)/logs/views_$*.log \
-	  --inputs $(TILE)/5_place.odb $(TILE_SDC) flow/views.tcl flow/setup.tcl \
+	  --inputs $(TILE)/6_final.odb $(TILE_SDC) flow/views.tcl flow/extract.tcl flow/setup.tcl $(ENGINE)/dat_engine_$*.lib \
 	  --outputs $(TILE)/dat_tile_$*.lib $(if $(filter SS,$*),$(TILE)/dat_tile.lef) \
-	  -- env $(TILE_ENV) CORNER=$* INPUT_DB=$(TILE)/5_place.odb SDC=$(TILE_SDC) \
+	  -- env $(TILE_ENV) CORNER=$* INPUT_DB=$(TILE)/6_final.odb SDC=$(TILE_SDC) CLOCK_TREE_BUILT=1 \
 	    VIEW_DIR=$(TILE) WRITE_LEF=$(if $(filter SS,$*),1,0) \
 	    $(OPENROAD) -exit flow/views.tcl
 
