@@ -395,7 +395,7 @@ TILE_RTL       ?= $(shell python3 flow/design_info.py design.json --fallback rtl
                     --exclude rtl/engine/)
 TILE_SDC       ?= $(shell python3 flow/design_info.py design.json --sdc \
                     --fallback constraints/dat_tile.sdc)
-TILE_CHAINS    := 24 core_clk 25 core_clk 26 core_clk 27 ring_clk
+TILE_CHAINS    := 24 core_clk 25 core_clk 26 core_clk 27 ring_clk 28 core_clk
 TILE_UNCONSTRAINED ?=
 ENGINE_VIEWS   := $(ENGINE)/dat_engine.lef $(foreach corner,$(CORNERS),$(ENGINE)/dat_engine_$(corner).lib)
 

@@ -37,8 +37,8 @@ Port                   Dir    Width  Edge    Function
 ``ring_out_*``         out    50     west    outgoing ring flit
 ``test_mode``          in     1      south   test mode, holds clock gates open
 ``scan_en``            in     1      south   scan shift enable
-``scan_in``            in     28     south   scan chain inputs
-``scan_out``           out    28     south   scan chain outputs
+``scan_in``            in     29     south   scan chain inputs
+``scan_out``           out    29     south   scan chain outputs
 =====================  =====  =====  ======  ===============================================
 
 Every valid/ready port follows the usual rules. A transfer happens in a cycle

@@ -530,7 +530,7 @@ Level      Scan bits       Clock     Chains   Flops per chain
 =========  ==============  ========  =======  =========================
 Engine     0 to 5          core      6        1,345 or 1,346
 Tile       6h to 6h + 5    core      24       engine h's chains
-Tile       24 to 26        core      3        the top's core flops
+Tile       24 to 26, 28    core      4        the top's core flops
 Tile       27              ring      1        the ring node's flops
 =========  ==============  ========  =======  =========================
 

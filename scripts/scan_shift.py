@@ -26,7 +26,7 @@ LEVELS = {
         "partitions": {},
     },
     "dat_tile": {
-        "chains":     dict([(bit, "core_clk") for bit in range(27)] + [(27, "ring_clk")]),
+        "chains":     dict([(bit, "core_clk") for bit in range(27)] + [(27, "ring_clk"), (28, "core_clk")]),
         "partitions": {"u_engine%d" % head: ("dat_engine", 6 * head, 6) for head in range(4)},
     },
 }

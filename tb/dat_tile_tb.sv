@@ -83,8 +83,8 @@ module dat_tile_tb;
   logic [31:0]  ring_out_data;
   logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
-  logic [27:0]  scan_in = '0;
-  logic [27:0]  scan_out;
+  logic [28:0]  scan_in = '0;
+  logic [28:0]  scan_out;
 
   dat_tile dut (
     .clk             (clk),

@@ -67,8 +67,8 @@ module xprop_tb;
   logic [31:0]   ring_out_data;
   logic          test_mode;
   logic          scan_en;
-  logic [27:0]   scan_in;
-  logic [27:0]   scan_out;
+  logic [28:0]   scan_in;
+  logic [28:0]   scan_out;
 
   dat_tile dut (
     .clk             (clk),

@@ -40,8 +40,8 @@ module dat_tile (
 
   input  logic          test_mode,
   input  logic          scan_en,
-  input  logic [27:0]   scan_in,
-  output logic [27:0]   scan_out
+  input  logic [28:0]   scan_in,
+  output logic [28:0]   scan_out
 );
 
   // ==========================================================================
@@ -568,6 +568,6 @@ module dat_tile (
 
   // Top chains 24 to 26 (core clock) and 27 (ring clock) are stitched after
   // synthesis, so their outputs are tied low here.
-  assign scan_out[27:24] = 4'd0;
+  assign scan_out[28:24] = 5'd0;
 
 endmodule
