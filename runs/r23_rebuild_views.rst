@@ -1,0 +1,98 @@
+.. ===========================================================================
+.. r23_rebuild_views.rst : rebuild with the exact RMS factor and new views
+.. ===========================================================================
+
+=====================================================================
+R23 Rebuild: exact RMS factor, padded and extracted engine views
+=====================================================================
+
+R23 builds both levels from synthesis on a new machine, whose build folder
+started empty, with the output path's exact sum of squares, a fourth core
+scan chain at the tile, and engine timing views that carry the 5% OCV of the
+engine's own clock tree and are timed on extracted wires. Stages ran at 8
+threads, the tile's detailed routes at 14.
+
+1 Why
+=====
+
+* The tile's RMS normalization took the integer part of the root, so a
+  normalized element came out up to several percent off (8% for the one-token
+  case of an RMS of 2^-6.1, 0x3F89 where 0x3F7E is exact). The model, the RTL
+  and the specification's Section 2.7 now use the exact sum of squares and a
+  25-bit root. The new tests (model tests against the real-valued formula,
+  the bench's ``norm`` run and a check in ``model/gen_cases.py``) failed on
+  the earlier model and RTL (worst element 120.8% off at an RMS of 2^-8,
+  ``BENCH FAIL ... bf893f89``) and pass now.
+* R22's flat timing read FF hold at -17.65 ps on paths from the tile's
+  registers into the engines, which sign-off read as met through the
+  engine's timing view.
+
+2 Changes
+=========
+
+* Commits ``eef478b`` and ``2c79222`` (merged in ``6f90970``): the squarer
+  takes all 32 bits of ``X`` in three pipeline stages, the sum is 72 bits,
+  and the norm unit aligns the radicand by bit pairs before a 25-bit root.
+  The output path grew by about 2,400 generic cells and 320 flops.
+* Commit ``67352b8``: the tile's placement stopped with its three core
+  chains at 1,573 flops, over the 1,500 of the specification's Section 9, so
+  the top has a fourth core chain on scan bit 28 (ports of 29 bits).
+* Commit ``e7ed6be``: ``flow/views.tcl`` times each input's setup and hold
+  with the SDC's derates and without them, taken back to a zero arrival at
+  the port, and pads the model's constraints by the difference. It also
+  times the routed block on the wires that ``extract_routed`` writes and
+  reads back. The views session had run ``extract_parasitics`` alone, which
+  left every driver unannotated (60,044 at the engine): the engine's views
+  of every earlier run were written without wires. At FF the engine's clock
+  reached ``u_kv_banks/word_data[0]`` at 90.2 ps in that session and at
+  157.7 ps on the extracted routes.
+
+3 Engine
+========
+
+=====================  ==========================  ==========================
+Stage                  R20                         R23
+=====================  ==========================  ==========================
+Placement, SS          +6.7 ps, 59.9% of the core  +6.7 ps, 59.9% of the core
+Clock tree, SS / FF    n/a                         +6.1 / +226.3 setup, +23.9 / +8.3 hold
+Global route, SS       -19.8 ps setup, +19.6 hold  -2.5 ps setup, +20.1 hold
+Global route, FF       +226.7 setup, +6.4 hold     +224.3 setup, +3.5 hold
+Detailed route         0 violations                0 violations (978 s)
+After the ECO (flow)   +10.7 SS, +7.5 FF hold      +3.9 SS, +7.3 FF hold, 74 hold buffers
+Sign-off               so-e8 / so-e9t              so-e10: PASS, 27 checks
+=====================  ==========================  ==========================
+
+so-e10 (``signoff run signoff/dat_engine.toml -j 4 --record``, excerpt in
+``so_e10_engine.txt``) ended ``SIGNOFF PASS``: setup +8.9 ps at SS, hold
++2.3 ps at FF, no router violation, DRC and LVS clean, the drop 2.797 mV on
+VDD (0.3996% against 0.4%), power 32.12 mW. Its bench passed 12 of 12
+items and gate-level 18 of 18. The engine's clock tree passes at SS
+(246.4 to 299.0 ps, skew 52.6 ps) and FF (139.9 to 181.4 ps, skew 41.4 ps),
+and its chains shift (8,072 flops on 6 chains, longest 1,346).
+
+4 Engine views
+==============
+
+The views' input margins, by corner (ps, over the engine's 297 data inputs):
+
+======  ===================  ===================
+Corner  Setup, mean and max  Hold, min to max
+======  ===================  ===================
+SS      17.95, 171.35        7.56 to 20.33
+TT      13.04                5.83 to 14.78
+FF      10.28                4.83 to 11.71
+======  ===================  ===================
+
+The largest setup margin is ``scan_en``'s, whose paths fan out to every scan
+flop. ``make view-check`` (``scripts/view_check.py``) times every data input
+of the routed engine and of its view in a wrapper with the same SDC and
+derates. At SS, TT and FF the view reads every one of the 594 checks exactly
+as the block does (0.00 ps apart). The fault run on the unpadded model
+(``make view-check-faults``) fails as it must: the model reads hold up to
+11.71 ps better than the block and setup up to 97.47 ps better, on all 594
+checks.
+
+A first version of the margins, taken from plain slacks, came out 7 ps
+larger than needed on every input, because the port budgets count from the
+registers' mean clock arrival, which the derates move too; the view then
+read every check 6.9 to 7.2 ps worse than the block.
