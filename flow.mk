@@ -163,6 +163,13 @@ tile_GRT_HOLD_MARGIN   ?=
 # Blocks whose pin-edge rails lose their stacks above M3 (flow/pdn_edge.tcl)
 engine_PDN_EDGE     ?=
 tile_PDN_EDGE       ?= dat_engine
+# Half width (um) of the horizontal channel's stretch about the middle
+# channel whose rails keep their via stacks only up to M3 (flow/pdn_tile.tcl)
+tile_JUNCTION_HALF  ?= 30
+# Reach (um) and placement density (%, 0 for none) of the keep-out where the
+# channels meet (flow/floorplan_tile.py)
+tile_JUNCTION_KEEPOUT ?= 30
+tile_JUNCTION_DENSITY ?= 30
 # Timing repair on the routed database (flow/eco.tcl) ahead of the final
 # stage. The engine's: hold buffers only, picked in a session of its own (R16
 # engine: 61 buffers, routed clean, FF hold +3.5 to +8.1 ps). The tile's
@@ -424,6 +431,7 @@ tile-floorplan: tile-synth engine-views
 	  --outputs $(TILE)/2_floorplan.odb \
 	  -- env $(TILE_ENV) NETLIST=$(TILE)/1_synth.v CORE_MARGIN=0.54 CHANNEL=9.9 CHANNEL_LIMIT=10.0 \
 	    CENTRE_PINS="clk rst_n kv_ready q_ready out_valid" \
+	    $(if $(tile_JUNCTION_KEEPOUT),JUNCTION_KEEPOUT_UM=$(tile_JUNCTION_KEEPOUT) JUNCTION_DENSITY=$(tile_JUNCTION_DENSITY)) \
 	    OUT_DB=$(TILE)/2_floorplan.odb REPORT=$(TILE)/2_floorplan.rpt \
 	    $(OPENROAD) -python -exit flow/floorplan_tile.py
 
@@ -432,6 +440,7 @@ tile-pdn: tile-floorplan
 	  --inputs $(TILE)/2_floorplan.odb flow/pdn_tile.tcl flow/setup.tcl \
 	  --outputs $(TILE)/3_pdn.odb \
 	  -- env $(TILE_ENV) INPUT_DB=$(TILE)/2_floorplan.odb OUT_DB=$(TILE)/3_pdn.odb \
+	    $(if $(tile_JUNCTION_HALF),JUNCTION_HALF_UM=$(tile_JUNCTION_HALF)) \
 	    $(OPENROAD) -exit flow/pdn_tile.tcl
 
 # The grid's first drop estimate, from the floorplan

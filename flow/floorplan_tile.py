@@ -97,6 +97,30 @@ for inst in landing + output_buffer:
     fp.blockage(block, keep_out)
 
 # ----------------------------------------------------------------------------
+# Channel junction
+# ----------------------------------------------------------------------------
+# The routes between the horizontal channel and the middle channel all pass
+# where the two meet, and global routing overflowed there while cells filled
+# it (R23). Within JUNCTION_KEEPOUT_UM of the junction, along both channels,
+# placement keeps to JUNCTION_DENSITY percent, or leaves it empty where that
+# is 0.
+keepout = float(os.environ.get("JUNCTION_KEEPOUT_UM", "0"))
+if keepout > 0:
+    density = float(os.environ.get("JUNCTION_DENSITY", "0"))
+    boxes_um = [fp.macro_box(block, inst) for inst in engines]
+    lower_top = min(box[3] for box in boxes_um)
+    upper_foot = max(box[1] for box in boxes_um)
+    west_edge = min(box[2] for box in boxes_um)
+    east_edge = max(box[0] for box in boxes_um)
+    centre = (west_edge + east_edge) / 2
+    for box in ((west_edge, lower_top - keepout, east_edge, upper_foot + keepout),
+                (centre - keepout, lower_top, centre + keepout, upper_foot)):
+        blocked = fp.blockage(block, box)
+        if density > 0:
+            blocked.setSoft()
+            blocked.setMaxDensity(density)
+
+# ----------------------------------------------------------------------------
 # Engine edge strips
 # ----------------------------------------------------------------------------
 # The engine's abstract covers its core, not its outline, and its M6 supply

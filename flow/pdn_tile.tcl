@@ -78,6 +78,75 @@ add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 
 # ----------------------------------------------------------------------------
+# Junction of the channels
+# ----------------------------------------------------------------------------
+# Every rail of the horizontal channel meets each M7 strap in a via stack
+# whose M4 to M6 pads stand every 0.27 um, a wall across the channel's
+# horizontal routes. Near the middle channel those routes gather, and global
+# routing overflowed there on M4 and M6 (R23). Within JUNCTION_HALF_UM of the
+# middle channel's centre the channel's rails keep their stacks only up to
+# M3, and draw their current along the rails from the stacks outside. The two
+# rails next to each engine edge keep theirs, since the pin-edge step of the
+# routing stage bridges the first to the second (flow/pdn_edge.tcl).
+set junction_half [expr {[info exists ::env(JUNCTION_HALF_UM)] ? $::env(JUNCTION_HALF_UM) : 0}]
+if {$junction_half > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set engines {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dat_engine"} {
+      lappend engines [$inst getBBox]
+    }
+  }
+  if {[llength $engines] != 4} {
+    error "pdn_tile: [llength $engines] engines found, 4 expected"
+  }
+  set lower_top  [tcl::mathfunc::min {*}[lmap box $engines {$box yMax}]]
+  set upper_foot [tcl::mathfunc::max {*}[lmap box $engines {$box yMin}]]
+  set west_edge  [tcl::mathfunc::min {*}[lmap box $engines {$box xMax}]]
+  set east_edge  [tcl::mathfunc::max {*}[lmap box $engines {$box xMin}]]
+  set centre     [expr {($west_edge + $east_edge) / 2}]
+  set half       [expr {round($junction_half * $dbu)}]
+  set kept_rails [expr {round(0.81 * $dbu)}]
+  set x_low  [expr {$centre - $half}]
+  set x_high [expr {$centre + $half}]
+  set y_low  [expr {$lower_top + $kept_rails}]
+  set y_high [expr {$upper_foot - $kept_rails}]
+
+  set removed 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$cx < $x_low || $cx > $x_high || $cy < $y_low || $cy > $y_high} {
+          continue
+        }
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set bottom [[$via getBottomLayer] getName]
+          set doomed [expr {$bottom in {M3 M4 M5 M6}}]
+        } else {
+          set doomed [expr {[[$box getTechLayer] getName] in {M4 M5 M6}}]
+        }
+        if {$doomed} {
+          odb::dbSBox_destroy $box
+          incr removed
+        }
+      }
+    }
+  }
+  puts [format "pdn: %d stack shapes above M3 removed in the channel junction, x %.2f to %.2f um, y %.2f to %.2f um" \
+    $removed [expr {double($x_low) / $dbu}] [expr {double($x_high) / $dbu}] \
+    [expr {double($y_low) / $dbu}] [expr {double($y_high) / $dbu}]]
+  if {$removed == 0} {
+    error "pdn_tile: no stack shape found in the channel junction"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Checks and database
 # ----------------------------------------------------------------------------
 foreach net_name {VDD VSS} {

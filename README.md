@@ -17,63 +17,51 @@ ports and registers in `doc/interface.rst`, and the review findings in
 
 ## Status
 
-The figures here come from R20 (record `runs/r20_rebuild_ready_south.rst`):
-both levels built again from synthesis on a new machine, whose build
-folder started empty, with the engine's `out_ready` on its south edge,
-extra M6 straps over the engine's accumulator row and a register on the
-BIST controller's empty flag (flow and RTL of commit `321bb2a`). The tile's
-rows come from R22 (record `runs/r22_tile_eco_rounds.rst`): R21's tile,
-built again from its floorplan with the flow of commit `c1eeb5b`, repaired
-on its routed database by the ECO rounds and the threshold-voltage step of
-commits `1e12dfb`, `c4d8c9b` and `29ea8af`.
+The figures here come from R23 (record `runs/r23_rebuild_views.rst`), built
+from synthesis on a new machine whose build folder started empty, with the
+flow and RTL of commit `67352b8`: the output path's exact RMS factor, a
+fourth core scan chain at the tile, and engine timing views that carry the
+5% OCV of the engine's own clock tree and are timed on extracted wires.
+The tile's rows that name R22 describe the previous RTL, whose RMS factor
+took the integer part of the root; no tile of the present RTL has been
+routed.
 
 The engine is **signed off** on the build that the flow now makes: its
-whole run `so-e9t` (`signoff run signoff/dat_engine.toml -j 2`, excerpt in
-`runs/so_e9t_engine.txt`) ended `SIGNOFF PASS` with 27 checks, on R20's
-engine with the ECO's data slew sizing of commit `f8fedbd`, run in a
-separate work tree with that change applied before the commit. R20's
-engine without the sizing, on which R20's tile was built, failed `so-e8`
-(`--record`, excerpt in `runs/so_e8_engine.txt`) on data slew alone: two
-loads of one 140 um net at 321.7 ps against 320 ps at SS. The sized
-engine's timing views differ from that one's only in their area line, but
-the tile's stages take the views' content as input, so the next `make`
-builds the tile again from its floorplan; that tile is not built yet.
-Earlier engines passed as so-e2 (R10), so-e3 (R13), so-e5 and so-e6 (R16),
-with `out_ready` on the north edge.
+whole run `so-e10` (`signoff run signoff/dat_engine.toml -j 4 --record`,
+excerpt in `runs/so_e10_engine.txt`) ended `SIGNOFF PASS` with 27 checks.
+Its timing views agree with the routed engine on every input check at SS,
+TT and FF (`make view-check`), and the unpadded model fails that check.
 
-The tile is **not signed off**. R22 repairs R21's routed tile on its
-database: a second ECO round split a clock leaf whose port registers lay
-150 um apart, sized 39 data drivers, added 2 repeaters and 487 hold
-buffers; a third round, which resizes no register, added 120 hold buffers;
-a threshold-voltage step swapped 7 cells of one register path to SLVT.
-Sign-off's whole run `so-t12` on the third round (excerpt in
-`runs/so_t12_tile.txt`) ended `SIGNOFF FAIL` with 22 checks passing: hold,
-clock slew, data slew, port skew, the static drop (1.35% VDD, 1.38% VSS)
-and the function checks met; setup missed by 6.3 ps on one register path,
-which the threshold-voltage step closed: the partial run `so-t13p` on it
-(excerpt in `runs/so_t13p_tile.txt`) reads setup +17.4 ps and hold +5.9 ps,
-and passes slack, clocks, electrical and levels. Open in both: 32
-violations in the routing check, 2 LVS shorts and 2 DRC markers, all at
-the engines' corner where the channels meet (one V6 cut short beside it in
-the middle channel). The partial run `so-t14p` on R22c passes the drop
-(1.35% VDD, 1.38% VSS, as so-t12), power, placement, grid and macros. DRC,
-the function checks and the own checks were not run again on R22c, whose
-layout differs from R22b's only in the 7 cells' flavour.
+The tile is **not signed off**, and the present RTL's tile has not been
+routed. R23's tile reached global route, where it overflowed: 232 edges on
+M4 and M6 where the horizontal channel meets the middle channel, with
+-285.9 ps at SS on a detoured net into engine 3's query pins. The flow
+now keeps the M4 to M6 pads of the channel's rail stacks out of that
+junction (`tile_JUNCTION_HALF`, `flow/pdn_tile.tcl`), which took the
+global route's setup to -126.0 ps (the worst path is a BIST collar select
+into a slice clock gate; the next are the scan inputs, which the flow's
+own mode times at the core period) but left 284 overflowing edges, all
+on routes pushed into the west engines' outlines beside the middle
+channel. The tile's last routed layout, R22 on the previous RTL, failed
+sign-off on routes, LVS and DRC at that same junction (so-t12).
 
-Each figure names its run: R-numbers are the records in `runs/`; `so-e2` to
-`so-e6` are the engine's whole sign-off runs on R10, R13, R14, R16 and R16
-again; `so-e7t` the engine's whole run of trial R19t; `so-e8` and `so-e9t`
-the engine's whole runs on R20 before and after the ECO's slew sizing;
-`so-t3` the parts run on R12's routed tile; `so-t4` to `so-t7` the whole
-runs on R14, R16, R17 and R18; `so-t5ir` and `so-t5l` the drop and levels
-checks of R16's tile run again alone; `so-t7c` the crossings check of R18
-run again alone; `so-t8p` the partial run on R18d; `so-t9` the whole run
-on R20's tile; `so-t10p` the partial run on R21's tile; `so-t11` the whole
-run on R22's second round, stopped after 21 checks; `so-t12` the whole run
-on R22's third round; `so-t13p` and `so-t14p` the partial runs on R22's
-last step; and `ci` the rehearsal of `.ci/run` on a clean clone (see
-Test command). Rows that name an R18 or earlier run are from builds that
-the flow no longer makes; they stay as the record of those runs.
+Each figure names its run: R-numbers are the records in `runs/`; `so-e10`
+is the engine's whole sign-off run on R23; `so-e2` to `so-e6` the engine's
+whole runs on R10, R13, R14, R16 and R16 again; `so-e7t` the engine's whole
+run of trial R19t; `so-e8` and `so-e9t` the engine's whole runs on R20
+before and after the ECO's slew sizing; `so-t3` the parts run on R12's
+routed tile; `so-t4` to `so-t7` the whole runs on R14, R16, R17 and R18;
+`so-t5ir` and `so-t5l` the drop and levels checks of R16's tile run again
+alone; `so-t7c` the crossings check of R18 run again alone; `so-t8p` the
+partial run on R18d; `so-t9` the whole run on R20's tile; `so-t10p` the
+partial run on R21's tile; `so-t11` the whole run on R22's second round,
+stopped after 21 checks; `so-t12` the whole run on R22's third round;
+`so-t13p` and `so-t14p` the partial runs on R22's last step; `tile-fn` the
+tile's function checks on R23's RTL (`--only
+lock,design,bench,coverage,mutants`); and `ci` the rehearsal of `.ci/run`
+on a clean clone (see Test command). Rows that name an R18 or earlier run
+are from builds that the flow no longer makes; they stay as the record of
+those runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -140,8 +128,14 @@ setup by 50.5 ps from the landing buffer's valid registers through the
 top's empty flag into the BIST controller's state, so the controller now
 registers that flag as it registers the engines' idle flags (commit
 `321bb2a`, record R20); the tile's bench, coverage and mutants passed on
-it. Later RTL changes need a reason from a report, a review or a
-failing test. The outlines that follow
+it. A further change had failing tests as its reason: the output path's RMS
+factor took the integer part of the root, up to several percent off, so
+the squarer now takes all of `X`, the sum is exact and the root keeps 25
+bits (commits `eef478b` and `2c79222`, record R23). With it the tile's own
+core flops outgrew three chains of 1,500, so the top has a fourth core
+chain on scan bit 28 (commit `67352b8`). Both are tile changes; the
+engine's RTL is unchanged. Later RTL changes need a reason from a report,
+a review or a failing test. The outlines that follow
 from the frozen netlists are derived in the specification (Section 6.3).
 
 | Level | Outline | Die area | Starting utilization |
