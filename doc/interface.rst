@@ -90,14 +90,14 @@ before it stalls.
 ----------
 
 Each head result leaves as eight beats with the same ``out_head``;
-``out_last`` marks the eighth. ``out_head`` and ``out_last`` are defined only
-while ``out_valid`` is high. Beat ``b`` carries elements ``16b`` to
-``16b + 15``. Results leave in the order in which the output path took them
-from the engines: round robin, starting after the engine served last, over
-the engines with a result waiting. After reset the search starts at engine 0.
-An engine's result waits while the engine offers it and fewer than two of its
-results are held in the output buffer. Results of one head leave in pass
-order.
+``out_last`` marks the eighth. While ``out_valid`` is low, ``out_head`` and
+``out_last`` keep the values of the last beat, or 0 after a core reset or a
+BIST run. Beat ``b`` carries elements ``16b`` to ``16b + 15``. Results leave
+in the order in which the output path took them from the engines: round robin,
+starting after the engine served last, over the engines with a result waiting.
+After reset the search starts at engine 0. An engine's result waits while the
+engine offers it and fewer than two of its results are held in the output
+buffer. Results of one head leave in pass order.
 
 3. Engine ports
 ===============
