@@ -581,6 +581,10 @@ module dat_tile_tb;
         fail($sformatf("out_ changed while stalled: valid %b, head %0d->%0d, last %b->%b",
                        out_valid, held_head, out_head, held_last, out_last));
       end
+      if (!out_valid && (out_head !== held_head || out_last !== held_last)) begin
+        fail($sformatf("out_head %0d->%0d, out_last %b->%b while out_valid is low",
+                       held_head, out_head, held_last, out_last));
+      end
       if (out_valid && out_ready) begin
         check_beat();
       end
@@ -594,6 +598,8 @@ module dat_tile_tb;
       end
     end else begin
       out_waiting = 1'b0;
+      held_head = '0;
+      held_last = 1'b0;
     end
 
     if (clear_done != clear_request) begin
