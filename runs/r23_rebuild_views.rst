@@ -96,3 +96,57 @@ A first version of the margins, taken from plain slacks, came out 7 ps
 larger than needed on every input, because the port budgets count from the
 registers' mean clock arrival, which the derates move too; the view then
 read every check 6.9 to 7.2 ps worse than the block.
+
+5 Tile to global route
+======================
+
+The first placement stopped on the chain limit (three core chains of 1,573
+flops); with the fourth chain it placed 28,474 cells at 71.1% of the core.
+Setup at placement and at the tree stage is set by the scan ports, which the
+flow's own mode times at the core period, and by the tile's own chains 24
+and 25, whose last flops now lie in the north band, 500 um from their
+``scan_out`` pins on the south edge (-196.0 ps at placement). With the
+engine's views on wires, the paths into the engines read as they are:
+
+.. code-block:: text
+
+   place7939/Y (BUFx6f_ASAP7_75t_L)     cap 115.0 fF   slew 1697.6 ps   +568.7 ps
+   u_engine3/q_data[26] (dat_engine)                                   1466.3
+   library setup time                                    42.7          1180.3
+   slack (VIOLATED)                                                   -285.9
+
+That net detoured round the congestion where the channels meet. The global
+route overflowed 232 edges there (M4 110, M6 113), and the congestion report
+puts every box between x 125 and 139 um, y 199 and 272 um, where the
+channels' horizontal routes meet the middle channel
+(``r23_congestion_first.png``, red).
+
+Each via stack between the channel's rails and the M7 straps has M4 to M6
+pads every 0.27 um, a wall across the channel at each strap, and the output
+path's intake registers for the upper engines had gathered in the junction.
+Trials judged at global route (all at 8 threads, each in its own build
+folder, from the same synthesis):
+
+=====  =====================================  =========  ============  ===========
+Trial  Change                                 Overflow   SS setup      FF hold
+=====  =====================================  =========  ============  ===========
+R23    none                                   232        -285.9 ps     -19.9 ps
+jA     stacks cut above M3, 30 um each side   284        -126.0 ps     -19.9 ps
+jB     stacks cut above M3, 45 um each side   317        -119.9 ps     -19.9 ps
+jC     jA and a hard placement blockage       n/a        n/a           n/a
+jD     jA and 30% density within 30 um        0          -48.7 ps      -22.2 ps
+=====  =====================================  =========  ============  ===========
+
+In jA and jB the remaining boxes lie inside the west engines' outlines
+beside the middle channel (``r23_congestion_stacks.png``), where the router
+had pushed routes that found no room among the junction's cells. jC's
+detailed placement failed (DPL-0033). jD, now the flow's default (commit
+``0033ec8``), placed at -91.1 ps and read -48.7 ps at global route on the
+scan inputs (cut in func and bist, timed over 10 ns in shift), -21.0 ps on
+``u_query.engine_ready[3]`` into its clock gate and -18.6 ps on the output
+collar's select into the output buffer; 536,947 um of global routes. The
+tree stage's hold repair stopped at its buffer cap in every run (RSZ-0060,
+4,427 and 4,444 buffers), as in R20 and R21.
+
+jD's detailed route, ECO rounds, final stage and views were started in its
+own folder; their results are in section 6 where they were reached.

@@ -13,7 +13,7 @@ ports and registers in `doc/interface.rst`, and the review findings in
 `doc/design_review.rst`.
 
 ![placed engine of R20: K and V banks dark at the west edge with a gap between the rows, accumulators dark at the south, units coloured](runs/dat_engine.png)
-![placed tile of R21: engines light grey, KV logic blue in the north band and along the lower engines' north edges, output path orange spread over the south band, up the middle channel and along the upper engines' south edges](runs/dat_tile.png)
+![placed tile of R23 (trial jD, the flow's default): engines light grey, KV logic blue in the north band and along the lower engines' north edges, output path orange in the south band and up the middle channel, kept thin where the channels meet](runs/dat_tile.png)
 
 ## Status
 
@@ -57,57 +57,63 @@ partial run on R18d; `so-t9` the whole run on R20's tile; `so-t10p` the
 partial run on R21's tile; `so-t11` the whole run on R22's second round,
 stopped after 21 checks; `so-t12` the whole run on R22's third round;
 `so-t13p` and `so-t14p` the partial runs on R22's last step; `tile-fn` the
-tile's function checks on R23's RTL (`--only
-lock,design,bench,coverage,mutants`); and `ci` the rehearsal of `.ci/run`
+tile's function checks on R23's RTL with the bench of commit `049a6c1`
+(`--only lock,design,bench,coverage,mutants -j 2`); and `ci` the rehearsal of `.ci/run`
 on a clean clone (see Test command). Rows that name an R18 or earlier run
 are from builds that the flow no longer makes; they stay as the record of
 those runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Engine sign-off | SIGNOFF PASS | PASS, 27 checks, on R20's engine with the ECO's slew sizing (so-e9t); FAIL without it (so-e8, data slew on 2 pins, 321.7 ps); earlier PASS on R10, R13 and R16 (so-e2, so-e3, so-e5, so-e6) | so-e9t, so-e8 |
-| Engine setup at SS | WNS >= 0 at 833 ps | +16.0 ps (so-e8: +15.7 ps) | so-e9t |
-| Engine hold | >= 0 at SS, TT, FF | +2.48 ps worst (FF) | so-e9t |
-| Engine static IR at virus power | <= 0.4% | 0.399% VDD (2.79 mV at a leaf clock buffer between two accumulators; R19t so-e7t: 0.405%), 0.23% VSS; maps in `runs/dat_engine_ir_*_so_e8.png` | so-e9t, so-e8 |
-| Engine power at virus | n/a | 32.11 mW | so-e9t |
-| Engine DRC, LVS, routing, equivalence, RTL match, gate-level bench with BIST, mutants, coverage | clean, 85% and 70% mutants, 90% coverage | pass | so-e9t |
-| Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.125 - 128 = 0.125 at 2 lanes | so-e9t |
-| Tile function checks | pass | design, bench (12 of 12 runs), gate-level bench with BIST (16 of 16), coverage, mutants (survivors 20, 21 and 99 as before; 20 and 21 proved to change no output by `make mutant-proofs`), crossings, size, equivalence, RTL match: pass | so-t12 |
-| Tile global route | no overflow | 0 overflowing edges, -11.6 ps at SS in the flow's reading (R20: -27.5 ps) | R21a |
-| Tile detailed route | no violation | 28 router violations after the third ECO round; sign-off's routing check 32, 5 shorts, at the engines' corner where the channels meet (R21 so-t10p: 42) | R22b, so-t12, so-t13p |
-| Tile setup | WNS >= 0 at 833 ps | +17.4 ps at SS after the threshold-voltage step (so-t12 before it: -6.3 ps on 1 register path) | so-t13p |
-| Tile hold | >= 0 | +5.9 ps worst (R21 so-t10p: -9.6 ps at SS, -8.9 ps at FF) | so-t12, so-t13p |
-| Tile skew at port registers | 41.7 ps | met | so-t12, so-t13p |
-| Tile clock slew at TT | <= 60 ps | met (R21 so-t10p: 79.0 ps on 24 pins) | so-t12, so-t13p |
-| Tile data slew | <= 320 ps | met (R21 so-t10p: 20 pins at SS) | so-t12, so-t13p |
-| Static IR, top, at virus power | <= 2.0% | 1.35% VDD (9.45 mV), 1.38% VSS (9.66 mV); maps in `runs/dat_tile_ir_*_so_t12.png` | so-t12, so-t14p |
-| Tile LVS, DRC | clean | LVS: 2 shorts, VDD, VSS, `engine_out_data[12]` and `net13062` at the engines' corner, and `net8948` to `net8987` on M5 beside it; DRC: 2 M6.AUX.3 markers at (139.57, 242.24) um on the 306 windows run; levels pass | so-t12, so-t13p |
-| Virus power over workload | >= 1.3 | engine 1.170 (21.609 against 18.470 mW), tile's own cells 1.183 (6.915 against 5.848 mW): fails | `scripts/power_ratio.py` on R22b |
-| SLVT share | <= 32% of cells | 0.25% engine, 1.97% tile | `scripts/power_ratio.py` on R22b |
-| Macro power | 10.0 mW an engine, 45.0 mW the tile | 10.00 and 45.00 mW | `scripts/power_ratio.py` on R22b |
-| Scan chains | <= 1,500 flops, no clock mixing | engine: 6 chains of up to 1,346 flops (8,072) shift correctly (R20); tile: 28 chains (36,834 scan flops with the engines') shift correctly, longest 1,461 (R22b) | `scripts/scan_shift.py` |
-| No control output unknown after reset | 0 | 0 of 101 signals | `scripts/xprop.py` on R22b |
-| Clock tree, engine | 400 ps latency, 80 ps skew | SS 246.1 to 298.1 ps, skew 52.0 ps; FF skew 40.6 ps: pass | `scripts/clock_tree.tcl` (so-e8 parasitics) |
-| Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | SS: registers 448.5 to 563.3 ps (skew 114.8 ps), `u_engine2` 45.4 ps from the mean: fails; FF: 282.6 to 349.0 ps, skew 66.5 ps: pass | `scripts/clock_tree.tcl` (so-t12 parasitics) |
-| Flat timing of the assembled tile | met at SS and FF in every mode | fails: -95.12 ps setup at SS in func and bist (engine 0's last scan flop to `scan_out[0]` across the die), SS hold met (+16.62 ps); FF hold -17.65 ps in every mode on paths from the tile's registers into the engines, which the tile's run through the engine's view reads as met; shift met at SS (R20: -145.22 ps, -7.81 ps) | `scripts/flat_timing.py` on so-t12 and so-e9t parasitics |
+| Engine sign-off | SIGNOFF PASS | PASS, 27 checks, on R23's engine; earlier PASS on R10, R13, R16 and R20 with the slew sizing (so-e2, so-e3, so-e5, so-e6, so-e9t) | so-e10 |
+| Engine setup at SS | WNS >= 0 at 833 ps | +8.9 ps | so-e10 |
+| Engine hold | >= 0 at SS, TT, FF | +2.29 ps worst (FF) | so-e10 |
+| Engine static IR at virus power | <= 0.4% | 0.3996% VDD (2.797 mV); earlier maps in `runs/dat_engine_ir_*_so_e8.png` | so-e10 |
+| Engine power at virus | n/a | 32.12 mW | so-e10 |
+| Engine DRC, LVS, routing, equivalence, RTL match, gate-level bench with BIST, mutants, coverage | clean, 85% and 70% mutants, 90% coverage | pass (mutants 93.3% and 75.0%, lines and branches 100%) | so-e10 |
+| Engine timing views against the routed engine | no input check better in the view | 594 checks at SS, TT and FF, 0.00 ps apart; the unpadded model reads hold 11.71 ps better at FF and fails | `make view-check`, `make view-check-faults` on R23 |
+| Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.125 - 128 = 0.125 at 2 lanes | so-e10 |
+| Tile function checks | pass | design, bench (13 items, 9 runs), coverage, mutants (29 of 30 and 20 of 20; survivor 21, proved to change no output by `make mutant-proofs`) on R23's RTL with the bench check of commit `049a6c1`; gate-level bench, crossings, size, equivalence and RTL match not run on it (last pass: so-t12 on R22) | tile-fn |
+| Tile global route | no overflow | R23: 232 overflowing edges at the channel junction, -285.9 ps at SS; with the junction's rail stacks cut above M3: 284 edges, -126.0 ps (trial jA); R21a on the previous RTL: 0 edges, -11.6 ps | R23, R21a |
+| Tile detailed route | no violation | 28 router violations after the third ECO round; sign-off's routing check 32, 5 shorts, at the engines' corner where the channels meet (R21 so-t10p: 42) | R22b, so-t12, so-t13p, on R22 (previous RTL) |
+| Tile setup | WNS >= 0 at 833 ps | +17.4 ps at SS after the threshold-voltage step (so-t12 before it: -6.3 ps on 1 register path) | so-t13p, on R22 (previous RTL) |
+| Tile hold | >= 0 | +5.9 ps worst (R21 so-t10p: -9.6 ps at SS, -8.9 ps at FF) | so-t12, so-t13p, on R22 (previous RTL) |
+| Tile skew at port registers | 41.7 ps | met | so-t12, so-t13p, on R22 (previous RTL) |
+| Tile clock slew at TT | <= 60 ps | met (R21 so-t10p: 79.0 ps on 24 pins) | so-t12, so-t13p, on R22 (previous RTL) |
+| Tile data slew | <= 320 ps | met (R21 so-t10p: 20 pins at SS) | so-t12, so-t13p, on R22 (previous RTL) |
+| Static IR, top, at virus power | <= 2.0% | 1.35% VDD (9.45 mV), 1.38% VSS (9.66 mV); maps in `runs/dat_tile_ir_*_so_t12.png` | so-t12, so-t14p, on R22 (previous RTL) |
+| Tile LVS, DRC | clean | LVS: 2 shorts, VDD, VSS, `engine_out_data[12]` and `net13062` at the engines' corner, and `net8948` to `net8987` on M5 beside it; DRC: 2 M6.AUX.3 markers at (139.57, 242.24) um on the 306 windows run; levels pass | so-t12, so-t13p, on R22 (previous RTL) |
+| Virus power over workload | >= 1.3 | engine 1.170 (21.609 against 18.470 mW), tile's own cells 1.183 (6.915 against 5.848 mW): fails | `scripts/power_ratio.py` on R22b, on R22 (previous RTL) |
+| SLVT share | <= 32% of cells | 0.25% engine, 1.97% tile | `scripts/power_ratio.py` on R22b, on R22 (previous RTL) |
+| Macro power | 10.0 mW an engine, 45.0 mW the tile | 10.00 and 45.00 mW | `scripts/power_ratio.py` on R22b, on R22 (previous RTL) |
+| Scan chains | <= 1,500 flops, no clock mixing | engine: 6 chains of up to 1,346 flops (8,072) shift correctly (R23); tile on R22 (previous RTL): 28 chains shift correctly, longest 1,461; R23's tile needs 29 (its three core chains held 1,573 each at placement), not shifted yet | `scripts/scan_shift.py`, R23 |
+| No control output unknown after reset | 0 | 0 of 101 signals | `scripts/xprop.py` on R22b, on R22 (previous RTL) |
+| Clock tree, engine | 400 ps latency, 80 ps skew | SS 246.4 to 299.0 ps, skew 52.6 ps; FF 139.9 to 181.4 ps, skew 41.4 ps: pass | `scripts/clock_tree.tcl` (so-e10 parasitics) |
+| Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | SS: registers 448.5 to 563.3 ps (skew 114.8 ps), `u_engine2` 45.4 ps from the mean: fails; FF: 282.6 to 349.0 ps, skew 66.5 ps: pass | `scripts/clock_tree.tcl` (so-t12 parasitics), on R22 (previous RTL) |
+| Flat timing of the assembled tile | met at SS and FF in every mode | fails: -95.12 ps setup at SS in func and bist (engine 0's last scan flop to `scan_out[0]` across the die), SS hold met (+16.62 ps); FF hold -17.65 ps in every mode on paths from the tile's registers into the engines, which the tile's run through the engine's view reads as met; shift met at SS (R20: -145.22 ps, -7.81 ps) | `scripts/flat_timing.py` on so-t12 and so-e9t parasitics, on R22 (previous RTL) |
 | Engine starting utilization | 56% | 56.0% | R20 |
 | Top channels | <= 10 um | 9.92 um widest | R20 |
 
 What is closed: the specification, interface and review tables; the model;
 the RTL of both levels (frozen); the testbench; constraints for every mode;
 the flow from synthesis to GDS with scan, clock trees, routing, fill, three
-ECO rounds and a threshold-voltage step on the routed database; the engine, signed off as the flow now
-builds it, with its GDS, LEF and timing views for each corner; the own
-checks listed under Test command, each seen to fail on a planted fault.
+ECO rounds and a threshold-voltage step on the routed database; the engine,
+signed off as the flow now builds it (so-e10), with its GDS, LEF and timing
+views for each corner, checked against the routed engine; the own checks
+listed under Test command, each seen to fail on a planted fault.
 
 What is open is listed in `signoff/pending`, one row a miss, and in the
-design review's Section 3. At the tile, on R22 (so-t12, so-t13p): the
-routes at the engines' corner where the channels meet (32 violations in
-the routing check, 2 LVS shorts, 2 DRC markers); the tile's clock tree at
-SS (latency 563.3 ps, skew 114.8 ps); flat timing (engine scan flops to
-`scan_out` at SS, -95.12 ps; boundary hold at FF, -17.65 ps); and the
-virus-to-workload power ratio (I-2). DRC, the function checks and the own
-checks were not run again on R22c's threshold-voltage step.
+design review's Section 3. The present RTL's tile is not routed: R23's
+tile reached global route without overflow (jD) and its detailed route was
+started. Its sign-off, its views, flat timing, its clock tree, scan shift,
+four-state and power ratio checks have not been run. The last routed tile
+(R22, previous RTL) missed on the routes where the channels meet (32
+violations, 2 LVS shorts, 2 DRC markers), the tile's clock tree at SS
+(563.3 ps, skew 114.8 ps), flat timing (`scan_out` at SS, -95.12 ps; FF
+hold at the engines' inputs, -17.65 ps, which its wire-less engine views
+hid) and the virus-to-workload power ratio (I-2). With the engine's views on
+wires, the flow's own reading now shows the `scan_out` paths as flat timing
+did (-196.0 ps at R23's placement).
 
 ## RTL freeze
 
@@ -177,13 +183,13 @@ levels with coverage and mutants at the tile, the engine flow through
 placement with scan, the target checks, and `signoff run --early` on both
 levels.
 
-The last rehearsal of `.ci/run` on a clean clone (commit `409909d`, with an
-empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 44 minutes,
-while other runs shared the machine. The commits after it change records
-and documents only.
+The last rehearsal of `.ci/run` on a clean clone (commit `6f46152`, with an
+empty HOME, `JOBS=2` and `FLOW_THREADS=3`) ended with exit 0 in 27 minutes,
+while other runs shared the machine.
 
-`make signoff` builds both levels to GDS (engine views one corner a session)
-and runs `signoff run` on both, then the project's own checks:
+`make signoff` builds both levels to GDS and their timing views (one corner
+a session, from the final databases on extracted wires), runs `signoff run`
+on both, then the project's own checks:
 
 | Target | Check |
 |---|---|
@@ -193,11 +199,15 @@ and runs `signoff run` on both, then the project's own checks:
 | `flat-timing` | the assembled tile from both levels' final netlists and parasitics, every mode, SS and FF |
 | `power-ratio` | virus over workload standard-cell power, SLVT share, macro power |
 | `mutant-proofs` | SymbiYosys proofs that two of the tile's surviving mutants change no output, each with a twin that must fail |
+| `view-check` | every data input's setup and hold through each level's timing view against the routed block, with the same SDC and derates, at SS, TT and FF |
 
 Each has a fault run (`xprop-faults`, `scan-shift-faults`, `flat-timing-faults`,
-`power-ratio-faults`, `check-faults`) that must see it fail, and
+`power-ratio-faults`, `check-faults`, `view-check-faults`) that must see it fail, and
 `gds-faults` streams the tile without the engine's LEF, which must stop the
 stream. `extract-faults` strips the wires of one routed net of the engine,
 which must stop the flow's extraction (`flow/extract.tcl`). `ir_map.py` draws the IR maps from a sign-off run's voltages, and
 `flow/picture.py --congestion` draws a global-route congestion report over
 the placed layout.
+
+`make handoff` collects each level's GDS, netlist, LEF and timing views in
+`build/handoff` with their checksums.
