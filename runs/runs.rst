@@ -68,6 +68,11 @@ R21b   dat_tile    2      GDS, flow     -29.8      n/a         -11.2      0     
 R22a   dat_tile    2      ECO, second   -32.4      n/a         -3.3       n/a       38     n/a         ``r22_tile_eco_rounds.rst``
 R22b   dat_tile    2      GDS, so-t12   -6.3       -6.3        +5.9       n/a       28     3,816       ``r22_tile_eco_rounds.rst``
 R22c   dat_tile    2      GDS, so-t13p  +17.4      0           +5.9       n/a       28     n/a         ``r22_tile_eco_rounds.rst``
+R23e   dat_engine  2      GDS, so-e10   +8.9       0           +2.3       0         0      7,970       ``r23_rebuild_views.rst``
+R23a   dat_tile    2      global route  -285.9     n/a         -19.9      232       n/a    n/a         ``r23_rebuild_views.rst``
+R23jA  dat_tile    2      global route  -126.0     n/a         -19.9      284       n/a    n/a         ``r23_rebuild_views.rst``
+R23jB  dat_tile    2      global route  -119.9     n/a         -19.9      317       n/a    n/a         ``r23_rebuild_views.rst``
+R23jD  dat_tile    2      global route  -48.7      n/a         -22.2      0         n/a    n/a         ``r23_rebuild_views.rst``
 =====  ==========  =====  ============  =========  ==========  =========  ========  =====  ==========  ===========================
 
 R11c's and earlier flow figures of routed layouts were read without the
@@ -133,3 +138,12 @@ sign-off's whole run so-t12 (hold the worst corner, the router's
 violations, cells the tile's own), and R22c the threshold-voltage step
 after it, judged by the partial run so-t13p (slack, clocks, electrical,
 routing, LVS, levels).
+R23 builds both levels again from synthesis on a new machine with the
+output path's exact RMS factor, a fourth core scan chain at the tile and
+engine views padded for the engine's own OCV and timed on extracted wires:
+R23e is the engine's whole sign-off run so-e10 (hold at FF, cells um2 the
+engine's standard cells); R23a, R23jA, R23jB and R23jD are the tile's
+global route in the flow's own mode (setup at SS, hold at FF) without a
+junction change, with the channel's rail stacks cut above M3 over 30 and
+45 um, and with the cut and a 30% placement density where the channels
+meet (the flow's default since commit ``0033ec8``).
