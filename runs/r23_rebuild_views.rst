@@ -150,3 +150,23 @@ tree stage's hold repair stopped at its buffer cap in every run (RSZ-0060,
 
 jD's detailed route, ECO rounds, final stage and views were started in its
 own folder; their results are in section 6 where they were reached.
+
+6 Tile detailed route (jD)
+==========================
+
+The detailed route (14 threads, at most 11 iterations) took 1,755 s and
+went from 8,223 violations after its first pass to 1,500, 1,114, 129 and
+73, and ended at 58 (R21: 76 after its route). They lie at the west
+engines' east edge beside the middle channel (x 139.2 to 140.1 um, y 70 to
+385 um): 27 M6 shorts and 18 V6 cut shorts with the M6 and V6 obstructions
+of the engines' edge strips and the engines' VSS pins, 10 metal spacing and
+3 end-of-line, on short M6 jogs of the middle channel's routes:
+
+.. code-block:: text
+
+   Short | inst:u_engine0 net:net8357 | (139.2530, 246.6560) - (139.5720, 246.6880) on Layer M6
+   Short | obstruction:  obstruction:  net:u_out/net10448 | (139.5720, 209.9200) - (139.6190, 209.9520) on Layer M6
+
+The junction itself routed: no violation lies where the channels meet. The
+ECO rounds, which reroute the nets named in the last route's report, came
+next.
