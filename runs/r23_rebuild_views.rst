@@ -167,6 +167,7 @@ of the engines' edge strips and the engines' VSS pins, 10 metal spacing and
    Short | inst:u_engine0 net:net8357 | (139.2530, 246.6560) - (139.5720, 246.6880) on Layer M6
    Short | obstruction:  obstruction:  net:u_out/net10448 | (139.5720, 209.9200) - (139.6190, 209.9520) on Layer M6
 
-The junction itself routed: no violation lies where the channels meet. The
-ECO rounds, which reroute the nets named in the last route's report, came
-next.
+Six of them lie within 15 um of the junction, at (139.3, 242.6) and
+(139.6, 242.6) um on engine 0's corner; R22's 28 after three ECO rounds
+all but one lay there. The ECO rounds, which reroute the nets named in the
+last route's report, came next.
