@@ -18,10 +18,12 @@ ports and registers in `doc/interface.rst`, and the review findings in
 ## Status
 
 The figures here come from R23 (record `runs/r23_rebuild_views.rst`), built
-from synthesis on a new machine whose build folder started empty, with the
-flow and RTL of commit `67352b8`: the output path's exact RMS factor, a
-fourth core scan chain at the tile, and engine timing views that carry the
-5% OCV of the engine's own clock tree and are timed on extracted wires.
+from synthesis on a new machine whose build folder started empty: the
+output path's exact RMS factor, a fourth core scan chain at the tile, and
+engine timing views that carry the 5% OCV of the engine's own clock tree
+and are timed on extracted wires. The engine's stages and views are those
+of commit `e7ed6be` and later; the tile's rows of R23 come from the flow
+and RTL of commit `0033ec8`.
 The tile's rows that name R22 describe the previous RTL, whose RMS factor
 took the integer part of the root; no tile of the present RTL has been
 routed.
