@@ -169,5 +169,16 @@ of the engines' edge strips and the engines' VSS pins, 10 metal spacing and
 
 Six of them lie within 15 um of the junction, at (139.3, 242.6) and
 (139.6, 242.6) um on engine 0's corner; R22's 28 after three ECO rounds
-all but one lay there. The ECO rounds, which reroute the nets named in the
-last route's report, came next.
+all but one lay there.
+
+On the extracted routes, before the first ECO round, the flow read -83.3 ps
+at SS (the scan inputs into engine 1 in the flow's own mode) and hold
+-7.9 ps at SS and -35.2 ps at FF. Timed in func mode on the same SPEF
+(a session of its own, not part of the flow), setup at SS was -29.5 ps on
+``scan_out[6]`` from engine 1's last scan flop, then -27.1 ps on
+``u_query.u_engine_gate.u_icg/ENA`` and -24.9 ps on ``u_kv/full[1]``; FF
+hold -39.1 ps on 29 endpoints, all ``u_kv/port_data`` registers behind the
+KV input ports. The first ECO round (1,466 s) added 1,346 hold buffers and
+rerouted 2,062 nets; the flow then read hold +11.8 ps at SS and +0.5 ps at
+FF, and its route ended with 57 violations, 56 of them at the west
+engines' east edge (x 139 to 141 um).
