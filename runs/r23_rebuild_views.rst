@@ -182,3 +182,15 @@ KV input ports. The first ECO round (1,466 s) added 1,346 hold buffers and
 rerouted 2,062 nets; the flow then read hold +11.8 ps at SS and +0.5 ps at
 FF, and its route ended with 57 violations, 56 of them at the west
 engines' east edge (x 139 to 141 um).
+
+The second round (``flow/eco2_tile.tcl``, 2,456 s) split two clock leaves
+(the KV port leaf over 163.2 um and a middle-region leaf over 121.6 um),
+sized 42 data drivers over four data-slew rounds, added 5 repeaters and 533
+hold buffers at a 12 ps margin, and routed again the 24 signal nets named
+in the first round's report with the 1,141 nets its edits touched. Its
+route ended with 13 violations, 12 of them at the west engines' east edge.
+The flow then read, in its own mode, setup -94.2 ps at SS (the scan inputs
+into the engines), +29.5 ps at TT and +85.5 ps at FF, and hold +10.8 ps at
+SS, +11.7 ps at TT and -1.1 ps at FF. The third round, the
+threshold-voltage step, the final stage, the views and sign-off had not
+been reached when this record was written.

@@ -77,7 +77,7 @@ those runs.
 | Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.125 - 128 = 0.125 at 2 lanes | so-e10 |
 | Tile function checks | pass | design, bench (13 items, 9 runs), coverage, mutants (29 of 30 and 20 of 20; survivor 21, proved to change no output by `make mutant-proofs`) on R23's RTL with the bench check of commit `049a6c1`; gate-level bench, crossings, size, equivalence and RTL match not run on it (last pass: so-t12 on R22) | tile-fn |
 | Tile global route | no overflow | R23: 232 overflowing edges at the channel junction, -285.9 ps at SS; with the junction's rail stacks cut above M3: 284 edges, -126.0 ps (trial jA); R21a on the previous RTL: 0 edges, -11.6 ps | R23, R21a |
-| Tile detailed route | no violation | 28 router violations after the third ECO round; sign-off's routing check 32, 5 shorts, at the engines' corner where the channels meet (R21 so-t10p: 42) | R22b, so-t12, so-t13p, on R22 (previous RTL) |
+| Tile detailed route | no violation | R23jD: 58 after the route, 57 after the first ECO round, 13 after the second (12 at the west engines' east edge beside the middle channel), third round not reached; R22 (previous RTL): 28 after the third round, sign-off's routing check 32 (so-t12) | R23jD, so-t12 |
 | Tile setup | WNS >= 0 at 833 ps | +17.4 ps at SS after the threshold-voltage step (so-t12 before it: -6.3 ps on 1 register path) | so-t13p, on R22 (previous RTL) |
 | Tile hold | >= 0 | +5.9 ps worst (R21 so-t10p: -9.6 ps at SS, -8.9 ps at FF) | so-t12, so-t13p, on R22 (previous RTL) |
 | Tile skew at port registers | 41.7 ps | met | so-t12, so-t13p, on R22 (previous RTL) |
