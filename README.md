@@ -34,8 +34,11 @@ excerpt in `runs/so_e10_engine.txt`) ended `SIGNOFF PASS` with 27 checks.
 Its timing views agree with the routed engine on every input check at SS,
 TT and FF (`make view-check`), and the unpadded model fails that check.
 
-The tile is **not signed off**, and the present RTL's tile has not been
-routed. R23's tile reached global route, where it overflowed: 232 edges on
+The tile is **not signed off**. The present RTL's tile (R23, trial jD) is
+routed and repaired by two ECO rounds, with 13 router violations left at
+the west engines' edge beside the middle channel; its third ECO round, the
+threshold-voltage step, final stage, views and sign-off were not reached.
+R23's first tile reached global route, where it overflowed: 232 edges on
 M4 and M6 where the horizontal channel meets the middle channel, with
 -285.9 ps at SS on a detoured net into engine 3's query pins. The flow
 now keeps the M4 to M6 pads of the channel's rail stacks out of that
@@ -105,10 +108,10 @@ views for each corner, checked against the routed engine; the own checks
 listed under Test command, each seen to fail on a planted fault.
 
 What is open is listed in `signoff/pending`, one row a miss, and in the
-design review's Section 3. The present RTL's tile is not routed: R23's
-tile reached global route without overflow (jD) and its detailed route was
-started. Its sign-off, its views, flat timing, its clock tree, scan shift,
-four-state and power ratio checks have not been run. The last routed tile
+design review's Section 3. The present RTL's tile is routed to its second
+ECO round (R23jD, 13 router violations). Its sign-off, its views, flat
+timing, its clock tree, scan shift, four-state and power ratio checks have
+not been run. The last routed tile
 (R22, previous RTL) missed on the routes where the channels meet (32
 violations, 2 LVS shorts, 2 DRC markers), the tile's clock tree at SS
 (563.3 ps, skew 114.8 ps), flat timing (`scan_out` at SS, -95.12 ps; FF
