@@ -42,13 +42,13 @@ R23's first tile reached global route, where it overflowed: 232 edges on
 M4 and M6 where the horizontal channel meets the middle channel, with
 -285.9 ps at SS on a detoured net into engine 3's query pins. The flow
 now keeps the M4 to M6 pads of the channel's rail stacks out of that
-junction (`tile_JUNCTION_HALF`, `flow/pdn_tile.tcl`), which took the
-global route's setup to -126.0 ps (the worst path is a BIST collar select
-into a slice clock gate; the next are the scan inputs, which the flow's
-own mode times at the core period) but left 284 overflowing edges, all
-on routes pushed into the west engines' outlines beside the middle
-channel. The tile's last routed layout, R22 on the previous RTL, failed
-sign-off on routes, LVS and DRC at that same junction (so-t12).
+junction (`tile_JUNCTION_HALF`, `flow/pdn_tile.tcl`) and holds placement
+there to 30% density (`tile_JUNCTION_KEEPOUT`, `flow/floorplan_tile.py`).
+The stack cut alone left 284 overflowing edges; with both, the global route
+has none and reads -48.7 ps at SS on the scan inputs, which the flow's own
+mode times at the core period. The tile's last routed layout, R22 on the
+previous RTL, failed sign-off on routes, LVS and DRC at that same junction
+(so-t12).
 
 Each figure names its run: R-numbers are the records in `runs/`; `so-e10`
 is the engine's whole sign-off run on R23; `so-e2` to `so-e6` the engine's
