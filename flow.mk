@@ -349,7 +349,7 @@ $(1)-final: $(1)-$(or $($(1)_ECO_LAST),$(if $($(1)_ECO),eco,route))
 	    $$(OPENROAD) -exit flow/final.tcl
 	@$$(STAMP) --stamp $(2)/9_gds.sha256 --log $(2)/logs/9_gds.log \
 	  --inputs $(2)/6_final.def flow/gds.py $(6) --outputs $(2)/6_final.gds \
-	  -- $$(FLOW_PYTHON) flow/gds.py --def $(2)/6_final.def --design $$(notdir $(2)) \
+	  -- $$(FLOW_PYTHON) flow/gds.py --def $(2)/6_final.def --design dat_$(1) \
 	    --tech $$(ASAP7)/KLayout/asap7.lyt --lef $$(LEF_TECH) $$(LEF_CELLS:$$(LEF_TECH)=) $(7) \
 	    --gds $$(GDS_CELLS) $(6) --allow-empty "fake.*" --out $(2)/6_final.gds
 endef
