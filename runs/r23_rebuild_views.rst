@@ -191,6 +191,24 @@ in the first round's report with the 1,141 nets its edits touched. Its
 route ended with 13 violations, 12 of them at the west engines' east edge.
 The flow then read, in its own mode, setup -94.2 ps at SS (the scan inputs
 into the engines), +29.5 ps at TT and +85.5 ps at FF, and hold +10.8 ps at
-SS, +11.7 ps at TT and -1.1 ps at FF. The third round, the
-threshold-voltage step, the final stage, the views and sign-off had not
-been reached when this record was written.
+SS, +11.7 ps at TT and -1.1 ps at FF.
+
+The third round (``flow/eco3_tile.tcl``, 1,204 s) split one more clock
+leaf, added 94 hold buffers at 10 ps, routed the second round's 13 nets
+again with the 212 its edits touched, and left 9 router violations: 8 M6
+and V6 shorts and spacing at the west engines' east edge (x 139.8 to
+140.1 um, y 137 to 382 um) and one M3 spacing to VSS at (2.4, 14.0) um.
+The threshold-voltage step (117 s) found 19 register paths under 10 ps and
+swapped 47 of their data cells to SLVT; the register paths then read
++5.0 ps and better at SS. What it cannot reach are the func-mode paths
+from the engines' last scan flops to the tile's ``scan_out`` ports, which
+start in an engine: -33.6 ps on ``scan_out[8]``, -33.2 ps on
+``scan_out[6]`` and -14.5 ps on ``scan_out[2]`` at SS. The final stage read
+hold +12.4 ps at SS and +11.1 ps at FF (and -79.5 ps of setup in its own
+mode, on the scan inputs), with 182,293 instances. Its stream first stopped
+because the GDS stage named the top cell after the build folder
+(``dat_tile_jD``); commit ``45ae7e2`` names it after the level, and the
+stream then passed. The tile's views were being written when this record
+was written; sign-off, the view check and the own checks were not run on
+this tile.
+
