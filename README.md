@@ -35,9 +35,12 @@ Its timing views agree with the routed engine on every input check at SS,
 TT and FF (`make view-check`), and the unpadded model fails that check.
 
 The tile is **not signed off**. The present RTL's tile (R23, trial jD) is
-routed and repaired by two ECO rounds, with 13 router violations left at
-the west engines' edge beside the middle channel; its third ECO round, the
-threshold-voltage step, final stage, views and sign-off were not reached.
+built to GDS through all three ECO rounds and the threshold-voltage step,
+with 9 router violations left, 8 of them at the west engines' edge beside
+the middle channel. The flow reads hold +12.4 ps at SS and +11.1 ps at FF
+and the register paths met at SS; the func-mode paths from the engines'
+last scan flops to `scan_out` miss by up to 33.6 ps. Sign-off, the tile's
+views, the view check and the own checks were not run on it.
 R23's first tile reached global route, where it overflowed: 232 edges on
 M4 and M6 where the horizontal channel meets the middle channel, with
 -285.9 ps at SS on a detoured net into engine 3's query pins. The flow
@@ -80,9 +83,9 @@ those runs.
 | Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.125 - 128 = 0.125 at 2 lanes | so-e10 |
 | Tile function checks | pass | design, bench (13 items, 9 runs), coverage, mutants (29 of 30 and 20 of 20; survivor 21, proved to change no output by `make mutant-proofs`) on R23's RTL with the bench check of commit `049a6c1`; gate-level bench, crossings, size, equivalence and RTL match not run on it (last pass: so-t12 on R22) | tile-fn |
 | Tile global route | no overflow | R23: 232 overflowing edges at the channel junction, -285.9 ps at SS; with the junction's rail stacks cut above M3: 284 edges, -126.0 ps (trial jA); R21a on the previous RTL: 0 edges, -11.6 ps | R23, R21a |
-| Tile detailed route | no violation | R23jD: 58 after the route, 57 after the first ECO round, 13 after the second (12 at the west engines' east edge beside the middle channel), third round not reached; R22 (previous RTL): 28 after the third round, sign-off's routing check 32 (so-t12) | R23jD, so-t12 |
-| Tile setup | WNS >= 0 at 833 ps | +17.4 ps at SS after the threshold-voltage step (so-t12 before it: -6.3 ps on 1 register path) | so-t13p, on R22 (previous RTL) |
-| Tile hold | >= 0 | +5.9 ps worst (R21 so-t10p: -9.6 ps at SS, -8.9 ps at FF) | so-t12, so-t13p, on R22 (previous RTL) |
+| Tile detailed route | no violation | R23jD: 58 after the route, 57 after the first ECO round, 13 after the second, 9 after the third (8 at the west engines' east edge beside the middle channel, 1 M3 spacing at (2.4, 14.0) um); R22 (previous RTL): 28 after the third round, sign-off's routing check 32 (so-t12) | R23jD, so-t12 |
+| Tile setup | WNS >= 0 at 833 ps | R23jD in the flow's reading at SS after the threshold-voltage step: register paths +5.0 ps, the engines' scan outputs to `scan_out` -33.6 ps in func mode; not judged by sign-off yet. R22 (previous RTL): +17.4 ps (so-t13p) | R23jD, so-t13p |
+| Tile hold | >= 0 | R23jD in the flow's reading after the final stage: +12.4 ps at SS, +11.1 ps at FF; not judged by sign-off yet. R22 (previous RTL): +5.9 ps (so-t12) | R23jD, so-t12 |
 | Tile skew at port registers | 41.7 ps | met | so-t12, so-t13p, on R22 (previous RTL) |
 | Tile clock slew at TT | <= 60 ps | met (R21 so-t10p: 79.0 ps on 24 pins) | so-t12, so-t13p, on R22 (previous RTL) |
 | Tile data slew | <= 320 ps | met (R21 so-t10p: 20 pins at SS) | so-t12, so-t13p, on R22 (previous RTL) |
@@ -108,10 +111,9 @@ views for each corner, checked against the routed engine; the own checks
 listed under Test command, each seen to fail on a planted fault.
 
 What is open is listed in `signoff/pending`, one row a miss, and in the
-design review's Section 3. The present RTL's tile is routed to its second
-ECO round (R23jD, 13 router violations). Its sign-off, its views, flat
-timing, its clock tree, scan shift, four-state and power ratio checks have
-not been run. The last routed tile
+design review's Section 3. The present RTL's tile is built to GDS (R23jD,
+9 router violations). Its sign-off, its views, flat timing, its clock
+tree, scan shift, four-state and power ratio checks have not been run. The last routed tile
 (R22, previous RTL) missed on the routes where the channels meet (32
 violations, 2 LVS shorts, 2 DRC markers), the tile's clock tree at SS
 (563.3 ps, skew 114.8 ps), flat timing (`scan_out` at SS, -95.12 ps; FF
