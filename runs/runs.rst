@@ -73,6 +73,7 @@ R23a   dat_tile    2      global route  -285.9     n/a         -19.9      232   
 R23jA  dat_tile    2      global route  -126.0     n/a         -19.9      284       n/a    n/a         ``r23_rebuild_views.rst``
 R23jB  dat_tile    2      global route  -119.9     n/a         -19.9      317       n/a    n/a         ``r23_rebuild_views.rst``
 R23jD  dat_tile    2      global route  -48.7      n/a         -22.2      0         n/a    n/a         ``r23_rebuild_views.rst``
+R23jF  dat_tile    2      GDS (flow)    -79.5      n/a         +11.1      0         9      n/a         ``r23_rebuild_views.rst``
 =====  ==========  =====  ============  =========  ==========  =========  ========  =====  ==========  ===========================
 
 R11c's and earlier flow figures of routed layouts were read without the
@@ -146,4 +147,8 @@ engine's standard cells); R23a, R23jA, R23jB and R23jD are the tile's
 global route in the flow's own mode (setup at SS, hold at FF) without a
 junction change, with the channel's rail stacks cut above M3 over 30 and
 45 um, and with the cut and a 30% placement density where the channels
-meet (the flow's default since commit ``0033ec8``).
+meet (the flow's default since commit ``0033ec8``); R23jF is jD after its
+three ECO rounds, threshold-voltage step and final stage, in the final
+stage's own reading (setup at SS in the flow's own mode, which the scan
+inputs set, hold at FF, the third round's router violations); sign-off
+was not run on it.
