@@ -212,3 +212,31 @@ stream then passed. The tile's views were being written when this record
 was written; sign-off, the view check and the own checks were not run on
 this tile.
 
+
+7 Sign-off of the present tile (so-t15p)
+========================================
+
+The build folder's ``dat_tile`` was pointed at jD's, and sign-off ran the
+checks that judge timing and routes (``signoff run signoff/dat_tile.toml
+--only parasitics,corners,slack,clocks,electrical,routing -j 6``, its own
+``--out``; excerpt in ``so_t15p_tile.txt``). It ended ``SIGNOFF FAIL``:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 144 s
+   PASS  parasitics   3 of 3 items passed, 144 s
+   PASS  corners      14 of 14 items passed, 145 s
+   FAIL  slack        61 of 63 items passed, 145 s
+           fail output_setup/func/SS: -0.029704 ns (at least 0), u_engine1/scan_out[2] to scan_out[8]; 3 of 341 endpoints miss, by 0.06962 ns in all
+   OPEN  routing      5 of 9 items passed, 390 s
+   PASS  clocks       24 of 24 items passed, 615 s
+
+Hold is met at every corner through the engines' padded views on wires:
++12.4 ps at SS, +18.6 ps at TT and +6.9 ps at FF. Setup is met everywhere
+but on the three output endpoints fed by the engines' last scan flops in
+func and bist (-29.7 ps at SS), which R22's flat timing had shown and its
+wire-less views had hidden. Clock latency 543.4 ps, skew 148.6 ps over the
+tile's registers, port skew 71.6 ps against the check's own bound, clock
+slew 50.6 ps: all within sign-off's clocks check. DRC, LVS, the drop, the
+function checks on the netlist and the project's own checks were not run
+on this tile.

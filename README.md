@@ -37,10 +37,14 @@ TT and FF (`make view-check`), and the unpadded model fails that check.
 The tile is **not signed off**. The present RTL's tile (R23, trial jD) is
 built to GDS through all three ECO rounds and the threshold-voltage step,
 with 9 router violations left, 8 of them at the west engines' edge beside
-the middle channel. The flow reads hold +12.4 ps at SS and +11.1 ps at FF
-and the register paths met at SS; the func-mode paths from the engines'
-last scan flops to `scan_out` miss by up to 33.6 ps. Sign-off, the tile's
-views, the view check and the own checks were not run on it.
+the middle channel. Sign-off's partial run `so-t15p` (parasitics, corners,
+slack, clocks, electrical and routing; excerpt in `runs/so_t15p_tile.txt`)
+passes electrical, parasitics, corners and clocks; hold is met at every
+corner (+6.9 ps at FF, through the engines' padded views on wires), and
+setup misses only on 3 output endpoints in func and bist, the engines'
+scan outputs to `scan_out` across the die (-29.7 ps at SS); routing holds
+the 9 violations. DRC, LVS, the drop, the function checks on the netlist
+and the own checks were not run on it.
 R23's first tile reached global route, where it overflowed: 232 edges on
 M4 and M6 where the horizontal channel meets the middle channel, with
 -285.9 ps at SS on a detoured net into engine 3's query pins. The flow
@@ -64,7 +68,8 @@ alone; `so-t7c` the crossings check of R18 run again alone; `so-t8p` the
 partial run on R18d; `so-t9` the whole run on R20's tile; `so-t10p` the
 partial run on R21's tile; `so-t11` the whole run on R22's second round,
 stopped after 21 checks; `so-t12` the whole run on R22's third round;
-`so-t13p` and `so-t14p` the partial runs on R22's last step; `tile-fn` the
+`so-t13p` and `so-t14p` the partial runs on R22's last step; `so-t15p` the
+partial run on R23jF, the present RTL's tile; `tile-fn` the
 tile's function checks on R23's RTL with the bench of commit `049a6c1`
 (`--only lock,design,bench,coverage,mutants -j 2`); and `ci` the rehearsal of `.ci/run`
 on a clean clone (see Test command). Rows that name an R18 or earlier run
@@ -83,12 +88,12 @@ those runs.
 | Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.125 - 128 = 0.125 at 2 lanes | so-e10 |
 | Tile function checks | pass | design, bench (13 items, 9 runs), coverage, mutants (29 of 30 and 20 of 20; survivor 21, proved to change no output by `make mutant-proofs`) on R23's RTL with the bench check of commit `049a6c1`; gate-level bench, crossings, size, equivalence and RTL match not run on it (last pass: so-t12 on R22) | tile-fn |
 | Tile global route | no overflow | R23: 232 overflowing edges at the channel junction, -285.9 ps at SS; with the junction's rail stacks cut above M3: 284 edges, -126.0 ps (trial jA); R21a on the previous RTL: 0 edges, -11.6 ps | R23, R21a |
-| Tile detailed route | no violation | R23jD: 58 after the route, 57 after the first ECO round, 13 after the second, 9 after the third (8 at the west engines' east edge beside the middle channel, 1 M3 spacing at (2.4, 14.0) um); R22 (previous RTL): 28 after the third round, sign-off's routing check 32 (so-t12) | R23jD, so-t12 |
-| Tile setup | WNS >= 0 at 833 ps | R23jD in the flow's reading at SS after the threshold-voltage step: register paths +5.0 ps, the engines' scan outputs to `scan_out` -33.6 ps in func mode; not judged by sign-off yet. R22 (previous RTL): +17.4 ps (so-t13p) | R23jD, so-t13p |
-| Tile hold | >= 0 | R23jD in the flow's reading after the final stage: +12.4 ps at SS, +11.1 ps at FF; not judged by sign-off yet. R22 (previous RTL): +5.9 ps (so-t12) | R23jD, so-t12 |
-| Tile skew at port registers | 41.7 ps | met | so-t12, so-t13p, on R22 (previous RTL) |
-| Tile clock slew at TT | <= 60 ps | met (R21 so-t10p: 79.0 ps on 24 pins) | so-t12, so-t13p, on R22 (previous RTL) |
-| Tile data slew | <= 320 ps | met (R21 so-t10p: 20 pins at SS) | so-t12, so-t13p, on R22 (previous RTL) |
+| Tile detailed route | no violation | 9 in sign-off's routing check, 8 at the west engines' east edge beside the middle channel, 1 M3 spacing at (2.4, 14.0) um (the router: 58 after the route, 57, 13 and 9 after the three ECO rounds); R22 (previous RTL): 32 (so-t12) | so-t15p, R23jF |
+| Tile setup | WNS >= 0 at 833 ps | -29.7 ps at SS in func and bist on 3 of 341 output endpoints, the engines' scan outputs to `scan_out`; every other setup check met (TT +51.2 ps, FF +95.6 ps, shift +620.4 ps at SS). R22 (previous RTL): +17.4 ps (so-t13p) | so-t15p |
+| Tile hold | >= 0 | +6.9 ps worst (FF), +12.4 ps at SS, with the engines' padded views on wires. R22 (previous RTL): +5.9 ps (so-t12) | so-t15p |
+| Tile skew at port registers | 41.7 ps | met (clocks 24 of 24) | so-t15p |
+| Tile clock slew at TT | <= 60 ps | met, 50.6 ps | so-t15p |
+| Tile data slew | <= 320 ps | met (electrical 19 of 19) | so-t15p |
 | Static IR, top, at virus power | <= 2.0% | 1.35% VDD (9.45 mV), 1.38% VSS (9.66 mV); maps in `runs/dat_tile_ir_*_so_t12.png` | so-t12, so-t14p, on R22 (previous RTL) |
 | Tile LVS, DRC | clean | LVS: 2 shorts, VDD, VSS, `engine_out_data[12]` and `net13062` at the engines' corner, and `net8948` to `net8987` on M5 beside it; DRC: 2 M6.AUX.3 markers at (139.57, 242.24) um on the 306 windows run; levels pass | so-t12, so-t13p, on R22 (previous RTL) |
 | Virus power over workload | >= 1.3 | engine 1.170 (21.609 against 18.470 mW), tile's own cells 1.183 (6.915 against 5.848 mW): fails | `scripts/power_ratio.py` on R22b, on R22 (previous RTL) |
@@ -111,9 +116,11 @@ views for each corner, checked against the routed engine; the own checks
 listed under Test command, each seen to fail on a planted fault.
 
 What is open is listed in `signoff/pending`, one row a miss, and in the
-design review's Section 3. The present RTL's tile is built to GDS (R23jD,
-9 router violations). Its sign-off, its views, flat timing, its clock
-tree, scan shift, four-state and power ratio checks have not been run. The last routed tile
+design review's Section 3. The present RTL's tile is built to GDS (R23jF):
+9 routing violations and 3 output endpoints 29.7 ps short at SS, the
+engines' scan outputs to `scan_out` (so-t15p). Its DRC, LVS, drop and
+netlist function checks, flat timing, its clock tree, scan shift,
+four-state and power ratio checks have not been run. The last routed tile
 (R22, previous RTL) missed on the routes where the channels meet (32
 violations, 2 LVS shorts, 2 DRC markers), the tile's clock tree at SS
 (563.3 ps, skew 114.8 ps), flat timing (`scan_out` at SS, -95.12 ps; FF
