@@ -235,8 +235,10 @@ Hold is met at every corner through the engines' padded views on wires:
 +12.4 ps at SS, +18.6 ps at TT and +6.9 ps at FF. Setup is met everywhere
 but on the three output endpoints fed by the engines' last scan flops in
 func and bist (-29.7 ps at SS), which R22's flat timing had shown and its
-wire-less views had hidden. Clock latency 543.4 ps, skew 148.6 ps over the
-tile's registers, port skew 71.6 ps against the check's own bound, clock
-slew 50.6 ps: all within sign-off's clocks check. DRC, LVS, the drop, the
+wire-less views had hidden. Port skew is 25.5 ps at worst in func and
+bist (41.7 ps allowed) and 71.6 ps in shift (500 ps allowed), clock slew
+50.6 ps at TT (60 allowed). Sign-off's figures give a mean register latency
+of 543.4 ps and a skew of 148.6 ps, over the specification's 500 ps and
+80 ps; the project's clock tree check, which judges those, was not run. DRC, LVS, the drop, the
 function checks on the netlist and the project's own checks were not run
 on this tile.
