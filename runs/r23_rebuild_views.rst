@@ -242,3 +242,11 @@ of 543.4 ps and a skew of 148.6 ps, over the specification's 500 ps and
 80 ps; the project's clock tree check, which judges those, was not run. DRC, LVS, the drop, the
 function checks on the netlist and the project's own checks were not run
 on this tile.
+
+The tile's views were written from jD's final database at SS, TT and FF
+(about 145 s each). ``make view-check-tile-FF`` compared 1,558 input checks
+and failed on 58 items, all on ``scan_in[0]`` to ``scan_in[23]``, the inputs
+that reach the engines' scan pins through buffers alone: through the view
+their setup reads exactly 25.00 ps better than in the block, which is the
+setup uncertainty, and the view has no hold arc for them. Every other
+input agrees. The SS and TT views were not checked.
