@@ -140,8 +140,8 @@ overflow flag (``OVF`` register). When ``a`` is ``ONE`` the product equals
 needs no clearing between passes.
 
 For a pass of ``L`` tokens, each map's ``Y / Z`` lies below the value that
-exact arithmetic gives with the same ``a`` and ``w`` by less than ``2L``
-units of 2^-17, because the two floors lose less than two units of ``Y`` a
+exact arithmetic gives with the same ``a``, ``w`` and ``Z`` by less than
+``2L`` units of 2^-17, because the two floors lose less than two units of ``Y`` a
 token and ``Z`` never falls below 1.0.
 
 ``Y`` for two maps and two passes lies in four ``fakeregfile_64x64`` macros, a
@@ -283,9 +283,10 @@ tile when all 512 of its words have landed.
 In steady state the loop from the last K beat of tile ``i`` to the first
 computed token of tile ``i + 1`` adds the credit and bus latency to every
 2,048 cycles. The target is at most 0.67 cycles per token above
-``256 / PV_LANES``, that is 21 cycles per tile set. The target holds for
-passes of any length, with every head's next query waiting and the output
-ready.
+``256 / PV_LANES``, that is 21 cycles per tile set. The target holds, with
+every head's next query waiting and the output ready, for passes of any
+length at 2 lanes and for passes of two tiles or more at 4 lanes (Section
+2.7).
 
 3.3 Pass switch and finalize
 ----------------------------

@@ -24,15 +24,14 @@ tile's rows are R23jG: trial jD's layout (the flow's defaults of commit
 `0033ec8`) after five ECO rounds and the threshold-voltage step of commit
 `691c91d`, with its final and GDS stages.
 
-The engine is **signed off**: its whole run `so-e10` (`signoff run
-signoff/dat_engine.toml -j 4 --record`, excerpt in `runs/so_e10_engine.txt`)
-ended `SIGNOFF PASS` with 27 checks.
-
-The tile is **signed off** by the project's sign-off: its whole run `so-t19`
-(`signoff run signoff/dat_tile.toml -j 7 --record`, excerpt in
-`runs/so_t19_tile.txt`) ended `SIGNOFF PASS` with 29 checks on R23jG.
-Three of the project's own checks fail on it, and they stay open in
-`signoff/pending`:
+The design is **not signed off**. Both levels passed the sign-off command:
+the engine's whole run `so-e10` (`signoff run signoff/dat_engine.toml -j 4
+--record`, excerpt in `runs/so_e10_engine.txt`) ended `SIGNOFF PASS` with 27
+checks, and the tile's whole run `so-t19` (`signoff run
+signoff/dat_tile.toml -j 7 --record`, excerpt in `runs/so_t19_tile.txt`)
+ended `SIGNOFF PASS` with 29 checks on R23jG. Three of the project's own
+checks fail, and they stay open in `signoff/pending`; and R23jG was not
+built by `make signoff` (see below):
 
 - Flat timing of the assembled tile misses setup at SS in func and bist by
   151.47 ps on the engine's `kv_scale` inputs and by 23.00 ps on a query
@@ -101,8 +100,9 @@ What is closed: the specification, interface and review tables; the model;
 the RTL of both levels (frozen); the testbench; constraints for every mode;
 the flow from synthesis to GDS with scan, clock trees, routing, fill, five
 ECO rounds on the tile and a threshold-voltage step on the routed database;
-both levels signed off (so-e10, so-t19), with GDS, LEF and timing views for
-each corner, each view checked against its routed block; the own checks
+both levels through the sign-off command (so-e10, so-t19; the design is not
+signed off, see Status), with GDS, LEF and timing views for each corner,
+each view checked against its routed block; the own checks
 listed under Test command, each seen to fail on a planted fault.
 
 What is open is listed in `signoff/pending`, one row a miss, and in the
