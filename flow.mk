@@ -254,6 +254,21 @@ tile_ECO_HOLD       ?= batch
 engine_ECO_HOLD_MARGIN ?= 8
 tile_ECO_HOLD_MARGIN   ?= 10
 HOLD_BATCH          := HOLD_BATCH_CELL=BUFx2_ASAP7_75t_R HOLD_BATCH_STEP=11 HOLD_BATCH_COST=30
+# Early derate of the engines' clock-to-output arcs in the tile's hold
+# batches (flow/engine_hold_derate.tcl), in place of the common 0.95: flat
+# timing of R23jG read hold from the engines' outputs 19.3 ps worse at SS
+# than the tile's run through the engine's view, on arcs of about 370 ps.
+engine_HOLD_BATCH_EXTRA ?=
+tile_HOLD_BATCH_EXTRA   ?= ECO_ENGINE_HOLD_DERATE=0.89
+engine_ECO_INPUTS   ?=
+tile_ECO_INPUTS     ?= flow/engine_hold_derate.tcl
+# The first round sets the trunk's delay chains again on the extracted wires
+# (flow/clock_rebalance.tcl), from the engine's insertion at SS
+engine_ECO_ENV      ?=
+tile_ECO_ENV        ?= ECO_REBALANCE_ENGINE_SUMMARY=$(ENGINE)/clock_tree_SS.txt \
+                       ECO_REBALANCE_BUFFER=BUFx4_ASAP7_75t_L ECO_REBALANCE_TOLERANCE_PS=10
+engine_ECO_REBALANCE_INPUTS ?=
+tile_ECO_REBALANCE_INPUTS   ?= flow/clock_rebalance.tcl $(ENGINE)/clock_tree_SS.txt
 # The tile's tree builder settings (flow/cts.tcl). The builder's -balance_levels
 # is obsolete in this OpenROAD (CTS-0132) and left R13's tree as R11's.
 tile_CTS_ARGS       ?= -distance_between_buffers 150 -sink_clustering_size 30 -sink_clustering_max_diameter 60
@@ -268,7 +283,8 @@ TRUNK_ENV           := TRUNK_PORT=clk TRUNK_OTHER_PORTS=ring_clk TRUNK_ENGINE=da
                        TRUNK_REGION_BUFFER=BUFx12f_ASAP7_75t_L TRUNK_DELAY_BUFFER=BUFx4_ASAP7_75t_L \
                        TRUNK_GATE_PATTERN=ICGx1_* TRUNK_GATE_FROM=ICGx1 TRUNK_GATE_TO=ICGx4 \
                        TRUNK_TOLERANCE_PS=10 TRUNK_PS_PER_UM=0.3 TRUNK_DELAY_SPREAD_UM=2.5 \
-                       TRUNK_MACRO_UM=50 TRUNK_MACRO_BUFFER=BUFx12_ASAP7_75t_L
+                       TRUNK_MACRO_UM=50 TRUNK_MACRO_BUFFER=BUFx12_ASAP7_75t_L \
+                       TRUNK_ENGINE_BUFFER=BUFx16f_ASAP7_75t_L
 engine_CTS_INPUTS    =
 engine_CTS_ENV       =
 tile_CTS_INPUTS      = $(if $(tile_CLOCK_TRUNK),flow/clock_trunk.tcl flow/clock_balance.tcl \
@@ -319,13 +335,13 @@ $(1)-route: $(1)-grt
 $(1)-eco: $(1)-route
 	@$$(STAMP) --stamp $(2)/8_eco.sha256 --log $(2)/logs/8_eco.log \
 	  --inputs $(2)/8_route.odb $(4) flow/eco.tcl flow/extract.tcl flow/hold_batch.tcl flow/timing.tcl flow/setup.tcl \
-	    $$($(1)_ECO_TCL) \
+	    $$($(1)_ECO_TCL) $$($(1)_ECO_INPUTS) $$($(1)_ECO_REBALANCE_INPUTS) \
 	  --outputs $(2)/8_eco.odb \
 	  -- env $(3) $(5) CORNERS="SS FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(2)/8_route.odb SDC=$(4) \
 	    FILL_CELLS="$$(FILL_CELLS)" SETUP_MARGIN=$$(SETUP_MARGIN) \
 	    HOLD_MARGIN=$$(or $$($(1)_ECO_HOLD_MARGIN),$$($(1)_HOLD_MARGIN)) \
 	    LAYER_ADJUSTMENTS="$$($(1)_LAYER_ADJUST)" ECO_SETUP="$$($(1)_ECO_SETUP)" ECO_TCL="$$($(1)_ECO_TCL)" \
-	    ECO_HOLD="$$($(1)_ECO_HOLD)" $$(HOLD_BATCH) ROUTE_END_ITERATION="$$($(1)_ROUTE_END_ITER)" \
+	    ECO_HOLD="$$($(1)_ECO_HOLD)" $$(HOLD_BATCH) $$($(1)_HOLD_BATCH_EXTRA) $$($(1)_ECO_ENV) ROUTE_END_ITERATION="$$($(1)_ROUTE_END_ITER)" \
 	    $$(if $$($(1)_ECO_PARASITICS),ECO_PARASITICS="$$($(1)_ECO_PARASITICS)") \
 	    $$(if $$($(1)_ECO_SETUP_PASSES),ECO_SETUP_PASSES="$$($(1)_ECO_SETUP_PASSES)") \
 	    $$(if $$($(1)_ECO_CLOCK_SLEW),ECO_CLOCK_SLEW_PS=$$($(1)_ECO_CLOCK_SLEW) ECO_CLOCK_SIZES="$$(ECO_CLOCK_SIZES)") \
@@ -406,13 +422,31 @@ TILE_CHAINS    := 24 core_clk 25 core_clk 26 core_clk 27 ring_clk 28 core_clk
 TILE_UNCONSTRAINED ?=
 ENGINE_VIEWS   := $(ENGINE)/dat_engine.lef $(foreach corner,$(CORNERS),$(ENGINE)/dat_engine_$(corner).lib)
 
-TILE_ENV       := DESIGN=dat_tile FLOW_THREADS=$(FLOW_THREADS) CORNER=SS \
+# The tile's stages read their own copy of the engine's views, with a slew
+# limit at each input pin (flow/engine_limits.py), so that their repair keeps
+# the nets into the engines within it. R23jG's nets reached up to 1,384 ps
+# at engine 3's kv_scale pins at SS, which the view's checks, taken at a
+# small input slew, do not see; 111 engine pins read over 320 ps. The limit
+# here stays below the specification's 320 ps, since the slower an input
+# edge, the later the engine's first cell, which flat timing counts and the
+# view does not.
+ENGINE_PIN_SLEW := 250
+TILE_ENGINE_LIBS = $(foreach corner,$(CORNERS),$(TILE)/engine_limits/dat_engine_$(corner).lib)
+TILE_ENV       = DESIGN=dat_tile FLOW_THREADS=$(FLOW_THREADS) CORNER=SS \
                   MACRO_LEFS="$(LEF_RAM) $(LEF_OUTBUF) $(ENGINE)/dat_engine.lef" \
-                  MACRO_LIBS="$(KIT_RAM) $(KIT_OUTBUF) $(ENGINE)/dat_engine_@CORNER@.lib" \
+                  MACRO_LIBS="$(KIT_RAM) $(KIT_OUTBUF) $(TILE)/engine_limits/dat_engine_@CORNER@.lib" \
                   TYPICAL_ONLY="fakeram_256x128 fakeram7_64x256" MACRO_HALO=2.0 \
                   LEGALIZE_DISPLACEMENT="2000 400"
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-tap tile-place tile-views
+.PHONY: tile-synth tile-floorplan tile-pdn tile-tap tile-place tile-views tile-engine-limits
+tile-engine-limits: $(addprefix tile-engine-limits-,$(CORNERS))
+tile-engine-limits-%: engine-views
+	@$(STAMP) --stamp $(TILE)/engine_limits/$*.sha256 --log $(TILE)/logs/engine_limits_$*.log \
+	  --inputs $(ENGINE)/dat_engine_$*.lib flow/engine_limits.py \
+	  --outputs $(TILE)/engine_limits/dat_engine_$*.lib \
+	  -- python3 flow/engine_limits.py --lib $(ENGINE)/dat_engine_$*.lib \
+	    --out $(TILE)/engine_limits/dat_engine_$*.lib --limit-ps $(ENGINE_PIN_SLEW)
+
 tile-synth: kit engine-blackbox
 	@test -n "$(TILE_RTL)" || { echo "flow: no tile RTL"; exit 1; }
 	@$(STAMP) --stamp $(TILE)/1_synth.sha256 --log $(TILE)/logs/1_synth.log \
@@ -424,9 +458,9 @@ tile-synth: kit engine-blackbox
 	    BLACKBOX_MODULES="" RTL_FILES="$(TILE_RTL)" \
 	    $(YOSYS) -c flow/synth.tcl
 
-tile-floorplan: tile-synth engine-views
+tile-floorplan: tile-synth engine-views tile-engine-limits
 	@$(STAMP) --stamp $(TILE)/2_floorplan.sha256 --log $(TILE)/logs/2_floorplan.log \
-	  --inputs $(TILE)/1_synth.v $(ENGINE_VIEWS) flow/floorplan_tile.py flow/floorplan_common.py \
+	  --inputs $(TILE)/1_synth.v $(ENGINE_VIEWS) $(TILE_ENGINE_LIBS) flow/floorplan_tile.py flow/floorplan_common.py \
 	    flow/setup.tcl \
 	  --outputs $(TILE)/2_floorplan.odb \
 	  -- env $(TILE_ENV) NETLIST=$(TILE)/1_synth.v CORE_MARGIN=0.54 CHANNEL=9.9 CHANNEL_LIMIT=10.0 \
@@ -532,15 +566,15 @@ $(eval $(call backend,tile,$(TILE),$(TILE_ENV),$(TILE_SDC),$(TILE_BACKEND),\
 .PHONY: tile-eco2
 tile-eco2: tile-eco
 	@$(STAMP) --stamp $(TILE)/8_eco2.sha256 --log $(TILE)/logs/8_eco2.log \
-	  --inputs $(TILE)/8_eco.odb $(TILE)/reports/8_eco_drc.rpt $(TILE_SDC) flow/eco.tcl flow/eco2_tile.tcl \
+	  --inputs $(TILE)/8_eco.odb $(TILE)/reports/8_eco_drc.rpt $(TILE_SDC) flow/eco.tcl flow/eco2_tile.tcl $(tile_ECO_INPUTS) \
 	    flow/extract.tcl flow/hold_batch.tcl flow/timing.tcl flow/setup.tcl \
 	  --outputs $(TILE)/8_eco2.odb \
 	  -- env $(TILE_ENV) $(TILE_BACKEND) CORNERS="SS TT FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(TILE)/8_eco.odb \
 	    SDC=$(TILE_SDC) FILL_CELLS="$(FILL_CELLS)" SETUP_MARGIN=$(SETUP_MARGIN) \
 	    HOLD_MARGIN=$(tile_ECO2_HOLD_MARGIN) LAYER_ADJUSTMENTS="$(tile_LAYER_ADJUST)" \
-	    ECO_PARASITICS=child ECO_TCL=flow/eco2_tile.tcl ECO_HOLD=batch $(HOLD_BATCH) \
+	    ECO_PARASITICS=child ECO_TCL=flow/eco2_tile.tcl ECO_HOLD=batch $(HOLD_BATCH) $(tile_HOLD_BATCH_EXTRA) \
 	    ECO2_CLOCK_SLEW_PS=$(tile_ECO2_CLOCK_SLEW) ECO2_SPLIT_UM=$(tile_ECO2_SPLIT) ECO2_REPEATER=$(tile_ECO2_REPEATER) \
-	    ECO_CLOCK_SIZES="$(ECO_CLOCK_SIZES)" ECO2_DATA_SLEW_PS=$(tile_ECO2_DATA_SLEW) \
+	    ECO_CLOCK_SIZES="$(ECO_CLOCK_SIZES)" ECO2_DATA_SLEW_PS=$(tile_ECO2_DATA_SLEW) ECO2_BLOCK_SLEW=1 \
 	    ECO2_DRC_IN=$(TILE)/reports/8_eco_drc.rpt GRT_ARGS="$(tile_GRT_ARGS)" \
 	    ROUTE_THREADS="$(tile_ROUTE_THREADS)" ROUTE_END_ITERATION="$(tile_ECO2_ROUTE_END_ITER)" \
 	    ECO_OPENROAD=$(OPENROAD) OUT_DB=$(TILE)/8_eco2.odb REPORT_DIR=$(TILE)/reports/eco2 \
@@ -549,15 +583,15 @@ tile-eco2: tile-eco
 .PHONY: tile-eco3
 tile-eco3: tile-eco2
 	@$(STAMP) --stamp $(TILE)/8_eco3.sha256 --log $(TILE)/logs/8_eco3.log \
-	  --inputs $(TILE)/8_eco2.odb $(TILE)/reports/eco2/8_eco_drc.rpt $(TILE_SDC) flow/eco.tcl flow/eco2_tile.tcl flow/eco3_tile.tcl \
+	  --inputs $(TILE)/8_eco2.odb $(TILE)/reports/eco2/8_eco_drc.rpt $(TILE_SDC) flow/eco.tcl flow/eco2_tile.tcl flow/eco3_tile.tcl $(tile_ECO_INPUTS) \
 	    flow/extract.tcl flow/hold_batch.tcl flow/timing.tcl flow/setup.tcl \
 	  --outputs $(TILE)/8_eco3.odb \
 	  -- env $(TILE_ENV) $(TILE_BACKEND) CORNERS="SS TT FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(TILE)/8_eco2.odb \
 	    SDC=$(TILE_SDC) FILL_CELLS="$(FILL_CELLS)" SETUP_MARGIN=$(SETUP_MARGIN) \
 	    HOLD_MARGIN=$(tile_ECO3_HOLD_MARGIN) LAYER_ADJUSTMENTS="$(tile_LAYER_ADJUST)" \
-	    ECO_PARASITICS=child ECO_TCL=flow/eco3_tile.tcl ECO_HOLD=batch $(HOLD_BATCH) \
+	    ECO_PARASITICS=child ECO_TCL=flow/eco3_tile.tcl ECO_HOLD=batch $(HOLD_BATCH) $(tile_HOLD_BATCH_EXTRA) \
 	    ECO2_CLOCK_SLEW_PS=$(tile_ECO2_CLOCK_SLEW) ECO2_SPLIT_UM=$(tile_ECO2_SPLIT) ECO2_REPEATER=$(tile_ECO2_REPEATER) \
-	    ECO_CLOCK_SIZES="$(ECO_CLOCK_SIZES)" ECO2_DATA_SLEW_PS=$(tile_ECO2_DATA_SLEW) \
+	    ECO_CLOCK_SIZES="$(ECO_CLOCK_SIZES)" ECO2_DATA_SLEW_PS=$(tile_ECO2_DATA_SLEW) ECO2_BLOCK_SLEW=1 \
 	    ECO2_DRC_IN=$(TILE)/reports/eco2/8_eco_drc.rpt GRT_ARGS="$(tile_GRT_ARGS)" \
 	    ROUTE_THREADS="$(tile_ROUTE_THREADS)" ROUTE_END_ITERATION="$(tile_ECO2_ROUTE_END_ITER)" \
 	    ECO_OPENROAD=$(OPENROAD) OUT_DB=$(TILE)/8_eco3.odb REPORT_DIR=$(TILE)/reports/eco3 \
@@ -576,13 +610,13 @@ tile-vt: tile-eco3
 .PHONY: tile-eco4
 tile-eco4: tile-vt
 	@$(STAMP) --stamp $(TILE)/8_eco4_route.sha256 --log $(TILE)/logs/8_eco4_route.log \
-	  --inputs $(TILE)/8_vt.odb $(TILE)/reports/eco3/8_eco_drc.rpt $(TILE_SDC) flow/eco.tcl flow/eco4_tile.tcl \
+	  --inputs $(TILE)/8_vt.odb $(TILE)/reports/eco3/8_eco_drc.rpt $(TILE_SDC) flow/eco.tcl flow/eco4_tile.tcl $(tile_ECO_INPUTS) \
 	    flow/extract.tcl flow/hold_batch.tcl flow/timing.tcl flow/setup.tcl \
 	  --outputs $(TILE)/8_eco4_guarded.odb $(TILE)/reports/eco4/guards.txt \
 	  -- env $(TILE_ENV) $(TILE_BACKEND) CORNERS="SS TT FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(TILE)/8_vt.odb \
 	    SDC=$(TILE_SDC) FILL_CELLS="$(FILL_CELLS)" SETUP_MARGIN=$(SETUP_MARGIN) \
 	    HOLD_MARGIN=$(tile_ECO4_HOLD_MARGIN) LAYER_ADJUSTMENTS="$(tile_LAYER_ADJUST)" \
-	    ECO_PARASITICS=child ECO_TCL=flow/eco4_tile.tcl ECO_HOLD=batch $(HOLD_BATCH) \
+	    ECO_PARASITICS=child ECO_TCL=flow/eco4_tile.tcl ECO_HOLD=batch $(HOLD_BATCH) $(tile_HOLD_BATCH_EXTRA) \
 	    ECO4_SPACING_UM=$(tile_ECO4_SPACING) ECO4_SCAN_MARGIN_PS=$(tile_ECO4_SCAN_MARGIN) \
 	    ECO4_REPEATER=$(tile_ECO4_REPEATER) ECO4_GUARD_UM=$(tile_ECO4_GUARD) \
 	    ECO4_JUNCTION_HALF_UM=$(tile_JUNCTION_HALF) ECO4_JUNCTION_EVERY=$(tile_ECO4_JUNCTION_EVERY) \
@@ -599,13 +633,13 @@ tile-eco4: tile-vt
 .PHONY: tile-eco5
 tile-eco5: tile-eco4
 	@$(STAMP) --stamp $(TILE)/8_eco5.sha256 --log $(TILE)/logs/8_eco5.log \
-	  --inputs $(TILE)/8_eco4.odb $(TILE)/reports/eco4/8_eco_drc.rpt $(TILE_SDC) flow/eco.tcl flow/eco5_tile.tcl \
+	  --inputs $(TILE)/8_eco4.odb $(TILE)/reports/eco4/8_eco_drc.rpt $(TILE_SDC) flow/eco.tcl flow/eco5_tile.tcl $(tile_ECO_INPUTS) \
 	    flow/extract.tcl flow/hold_batch.tcl flow/timing.tcl flow/setup.tcl \
 	  --outputs $(TILE)/8_eco5.odb \
 	  -- env $(TILE_ENV) $(TILE_BACKEND) CORNERS="SS TT FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(TILE)/8_eco4.odb \
 	    SDC=$(TILE_SDC) FILL_CELLS="$(FILL_CELLS)" SETUP_MARGIN=$(SETUP_MARGIN) \
 	    HOLD_MARGIN=$(tile_ECO4_HOLD_MARGIN) LAYER_ADJUSTMENTS="$(tile_LAYER_ADJUST)" \
-	    ECO_PARASITICS=child ECO_TCL=flow/eco5_tile.tcl ECO_HOLD=batch $(HOLD_BATCH) \
+	    ECO_PARASITICS=child ECO_TCL=flow/eco5_tile.tcl ECO_HOLD=batch $(HOLD_BATCH) $(tile_HOLD_BATCH_EXTRA) \
 	    ECO5_NUDGE_UM=$(tile_ECO5_NUDGE) ECO5_DRC_IN=$(TILE)/reports/eco4/8_eco_drc.rpt \
 	    GRT_ARGS="$(tile_GRT_ARGS)" ROUTE_THREADS="$(tile_ROUTE_THREADS)" ROUTE_END_ITERATION="$(tile_ECO2_ROUTE_END_ITER)" \
 	    ECO_OPENROAD=$(OPENROAD) OUT_DB=$(TILE)/8_eco5.odb REPORT_DIR=$(TILE)/reports/eco5 \

@@ -293,6 +293,30 @@ foreach name $region_names {
   dict set region_registers $name $registers
   dict set region_means $name [mean [register_arrivals $registers]]
 }
+# The engines below a row's buffer, directly or behind a buffer of their own
+proc row_engines {driver} {
+  set engines {}
+  foreach iterm [[output_net $driver] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $::env(TRUNK_ENGINE)} {
+      lappend engines $inst
+    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      foreach below [[output_net $inst] getITerms] {
+        if {![$below isOutputSignal] && [[[$below getInst] getMaster] getName] eq $::env(TRUNK_ENGINE)} {
+          lappend engines [$below getInst]
+        }
+      }
+    }
+  }
+  if {[llength $engines] != 2} {
+    error "clock_balance: [llength $engines] engines below [$driver getName], expected 2"
+  }
+  return $engines
+}
+
 # An engine row that already sits late on the trunk raises the target, so
 # that its registers meet the tile's.
 set target 0.0
@@ -301,12 +325,7 @@ dict for {name value} $region_means {
 }
 foreach row {lower upper} {
   set driver [$block findInst clk_engines_$row]
-  set pins {}
-  foreach iterm [[output_net $driver] getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend pins [$iterm getInst]
-    }
-  }
+  set pins [row_engines $driver]
   dict set engine_rows $row $pins
   set engine_mean [expr {[mean [lmap engine $pins {arrival $engine clk}]] + $engine_insertion}]
   puts [format "clock_balance: engines %-5s registers at %6.1f ps before balancing" $row $engine_mean]

@@ -16,6 +16,18 @@ if {$trunk_master eq "NULL" || $region_master eq "NULL"} {
 }
 set scale [$block getDbUnitsPerMicron]
 
+# Each engine's clock pin gets a buffer of its own beside it, where
+# TRUNK_ENGINE_BUFFER is set: one row buffer at the trunk drove both pins of
+# its row over about 70 um each, and R23jG's pins read 131 to 142 ps of
+# slew at SS behind it.
+set engine_master NULL
+if {[info exists ::env(TRUNK_ENGINE_BUFFER)] && $::env(TRUNK_ENGINE_BUFFER) ne ""} {
+  set engine_master [[ord::get_db] findMaster $::env(TRUNK_ENGINE_BUFFER)]
+  if {$engine_master eq "NULL"} {
+    error "clock_trunk: no buffer $::env(TRUNK_ENGINE_BUFFER)"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Clock port, engines and channel
 # ----------------------------------------------------------------------------
@@ -209,9 +221,16 @@ foreach {row tap y} [list lower $middle_tap [expr {$lower_top + int(2 * $scale)}
   set engine_net [trunk_buffer clk_engines_$row $region_master $trunk_x $y $tap]
   foreach iterm [dict get $engine_pins $row] {
     $iterm disconnect
-    $iterm connect $engine_net
+    if {$engine_master eq "NULL"} {
+      $iterm connect $engine_net
+      continue
+    }
+    set pin_x [[$iterm getBBox] xCenter]
+    set pin_net [trunk_buffer clk_engine_[[$iterm getInst] getName] $engine_master $pin_x $y $engine_net]
+    $iterm connect $pin_net
   }
-  puts "clock_trunk: [llength [dict get $engine_pins $row]] engine clock pins on [$engine_net getName]"
+  puts "clock_trunk: [llength [dict get $engine_pins $row]] engine clock pins on [$engine_net getName]\
+[expr {$engine_master eq "NULL" ? "" : ", each behind a buffer of its own at the pin"}]"
 }
 # The builder fills the regions and each gate's own net. It times a gate as
 # a plain sink, which clock_balance.tcl then sets right. Its -clk_nets finds

@@ -64,7 +64,11 @@ proc eco2_slew_at {pin scene_name} {
 }
 # Worst slew (ps, all loaded corners) over the pins that sign-off judges
 # among a net's loads and, where given, its driver's output pin; with
-# CLOCK_SINKS only the clock sinks among the loads count.
+# CLOCK_SINKS only the clock sinks among the loads count. With
+# ECO2_BLOCK_SLEW set, a hardened block's input pins count as loads too,
+# since the block's timing view holds its input checks at a small slew.
+set ::eco2_block_slew [expr {[info exists ::env(ECO2_BLOCK_SLEW)] && $::env(ECO2_BLOCK_SLEW) ne ""
+                             && $::env(ECO2_BLOCK_SLEW)}]
 # With SCENE, the reading is at that corner alone.
 proc eco2_worst_slew {net {output ""} {clock_sinks 0} {scene ""}} {
   set worst 0.0
@@ -73,7 +77,7 @@ proc eco2_worst_slew {net {output ""} {clock_sinks 0} {scene ""}} {
     if {![$iterm isInputSignal]} {
       continue
     }
-    if {$clock_sinks ? ![eco2_clock_sink $iterm] : [[[$iterm getInst] getMaster] isBlock]} {
+    if {$clock_sinks ? ![eco2_clock_sink $iterm] : ([[[$iterm getInst] getMaster] isBlock] && !$::eco2_block_slew)} {
       continue
     }
     lappend pins [eco2_pin $iterm]
@@ -416,3 +420,6 @@ if {[info exists ::env(ECO2_DRC_IN)] && $::env(ECO2_DRC_IN) ne ""} {
 foreach line [corner_slacks] {
   puts "eco2_tile: after the edits $line"
 }
+
+# Hold batch: engine arcs early
+source flow/engine_hold_derate.tcl

@@ -464,3 +464,6 @@ if {[info exists ::env(ECO4_DRC_IN)] && $::env(ECO4_DRC_IN) ne ""} {
 foreach line [corner_slacks] {
   puts "eco4_tile: after the edits $line"
 }
+
+# Hold batch: engine arcs early
+source flow/engine_hold_derate.tcl

@@ -80,3 +80,6 @@ if {$eco5_count == 0} {
 }
 lappend ::eco_nets {*}$eco5_nets
 puts "eco5_tile: $eco5_count violations in $::env(ECO5_DRC_IN); $eco5_moved cells moved; [llength $eco5_nets] signal nets routed again: [join $eco5_nets {, }]"
+
+# Hold batch: engine arcs early
+source flow/engine_hold_derate.tcl

@@ -232,6 +232,13 @@ if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
 }
 
 # ----------------------------------------------------------------------------
+# Trunk delay chains on the extracted wires
+# ----------------------------------------------------------------------------
+if {[info exists ::env(ECO_REBALANCE_ENGINE_SUMMARY)] && $::env(ECO_REBALANCE_ENGINE_SUMMARY) ne ""} {
+  source flow/clock_rebalance.tcl
+}
+
+# ----------------------------------------------------------------------------
 # Port registers' clock arrival
 # ----------------------------------------------------------------------------
 # Sign-off holds the registers on port paths within 41.7 ps (5% of the
@@ -688,3 +695,6 @@ if {[info exists ::env(ECO_SIZE_SETUP)] && [string is true -strict $::env(ECO_SI
     puts "eco_tile: after setup repair by sizing $line"
   }
 }
+
+# Hold batch: engine arcs early
+source flow/engine_hold_derate.tcl
