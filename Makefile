@@ -148,6 +148,21 @@ flat-timing-faults:
 	python3 tests/faults/flat_timing_missing_spef.py
 	$(OPENROAD) -python -exit tests/faults/clock_tree_long_net.py
 
+# ============================================================================
+# Slew at the engines' input pins
+# ============================================================================
+# Reads the tile's parasitics from signoff's own run, as the clock trees do
+SLEW_CORNERS := SS FF
+SLEW_OUT     ?= build/checks/engine_pin_slew
+SLEW_LIBS     = $(KIT_RAM) $(KIT_OUTBUF) $(ENGINE)/dat_engine_$*.lib
+
+.PHONY: engine-pin-slew
+engine-pin-slew: $(addprefix engine-pin-slew-,$(SLEW_CORNERS))
+engine-pin-slew-%:
+	env SLEW_CORNER=$* SLEW_DB=$(TREE_TILE_DB) SLEW_SDC=$(TILE_SDC) SLEW_MACRO_LIBS="$(SLEW_LIBS)" \
+	  SLEW_SPEF=$(SIGNOFF_OUT)/dat_tile/parasitics/$*.spef SLEW_SUMMARY=$(SLEW_OUT)/dat_tile_$*.txt \
+	  $(OPENROAD) -no_init -exit -threads 4 scripts/engine_pin_slew.tcl
+
 # The final stage's extraction must stop on a routed net that lost its wires
 .PHONY: extract-faults
 extract-faults: engine-final
@@ -224,7 +239,7 @@ power-ratio-faults:
 # ============================================================================
 # Every level is built to GDS first. A failing step does not stop the others,
 # and the target fails at the end if any of them failed.
-OWN_CHECKS := xprop scan-shift clock-tree flat-timing power-ratio mutant-proofs view-check
+OWN_CHECKS := xprop scan-shift clock-tree flat-timing engine-pin-slew power-ratio mutant-proofs view-check
 
 .PHONY: signoff
 signoff: engine-views tile-views
