@@ -156,12 +156,17 @@ SLEW_CORNERS := SS FF
 SLEW_OUT     ?= build/checks/engine_pin_slew
 SLEW_LIBS     = $(KIT_RAM) $(KIT_OUTBUF) $(ENGINE)/dat_engine_$*.lib
 
-.PHONY: engine-pin-slew
+.PHONY: engine-pin-slew engine-pin-slew-faults
 engine-pin-slew: $(addprefix engine-pin-slew-,$(SLEW_CORNERS))
 engine-pin-slew-%:
 	env SLEW_CORNER=$* SLEW_DB=$(TREE_TILE_DB) SLEW_SDC=$(TILE_SDC) SLEW_MACRO_LIBS="$(SLEW_LIBS)" \
 	  SLEW_SPEF=$(SIGNOFF_OUT)/dat_tile/parasitics/$*.spef SLEW_SUMMARY=$(SLEW_OUT)/dat_tile_$*.txt \
 	  $(OPENROAD) -no_init -exit -threads 4 scripts/engine_pin_slew.tcl
+
+engine-pin-slew-faults:
+	python3 tests/faults/engine_pin_slew_bare_net.py --db $(TREE_TILE_DB) --sdc $(TILE_SDC) \
+	  --spef $(SIGNOFF_OUT)/dat_tile/parasitics/SS.spef --macro-libs "$(KIT_RAM) $(KIT_OUTBUF) $(ENGINE)/dat_engine_SS.lib" \
+	  --out $(SLEW_OUT)/faults
 
 # The final stage's extraction must stop on a routed net that lost its wires
 .PHONY: extract-faults
