@@ -196,15 +196,19 @@ on both, then the project's own checks:
 | `scan-shift` | shifts data through every chain of the final netlists (Verilator), and proves that the scan inputs reach only SI pins and scan outputs and that every scan flop's SE comes from `scan_en`, which the func and bist modes' cut of the scan inputs' setup rests on |
 | `clock-tree` | latency and skew at both levels against the specification's tree targets |
 | `flat-timing` | the assembled tile from both levels' final netlists and parasitics, every mode, SS and FF |
+| `engine-pin-slew` | slew at every input pin of the four engines except `clk`, which the clock trees cover, against the specification's data slew limit of 320 ps, at SS and FF in func mode on the tile's extracted parasitics |
 | `power-ratio` | virus over workload standard-cell power, SLVT share, macro power |
 | `mutant-proofs` | SymbiYosys proofs that two of the tile's surviving mutants change no output, each with a twin that must fail |
 | `view-check` | every data input's setup and hold through each level's timing view against the routed block, with the same SDC and derates, at SS, TT and FF |
 
 Each has a fault run (`xprop-faults`, `scan-shift-faults`, `flat-timing-faults`,
-`power-ratio-faults`, `check-faults`, `view-check-faults`) that must see it fail, and
+`engine-pin-slew-faults`, `power-ratio-faults`, `check-faults`, `view-check-faults`)
+that must see it fail, and
 `gds-faults` streams the tile without the engine's LEF, which must stop the
 stream. `extract-faults` strips the wires of one routed net of the engine,
-which must stop the flow's extraction (`flow/extract.tcl`). `ir_map.py` draws the IR maps from a sign-off run's voltages, and
+which must stop the flow's extraction (`flow/extract.tcl`). The slew check's
+fault run reads the tile once without its SPEF and once with the parasitics of
+one engine input net removed, and both runs must fail. `ir_map.py` draws the IR maps from a sign-off run's voltages, and
 `flow/picture.py --congestion` draws a global-route congestion report over
 the placed layout.
 
