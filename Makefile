@@ -157,7 +157,10 @@ SLEW_OUT     ?= build/checks/engine_pin_slew
 SLEW_LIBS     = $(KIT_RAM) $(KIT_OUTBUF) $(ENGINE)/dat_engine_$*.lib
 
 .PHONY: engine-pin-slew engine-pin-slew-faults
-engine-pin-slew: $(addprefix engine-pin-slew-,$(SLEW_CORNERS))
+# Every corner runs, and the target fails after them if any failed
+engine-pin-slew:
+	@status=0; for corner in $(SLEW_CORNERS); do \
+	  $(MAKE) --no-print-directory engine-pin-slew-$$corner || status=1; done; exit $$status
 engine-pin-slew-%:
 	env SLEW_CORNER=$* SLEW_DB=$(TREE_TILE_DB) SLEW_SDC=$(TILE_SDC) SLEW_MACRO_LIBS="$(SLEW_LIBS)" \
 	  SLEW_SPEF=$(SIGNOFF_OUT)/dat_tile/parasitics/$*.spef SLEW_SUMMARY=$(SLEW_OUT)/dat_tile_$*.txt \

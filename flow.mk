@@ -426,8 +426,8 @@ ENGINE_VIEWS   := $(ENGINE)/dat_engine.lef $(foreach corner,$(CORNERS),$(ENGINE)
 # limit at each input pin (flow/engine_limits.py), so that their repair keeps
 # the nets into the engines within it. R23jG's nets reached up to 1,384 ps
 # at engine 3's kv_scale pins at SS, which the view's checks, taken at a
-# small input slew, do not see; 111 engine pins read over 320 ps. The limit
-# here stays below the specification's 320 ps, since the slower an input
+# small input slew, do not see; 111 engine pins read over the cells' Liberty
+# limit of 320 ps. The limit here stays below that, since the slower an input
 # edge, the later the engine's first cell, which flat timing counts and the
 # view does not.
 ENGINE_PIN_SLEW := 250

@@ -9,9 +9,10 @@ set failures {}
 # ----------------------------------------------------------------------------
 # Limits
 # ----------------------------------------------------------------------------
-# The specification's data slew limit in ps. Sign-off holds every
-# standard-cell pin to it, but the engine's timing view carries no
-# max_transition, so nothing else judges the engines' own pins.
+# The data slew limit in ps, the kit's Liberty max_transition for its
+# cells' pins. Sign-off holds every standard-cell pin to it, but the
+# engine's timing view carries no max_transition, so sign-off does not
+# judge the engines' own pins.
 set slew_limit 320.0
 set engine_count 4
 

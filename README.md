@@ -196,7 +196,7 @@ on both, then the project's own checks:
 | `scan-shift` | shifts data through every chain of the final netlists (Verilator), and proves that the scan inputs reach only SI pins and scan outputs and that every scan flop's SE comes from `scan_en`, which the func and bist modes' cut of the scan inputs' setup rests on |
 | `clock-tree` | latency and skew at both levels against the specification's tree targets |
 | `flat-timing` | the assembled tile from both levels' final netlists and parasitics, every mode, SS and FF |
-| `engine-pin-slew` | slew at every input pin of the four engines except `clk`, which the clock trees cover, against the specification's data slew limit of 320 ps, at SS and FF in func mode on the tile's extracted parasitics |
+| `engine-pin-slew` | slew at every input pin of the four engines except `clk`, which the clock trees cover, against the 320 ps data slew limit of the kit's cells (their Liberty max_transition), at SS and FF in func mode on the tile's extracted parasitics |
 | `power-ratio` | virus over workload standard-cell power, SLVT share, macro power |
 | `mutant-proofs` | SymbiYosys proofs that two of the tile's surviving mutants change no output, each with a twin that must fail |
 | `view-check` | every data input's setup and hold through each level's timing view against the routed block, with the same SDC and derates, at SS, TT and FF |
