@@ -262,13 +262,16 @@ engine_HOLD_BATCH_EXTRA ?=
 tile_HOLD_BATCH_EXTRA   ?= ECO_ENGINE_HOLD_DERATE=0.89
 engine_ECO_INPUTS   ?=
 tile_ECO_INPUTS     ?= flow/engine_hold_derate.tcl
-# The first round sets the trunk's delay chains again on the extracted wires
-# (flow/clock_rebalance.tcl), from the engine's insertion at SS
+# The first round sets the gated register groups (flow/clock_gates_eco.tcl)
+# and the trunk's delay chains (flow/clock_rebalance.tcl) again on the
+# extracted wires, the chains from the engine's insertion at SS
 engine_ECO_ENV      ?=
-tile_ECO_ENV        ?= ECO_REBALANCE_ENGINE_SUMMARY=$(ENGINE)/clock_tree_SS.txt \
-                       ECO_REBALANCE_BUFFER=BUFx4_ASAP7_75t_L ECO_REBALANCE_TOLERANCE_PS=10
+tile_ECO_ENV        ?= ECO_REBALANCE_ENGINE_SUMMARY=$(ENGINE)/clock_tree_SS.txt ECO_REBALANCE_TOLERANCE_PS=10 \
+                       $(TILE_GATE_ECO)
+TILE_GATE_ECO       := ECO_GATE_TOLERANCE_PS=15 ECO_GATE_SETUP_MARGIN_PS=10 ECO_GATE_PS_PER_UM=0.3 \
+                       ECO_GATE_STEP_PS=26 ECO_GATE_MAX_UM=150 ECO_REBALANCE_BUFFER=BUFx4_ASAP7_75t_L
 engine_ECO_REBALANCE_INPUTS ?=
-tile_ECO_REBALANCE_INPUTS   ?= flow/clock_rebalance.tcl $(ENGINE)/clock_tree_SS.txt
+tile_ECO_REBALANCE_INPUTS   ?= flow/clock_rebalance.tcl flow/clock_gates_eco.tcl $(ENGINE)/clock_tree_SS.txt
 # The tile's tree builder settings (flow/cts.tcl). The builder's -balance_levels
 # is obsolete in this OpenROAD (CTS-0132) and left R13's tree as R11's.
 tile_CTS_ARGS       ?= -distance_between_buffers 150 -sink_clustering_size 30 -sink_clustering_max_diameter 60
@@ -584,10 +587,11 @@ tile-eco2: tile-eco
 tile-eco3: tile-eco2
 	@$(STAMP) --stamp $(TILE)/8_eco3.sha256 --log $(TILE)/logs/8_eco3.log \
 	  --inputs $(TILE)/8_eco2.odb $(TILE)/reports/eco2/8_eco_drc.rpt $(TILE_SDC) flow/eco.tcl flow/eco2_tile.tcl flow/eco3_tile.tcl $(tile_ECO_INPUTS) \
+	    flow/clock_gates_eco.tcl \
 	    flow/extract.tcl flow/hold_batch.tcl flow/timing.tcl flow/setup.tcl \
 	  --outputs $(TILE)/8_eco3.odb \
 	  -- env $(TILE_ENV) $(TILE_BACKEND) CORNERS="SS TT FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(TILE)/8_eco2.odb \
-	    SDC=$(TILE_SDC) FILL_CELLS="$(FILL_CELLS)" SETUP_MARGIN=$(SETUP_MARGIN) \
+	    SDC=$(TILE_SDC) FILL_CELLS="$(FILL_CELLS)" SETUP_MARGIN=$(SETUP_MARGIN) $(TILE_GATE_ECO) \
 	    HOLD_MARGIN=$(tile_ECO3_HOLD_MARGIN) LAYER_ADJUSTMENTS="$(tile_LAYER_ADJUST)" \
 	    ECO_PARASITICS=child ECO_TCL=flow/eco3_tile.tcl ECO_HOLD=batch $(HOLD_BATCH) $(tile_HOLD_BATCH_EXTRA) \
 	    ECO2_CLOCK_SLEW_PS=$(tile_ECO2_CLOCK_SLEW) ECO2_SPLIT_UM=$(tile_ECO2_SPLIT) ECO2_REPEATER=$(tile_ECO2_REPEATER) \

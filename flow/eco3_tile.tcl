@@ -19,3 +19,8 @@ proc eco_next_drive {master} {
   return [eco_next_drive_any $master]
 }
 source flow/eco2_tile.tcl
+
+# Gated register groups again, on the second round's extraction
+if {[info exists ::env(ECO_GATE_TOLERANCE_PS)] && $::env(ECO_GATE_TOLERANCE_PS) ne ""} {
+  source flow/clock_gates_eco.tcl
+}

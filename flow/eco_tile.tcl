@@ -234,6 +234,9 @@ if {[info exists ::env(ECO_CLOCK_SLEW_PS)] && $::env(ECO_CLOCK_SLEW_PS) ne ""} {
 # ----------------------------------------------------------------------------
 # Trunk delay chains on the extracted wires
 # ----------------------------------------------------------------------------
+if {[info exists ::env(ECO_GATE_TOLERANCE_PS)] && $::env(ECO_GATE_TOLERANCE_PS) ne ""} {
+  source flow/clock_gates_eco.tcl
+}
 if {[info exists ::env(ECO_REBALANCE_ENGINE_SUMMARY)] && $::env(ECO_REBALANCE_ENGINE_SUMMARY) ne ""} {
   source flow/clock_rebalance.tcl
 }
