@@ -539,8 +539,10 @@ tile_ECO3_HOLD_MARGIN ?= 10
 # database (flow/vt_tile.tcl): data cells of register paths under
 # VT_SETUP_MARGIN (ps) take their SL twins, whose outline and pins are the
 # same, so nothing is routed again (so-t12 on R22: -6.3 ps at SS on one
-# register path across the die).
-tile_VT_SETUP_MARGIN  ?= 10
+# register path across the die). The margin leaves room for the two routed
+# rounds after it: R24's second round left register paths in func mode
+# down to -36.6 ps at SS (q_data into engine 2).
+tile_VT_SETUP_MARGIN  ?= 25
 # The fourth round (flow/eco4_tile.tcl) on the threshold-voltage step's
 # database: the buffer chains of the scan outputs whose slack is under
 # ECO4_SCAN_MARGIN (ps) laid again with ECO4_REPEATER every ECO4_SPACING
