@@ -561,8 +561,12 @@ tile_ECO4_JUNCTION_EVERY ?= 2
 # cell whose pin meets a supply in the fourth round's router violations moves
 # ECO5_NUDGE (um) along its row; hold batched at ECO4_HOLD_MARGIN.
 tile_ECO5_NUDGE       ?= 1.0
-# The last ECO step, whose database the final stage reads
-tile_ECO_LAST         ?= eco5
+# The last ECO step, whose database the final stage reads. The fifth round
+# serves router violations at a cell's supply pin (R23jG: one); on R24 it
+# stopped at a violation with no pin of its net within ECO5_NUDGE, and
+# none of the fourth round's violations lies at a supply pin, so the chain
+# ends at the fourth round.
+tile_ECO_LAST         ?= eco4
 TILE_BACKEND   = TOP_LAYER=M7 HEADROOM_LAYER=M8 MACRO_CLOCK_PINS="clk" MACRO_CLOCK_KEEP="dat_engine" HOLD_KEEP_SETUP=1 MAX_FANOUT=24 \
   CTS_ARGS="$(tile_CTS_ARGS)" ALLOW_CONGESTION=30
 $(eval $(call backend,tile,$(TILE),$(TILE_ENV),$(TILE_SDC),$(TILE_BACKEND),\

@@ -17,12 +17,15 @@
 #     repeaters on the long stretches took scan_out[6] from -33.2 to -25.7 ps
 #     in the flow's reading: 13 buffers of about 22 ps each. Here, for each
 #     scan output whose slack is under ECO4_SCAN_MARGIN_PS, the chain between
-#     the engine's pin and the port's own buffer is taken out and laid again
-#     along the shortest L-shaped path, its vertical leg first: from the
-#     upper engines that leg runs over the engine below, where only M7 is
-#     free, so that the chain no longer detours down the middle channel. A
-#     repeater stands at the engine's pin and one every ECO4_SPACING_UM
-#     where a cell may stand; the leg over the engine has none.
+#     the cell that starts it (an engine's pin, or a tile register or a
+#     buffer with other loads) and the port's own buffer is taken out and
+#     laid again along the shortest L-shaped path, its vertical leg first:
+#     from the upper engines and the north band that leg runs over the
+#     engine below, where only M7 is free, so that the chain no longer
+#     detours down the middle channel. A repeater stands at the start's pin
+#     and one every ECO4_SPACING_UM where a cell may stand; the leg over the
+#     engine has none. R24's tile chains 24 and 25, whose last flops lie in
+#     the north band, read -65.8 and -201.2 ps at SS before this round.
 #   - Static drop at the junction of the channels: 4.22% VDD and 4.61% VSS
 #     (limit 2%) at clk_engines_lower, (144.2, 228.7) um, in the whole run
 #     so-t16 on R23jF. The power grid stage cuts the horizontal channel's
@@ -185,12 +188,12 @@ foreach bterm [$block getBTerms] {
     set input [$inst findITerm A]
   }
   set source_pin [eco4_driver [$input getNet]]
-  set source [$source_pin getInst]
-  if {![[$source getMaster] isBlock]} {
-    puts "eco4_tile: $name starts at [$source getName], not an engine: left as it is"
+  if {$source_pin eq "NULL"} {
+    puts "eco4_tile: $name has no driver at the start of its chain: left as it is"
     continue
   }
-  # The shortest path: an L from the engine's pin to the port's buffer
+  set source [$source_pin getInst]
+  # The shortest path: an L from the start's pin to the port's buffer
   # whose corner is free, the vertical leg first, which runs over the engine
   # below on M7 where the chain came down the middle channel
   set a [eco4_point $source_pin]
