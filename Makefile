@@ -130,7 +130,10 @@ flat-timing:
 	  --tile-spef '$(SIGNOFF_OUT)/dat_tile/parasitics/{corner}.spef' \
 	  --engine-spef '$(SIGNOFF_OUT)/dat_engine/parasitics/{corner}.spef'
 
-clock-tree: $(addprefix clock-tree-tile-,$(TREE_CORNERS))
+# Every corner runs, and the target fails after them if any failed
+clock-tree:
+	@status=0; for corner in $(TREE_CORNERS); do \
+	  $(MAKE) --no-print-directory clock-tree-tile-$$corner || status=1; done; exit $$status
 clock-tree-engine-%:
 	@mkdir -p build/checks/clock_tree
 	env TREE_LEVEL=dat_engine TREE_CORNER=$* TREE_DB=$(TREE_ENGINE_DB) TREE_SDC=$(ENGINE_SDC) \

@@ -222,15 +222,14 @@ The passes to GDS found the weaknesses listed below.
        low until the release is synchronized (spec 5). Bench, coverage and
        mutants pass as before.
    * - I-2
-     - The virus draws 1.171 times the workload's standard-cell power in the
-       routed engine (1.184 after its clock tree, 1.256 placed), under the
-       1.3 the block owner asks for; 1.170 in the signed-off engine R10 and
-       1.192 in R11's tile's own cells; 1.170 and 1.212 on R16; 1.170 and
-       1.194 on R17; 1.170 and 1.179 on R18; 1.170 and 1.180 on R20.
-       The clock takes about half of the cell power, and it is the same in
-       both runs.
-     - Open. More gating of registers that idle in the workload, or a clock
-       tree with less power, would raise the ratio.
+     - The virus draws 1.170 times the workload's standard-cell power in
+       the engine and 1.182 times in the tile's own cells (R24), under the
+       1.3 the block owner asks for. In the tile the registers and the clock
+       network draw 4.34 mW in the workload and 4.59 mW in the virus, the
+       other cells 2.01 and 2.91 mW.
+     - Open. The ratio reaches 1.3 only where the clock-driven part falls
+       to about 1.2 mW, which needs the registers that idle in the workload
+       gated in the RTL; a layout change moves it by less than 0.01.
    * - I-3
      - The two lowest read-data pins of the upper K banks lie where the
        upper macro abuts the lower one, so their wires cannot keep M4
@@ -240,37 +239,20 @@ The passes to GDS found the weaknesses listed below.
        leaves a 0.144 um gap, and the rows under each accumulator and its
        halo are removed. so-e2 finds no router or DRC violation.
    * - I-4
-     - The tile's clock tree puts its flops between about 340 and 560 ps at
-       FF, and hold repair stops at its buffer cap with hold missed.
-     - Open. The clock pin now stands in the middle of the south edge and
-       the engines stay on the tree (R09), which brought the engines'
-       pins within 41 ps of each other. The tree builder still spreads the
-       clock gates' subtrees over about 190 ps (R11); on R12's routes the
-       flops arrive between 488.9 and 733.9 ps at SS and the engines' pins
-       73 to 142 ps before their mean, and hold misses by 17.2 ps after
-       repair. The tree builder's ``-balance_levels`` is obsolete in this
-       OpenROAD (CTS-0132) and changed nothing on R13. The tile now has a
-       clock trunk of its own (``flow/clock_trunk.tcl``,
-       ``flow/clock_balance.tcl``, R15): on R14's placement it brings the
-       skew at SS from 275 to 90 ps and the engines within 7.4 ps of the
-       registers, and meets every FF limit, but the latest register stands
-       at 641 ps at SS against 500. Routed (R16), sign-off's parasitics
-       put the engines 6 to 26 ps after the registers and the FF tree
-       within its limits, while at SS the registers stand at 464 to
-       577 ps (skew 112 ps): the engine's clock pin on its north edge puts
-       the upper engines at the top of the trunk, and every band waits
-       for them. R17, whose delay buffers stand apart along their chains,
-       reads 484 to 610 ps at SS (skew 126 ps) with the engines within
-       9 ps, and passes at FF. R18, placed again, reads 463 to 613 ps at SS
-       (skew 150 ps; the output path's gated groups trail the plain
-       registers) with the engines within 8 ps, and passes at FF. Its
-       port registers spread 69 ps about the mean at SS; R18d's ECO put
-       two buffers ahead of each of the landing buffer's and the query's
-       port clock gates, and sign-off then read 20 to 36 ps at every
-       corner, a pass. R20, built with them and with ``out_ready`` on the
-       engine's south edge, reads 523 to 640 ps at SS (skew 117 ps) with
-       the engines within 13 ps, passes at FF, and misses port skew by
-       10.5 ps on 8 registers at SS (so-t9).
+     - The tile's clock tree misses the specification's 500 ps latency and
+       80 ps skew at SS: on R24 the registers stand at 560.4 to 705.5 ps
+       (skew 145.0 ps) and the engines' registers 43.1 to 52.8 ps before
+       their mean; at FF the skew is 108.4 ps.
+     - Open. The clock enters at the middle of the south edge and the
+       engines' clock pins lie on their north edges, so the upper engines'
+       pins are reached through six trunk stages (about 240 ps at SS) and
+       their registers trail the pins by the engine's insertion (223 ps);
+       the tile's own registers, balanced to them, cannot stand under
+       about 465 ps on average, and stand at 614.5 ps on R24, with the
+       engines' pins at 338 to 348 ps. Within that, the output path's gated groups
+       spread over about 140 ps: the tree stage places each gate on the
+       placement estimate, and the first ECO round's moves to earlier nets
+       made them later on R24's routes (record R24, Section 4).
    * - I-5
      - With the direct ``rst_n`` term of I-1, ``kv_ready`` and ``q_ready``
        also fed the port logic that counts transfers, so ``rst_n`` reached

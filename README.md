@@ -13,56 +13,53 @@ ports and registers in `doc/interface.rst`, and the review findings in
 `doc/design_review.rst`.
 
 ![placed engine of R20: K and V banks dark at the west edge with a gap between the rows, accumulators dark at the south, units coloured](runs/dat_engine.png)
-![placed tile of R23 (trial jD, the flow's default): engines light grey, KV logic blue in the north band and along the lower engines' north edges, output path orange in the south band and up the middle channel, kept thin where the channels meet](runs/dat_tile.png)
+![placed tile of R24: engines light grey, KV logic blue in the north band and along the lower engines' north edges, output path orange in the south band and up the middle channel, kept thin where the channels meet](runs/dat_tile.png)
 
 ## Status
 
-The figures here come from R23 (record `runs/r23_rebuild_views.rst`),
-built from synthesis on a new machine whose build folder started empty.
-The engine's rows are R23's engine (so-e10, flow of commit `e7ed6be`). The
-tile's rows are R23jG: trial jD's layout (the flow's defaults of commit
-`0033ec8`) after five ECO rounds and the threshold-voltage step of commit
-`691c91d`, with its final and GDS stages.
+The figures here come from R24 (record `runs/r24_engine_boundary.rst`):
+the tile that `make tile-final FLOW_THREADS=8` builds at commit `cafb113`,
+rebuilt from placement in a build folder whose engine, engine views and
+tile synthesis were current, and R23's engine (record
+`runs/r23_rebuild_views.rst`), whose build, views and SDC are unchanged.
 
-The design is **not signed off**. Both levels passed the sign-off command:
-the engine's whole run `so-e10` (`signoff run signoff/dat_engine.toml -j 4
---record`, excerpt in `runs/so_e10_engine.txt`) ended `SIGNOFF PASS` with 27
-checks, and the tile's whole run `so-t19` (`signoff run
-signoff/dat_tile.toml -j 7 --record`, excerpt in `runs/so_t19_tile.txt`)
-ended `SIGNOFF PASS` with 29 checks on R23jG. Three of the project's own
-checks fail, and they stay open in `signoff/pending`; and R23jG was not
-built by `make signoff` (see below):
+The design is **not signed off**. The engine passed the sign-off command
+(`so-e10`: `signoff run signoff/dat_engine.toml -j 4 --record`, 27 checks,
+excerpt in `runs/so_e10_engine.txt`). The tile R24 fails it: the whole run
+`so-t20` (`signoff run signoff/dat_tile.toml -j 8 --record`, excerpt in
+`runs/so_t20_tile.txt`) ended `SIGNOFF FAIL` with 23 checks passed and
+routing, DRC, LVS, slack, clocks and electrical failed. Every miss stands
+in `signoff/pending`:
 
-- Flat timing of the assembled tile misses setup at SS in func and bist by
-  151.47 ps on the engine's `kv_scale` inputs and by 23.00 ps on a query
-  input, and hold at SS by 8.97 ps; hold at FF at the engine boundary is met
-  in flat timing (+2.29 ps) and in sign-off. The `kv_scale` nets reach
-  engine 3's pins with up to 1,384 ps of slew. Sign-off judges slew at
-  standard cells only, and the engine's timing view holds one scalar setup
-  for each input, taken at an ideal input slew (-59.0 ps on
-  `kv_scale[11]`), so the tile's run through the view reads +33.5 ps where
-  flat timing carries the slew into the engine's first buffer. A trial that
-  only sized those nets' drivers read -26.41 ps (record R23, Section 11);
-  the long nets need repeaters too.
-- The tile's clock tree at SS: registers 497.0 to 648.4 ps, skew 151.3 ps,
-  against the specification's 500 ps and 80 ps (FF passes).
-- The virus draws 1.170 times the workload's cell power in the engine and
-  1.175 in the tile's own cells, under 1.3 (design review I-2).
+- Routing: 146 rule violations and 19 shorts in the middle channel and at
+  the engines' edges beside it (x 128 to 160 um, y 180 to 350 um), where
+  R24's global route overflowed 136 edges; LVS finds 2 of the shorts on the
+  supplies, and the DRC deck 8 M6.AUX.3 markers there.
+- Setup -57.8 ps at SS in func and bist (`kv_data[428]` to
+  `u_kv/port_data[428]`, 99 endpoints); clock slew 103.4 ps at TT on 39
+  clock pins; port skew 44.7 ps on 2 port registers; one data pin at
+  333.1 ps.
+- Of the project's own checks, flat timing (setup -19.01 ps and hold
+  -6.56 ps at SS), the tile's clock tree (SS 560.4 to 705.5 ps, skew
+  145.0 ps; FF skew 108.4 ps) and the power ratio (tile 1.182, engine
+  1.170, against 1.3) fail. The engine pin slew check passes (worst
+  288.9 ps against 320 ps), as do scan shift, four-state and the view
+  check.
 
-The tile's timing views, written from R23jG's final database at SS, TT and
-FF, read every input check as the routed tile does (1,588 checks a corner,
-0.00 ps apart). The tile's flow stamps predate commit `fc9410f`, whose SDC
-finds a chain's clock and the reset endpoints at the pins (the same chains
-and endpoints on R23jF in every mode), so `make` would build the
-tile again from placement; R23jG's views were written by the views stage's
-own commands after that commit.
+The layout before R24, R23jG, passed the sign-off command (`so-t19`, 29
+checks) but failed the engine pin slew check (111 pins over 320 ps, up to
+1,384 ps), flat timing (setup -151.47 ps) and the clock tree, and was not
+what `make` builds: its stamps predated the SDC of commit `fc9410f`. R24's
+flow limits the slew at the engines' pins, which flat timing and the pin
+check show, but its global route overflowed where R23jD's did not, and
+the record's Section 7 names the changes to judge one at a time.
 
 Each figure names its run: R-numbers are the records in `runs/` (R20 for
-the outlines, R23 for both levels' present builds); `so-e10` is the
-engine's whole sign-off run on R23; `so-t16` the tile's whole run on R23jF,
-before the fourth and fifth ECO rounds; `so-t19` the tile's whole run on
-R23jG; and `ci` the rehearsal of `.ci/run` on a clean clone (see Test
-command). `runs/runs.rst` lists every earlier run with its record.
+the outlines, R23 for the engine, R24 for the tile); `so-e10` is the
+engine's whole sign-off run on R23; `so-t19` the tile's whole run on
+R23jG; `so-t20` the tile's whole run on R24; and `ci` the rehearsal of
+`.ci/run` on a clean clone (see Test command). `runs/runs.rst` lists every
+earlier run with its record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -73,46 +70,45 @@ command). `runs/runs.rst` lists every earlier run with its record.
 | Engine power at virus | n/a | 32.12 mW | so-e10 |
 | Engine DRC, LVS, routing, equivalence, RTL match, gate-level bench with BIST, mutants, coverage | clean, 85% and 70% mutants, 90% coverage | pass (mutants 93.3% and 75.0%, lines and branches 100%) | so-e10 |
 | Engine timing views against the routed engine | no input check better in the view | 594 checks at SS, TT and FF, 0.00 ps apart; the unpadded model reads hold 11.71 ps better at FF and fails | `make view-check`, `make view-check-faults` on R23 |
-| Tile timing views against the routed tile | no input check better in the view | 1,588 checks at SS, TT and FF, 0.00 ps apart | `scripts/view_check.py` on R23jG |
+| Tile timing views against the routed tile | no input check better in the view | 1,588 checks at SS, TT and FF, 0.00 ps apart | `make view-check-tile-*` on R24 |
 | Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.125 - 128 = 0.125 at 2 lanes | so-e10 |
-| Tile function checks, gate-level bench with BIST, equivalence, RTL match, crossings | pass, 85% and 70% mutants, 90% coverage | pass: bench 13 items on RTL, 18 on the synthesized and final netlists; mutants 96.7% (29 of 30; survivor 21, proved to change no output by `make mutant-proofs`) and 100% (20 of 20); lines 99.8%, branches 99.6% | so-t19 |
-| Tile global route | no overflow | 0 overflowing edges, -48.7 ps at SS in the flow's own mode (the scan inputs, which func and bist cut), with the junction's rail stacks cut and its placement held to 30% density; 232 edges without (R23a) | R23jD |
-| Tile detailed route | no violation | 0 (the router: 58 after the route, 57, 13, 9, 1 and 0 after the five ECO rounds) | so-t19, R23jG |
-| Tile setup | WNS >= 0 at 833 ps | +4.8 ps at SS in func and bist (`u_kv/engine_kv_valid[2]` to `u_regs.answer_data[4]`); output ports +19.7 ps (`scan_out[5]`); TT +88.2 ps, FF +120.8 ps, shift +620.4 ps at SS | so-t19 |
-| Tile hold | >= 0 | +6.6 ps worst (FF, `kv_data[462]`), +10.3 ps at SS, +16.9 ps at TT, with the engines' padded views on wires | so-t19 |
-| Tile skew at port registers | 41.7 ps | 25.3 ps worst (FF, func and bist) | so-t19 |
-| Tile clock slew at TT | <= 60 ps | 52.1 ps | so-t19 |
-| Tile data slew | <= 320 ps at standard-cell pins | 299.3 ps at SS; sign-off does not judge an engine's input pins, where the `kv_scale` nets reach 1,384 ps (see flat timing) | so-t19 |
-| Static IR, top, at virus power | <= 2.0% | 1.35% VDD (9.45 mV, inside engine 0), 1.29% VSS (9.00 mV); before the junction's stacks came back, 4.22% and 4.61% at the junction (so-t16); maps in `runs/dat_tile_ir_*_so_t19.png` and `_so_t16.png` | so-t19 |
-| Tile LVS, DRC | clean | clean: 0 shorts, 0 of 31,074 nets open; DRC 258 rules, no marker beyond a stock block's; levels pass | so-t19 |
-| Virus power over workload | >= 1.3 | engine 1.170 (21.618 against 18.476 mW), tile's own cells 1.175 (7.217 against 6.143 mW): fails | `scripts/power_ratio.py` on R23jG |
-| SLVT share | <= 32% of cells | 0.26% engine, 2.59% tile | `scripts/power_ratio.py` on R23jG |
-| Macro power | 10.0 mW an engine, 45.0 mW the tile | 10.00 and 45.00 mW | `scripts/power_ratio.py` on R23jG |
-| Scan chains | <= 1,500 flops, no clock mixing | engine: 6 chains of up to 1,346 flops (8,072); tile: 29 chains of up to 1,346 flops (37,172 with the engines'); all shift correctly | `scripts/scan_shift.py` on R23 and R23jG |
-| No control output unknown after reset | 0 | 0 of 101 signals | `scripts/xprop.py` on R23jG |
+| Tile function checks, gate-level bench with BIST, equivalence, RTL match, crossings | pass, 85% and 70% mutants, 90% coverage | pass: bench 13 items on RTL, 18 on the synthesized and final netlists; mutants 96.7% (29 of 30; survivor 21, proved to change no output by `make mutant-proofs`) and 100% (20 of 20); lines 99.8%, branches 99.6% | so-t20 |
+| Tile global route | no overflow | fails: 136 overflowing edges (M4 90, M6 46) in the middle channel and the west engines' outline beside it, -237.7 ps at SS in the flow's own mode; R23jD, with the flow before R24's changes: 0 | R24a |
+| Tile detailed route | no violation | fails: 146 rule violations and 19 shorts at the middle channel's engine edges (the router: 163 after the route, 153, 168, 148 and 186 after the four ECO rounds) | so-t20, R24 |
+| Tile setup | WNS >= 0 at 833 ps | fails: -57.8 ps at SS in func and bist (`kv_data[428]` to `u_kv/port_data[428]`, 99 of 11,482 endpoints); TT +70.2 ps, FF +101.2 ps, shift +621.4 ps at SS | so-t20 |
+| Tile hold | >= 0 | +8.4 ps worst (FF), +29.4 ps at SS, +19.8 ps at TT | so-t20 |
+| Tile skew at port registers | 41.7 ps | fails: 44.7 ps at SS in func and bist (`u_reset.u_south_port_sync.stage2`, 2 of 973 registers); TT 41.1 ps, FF 38.6 ps | so-t20 |
+| Tile clock slew at TT | <= 60 ps | fails: 103.4 ps at `u_kv/engine_kv_valid[2]`, 39 of 4,900 clock pins over | so-t20 |
+| Tile data slew | <= 320 ps | standard-cell pins: fails, 333.1 ps at `place7845/A` at SS (one pin); engine input pins: 288.9 ps worst at SS and FF, pass | so-t20, `make engine-pin-slew` on R24 |
+| Static IR, top, at virus power | <= 2.0% | 1.35% VDD (9.45 mV, inside engine 0), 1.54% VSS (10.8 mV at `clk_region_middle`); R23jG's maps in `runs/dat_tile_ir_*_so_t19.png`, before the junction's stacks came back `_so_t16.png` | so-t20 |
+| Tile LVS, DRC | clean | fails: 2 shorts of the supplies to router violations' nets, 0 of 35,291 nets open; DRC 258 rules, 8 M6.AUX.3 markers at the west engines' east edge | so-t20 |
+| Virus power over workload | >= 1.3 | fails: engine 1.170 (21.618 against 18.476 mW), tile's own cells 1.182 (7.499 against 6.347 mW) | `scripts/power_ratio.py` on R24 |
+| SLVT share | <= 32% of cells | 0.26% engine, 2.82% tile | `scripts/power_ratio.py` on R24 |
+| Macro power | 10.0 mW an engine, 45.0 mW the tile | 10.00 and 45.00 mW | `scripts/power_ratio.py` on R24 |
+| Scan chains | <= 1,500 flops, no clock mixing | engine: 6 chains of up to 1,346 flops (8,072); tile: 29 chains of up to 1,346 flops (37,172 with the engines'); all shift correctly | `scripts/scan_shift.py` on R23 and R24 |
+| No control output unknown after reset | 0 | 0 of 101 signals | `scripts/xprop.py` on R24 |
 | Clock tree, engine | 400 ps latency, 80 ps skew | SS 246.4 to 299.0 ps, skew 52.6 ps; FF 139.9 to 181.4 ps, skew 41.4 ps: pass | `scripts/clock_tree.tcl` (so-e10 parasitics) |
-| Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | SS: registers 497.0 to 648.4 ps (skew 151.3 ps): fails; engines 10.6 to 35.1 ps from the mean; FF: 307.7 to 387.7 ps, skew 80.0 ps: pass | `scripts/clock_tree.tcl` (so-t19 parasitics) |
-| Flat timing of the assembled tile | met at SS and FF in every mode | fails: setup -151.47 ps at SS in func and bist (`kv_scale` into engine 3, 1,384 ps of slew at its pins), hold -8.97 ps at SS (engine 0's outputs into the output path's intake registers); FF met in every mode (hold +2.29 ps), shift met | `scripts/flat_timing.py` on so-t19 and so-e10 parasitics |
+| Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | fails: SS registers 560.4 to 705.5 ps (skew 145.0 ps), engines 43.1 to 52.8 ps from the mean; FF 323.7 to 432.1 ps (skew 108.4 ps), engines within 21.5 ps | `scripts/clock_tree.tcl` (so-t20 parasitics) |
+| Flat timing of the assembled tile | met at SS and FF in every mode | fails: setup -19.01 ps at SS in func and bist (engine 0's scan flops to `scan_out[1]`), hold -6.56 ps at SS (through engine 1's pins); FF met in every mode (hold +1.49 ps), shift met | `scripts/flat_timing.py` on so-t20 and so-e10 parasitics |
 | Engine starting utilization | 56% | 56.0% | R20 |
 | Top channels | <= 10 um | 9.92 um widest | R20 |
 
 What is closed: the specification, interface and review tables; the model;
 the RTL of both levels (frozen); the testbench; constraints for every mode;
-the flow from synthesis to GDS with scan, clock trees, routing, fill, five
+the flow from synthesis to GDS with scan, clock trees, routing, fill, four
 ECO rounds on the tile and a threshold-voltage step on the routed database;
-both levels through the sign-off command (so-e10, so-t19; the design is not
-signed off, see Status), with GDS, LEF and timing views for each corner,
-each view checked against its routed block; the own checks
-listed under Test command, each seen to fail on a planted fault.
+the engine through the sign-off command (so-e10); GDS, LEF and timing views
+for each corner of both levels, each view checked against its routed block;
+slew at the engines' input pins within 320 ps; the own checks listed under
+Test command, each seen to fail on a planted fault.
 
 What is open is listed in `signoff/pending`, one row a miss, and in the
-design review's Section 3: flat timing at SS, the tile's clock tree at SS
-and the virus-to-workload power ratio, as above. The flat-timing miss is a
-weakness of the sign-off through the engine's view as well: the view's
-constraints are characterized at small input slews, and neither sign-off
-nor the flow's repair judges slew at an engine's input pins, so the tile's
-own numbers for those pins are optimistic wherever a weak driver feeds a
-long net into an engine.
+design review's Section 3: the tile's sign-off (routing, DRC, LVS, setup,
+clock slew, port skew and one data slew on R24), flat timing at SS, the
+tile's clock tree and the virus-to-workload power ratio. The tile's fifth
+ECO round (`flow/eco5_tile.tcl`, supply-pin nudges) stays in the tree
+outside the chain to GDS; it ran on R23jG with the flow of commit
+`3f563c1`, and stopped on R24 (record R24, Section 3).
 
 ## RTL freeze
 
@@ -182,9 +178,10 @@ levels with coverage and mutants at the tile, the engine flow through
 placement with scan, the target checks, and `signoff run --early` on both
 levels.
 
-The last rehearsal of `.ci/run` on a clean clone (commit `85dc670`, with an
+The last rehearsal of `.ci/run` on a clean clone (commit `cafb113`, with an
 empty HOME, `JOBS=4` and `FLOW_THREADS=4`) ended with exit 0 in 16 minutes.
-The commit after it changes this paragraph only.
+The commits after it change the records, the documents, `signoff/pending`
+and the own checks' `clock-tree` target.
 
 `make signoff` builds both levels to GDS and their timing views (one corner
 a session, from the final databases on extracted wires), runs `signoff run`
