@@ -281,13 +281,15 @@ tile_CTS_ARGS       ?= -distance_between_buffers 150 -sink_clustering_size 30 -s
 # about 25 ps at SS, 2.5 um apart along their chain. An SRAM clock pin more
 # than 50 um from its leaf driver gets a BUFx12 branch of its own (R18).
 tile_CLOCK_TRUNK    ?= 1
-TRUNK_ENV           := TRUNK_PORT=clk TRUNK_OTHER_PORTS=ring_clk TRUNK_ENGINE=dat_engine \
+# Each engine's clock pin behind a buffer of its own (flow/clock_trunk.tcl)
+tile_TRUNK_ENGINE_BUFFER ?= BUFx16f_ASAP7_75t_L
+TRUNK_ENV            = TRUNK_PORT=clk TRUNK_OTHER_PORTS=ring_clk TRUNK_ENGINE=dat_engine \
                        TRUNK_BUFFER=BUFx16f_ASAP7_75t_L TRUNK_STEP_UM=100 \
                        TRUNK_REGION_BUFFER=BUFx12f_ASAP7_75t_L TRUNK_DELAY_BUFFER=BUFx4_ASAP7_75t_L \
                        TRUNK_GATE_PATTERN=ICGx1_* TRUNK_GATE_FROM=ICGx1 TRUNK_GATE_TO=ICGx4 \
                        TRUNK_TOLERANCE_PS=10 TRUNK_PS_PER_UM=0.3 TRUNK_DELAY_SPREAD_UM=2.5 \
                        TRUNK_MACRO_UM=50 TRUNK_MACRO_BUFFER=BUFx12_ASAP7_75t_L \
-                       TRUNK_ENGINE_BUFFER=BUFx16f_ASAP7_75t_L
+                       TRUNK_ENGINE_BUFFER=$(tile_TRUNK_ENGINE_BUFFER)
 engine_CTS_INPUTS    =
 engine_CTS_ENV       =
 tile_CTS_INPUTS      = $(if $(tile_CLOCK_TRUNK),flow/clock_trunk.tcl flow/clock_balance.tcl \
