@@ -427,19 +427,22 @@ TILE_CHAINS    := 24 core_clk 25 core_clk 26 core_clk 27 ring_clk 28 core_clk
 TILE_UNCONSTRAINED ?=
 ENGINE_VIEWS   := $(ENGINE)/dat_engine.lef $(foreach corner,$(CORNERS),$(ENGINE)/dat_engine_$(corner).lib)
 
-# The tile's stages read their own copy of the engine's views, with a slew
-# limit at each input pin (flow/engine_limits.py), so that their repair keeps
-# the nets into the engines within it. R23jG's nets reached up to 1,384 ps
-# at engine 3's kv_scale pins at SS, which the view's checks, taken at a
-# small input slew, do not see; 111 engine pins read over the cells' Liberty
-# limit of 320 ps. The limit here stays below that, since the slower an input
-# edge, the later the engine's first cell, which flat timing counts and the
-# view does not.
-ENGINE_PIN_SLEW := 250
-TILE_ENGINE_LIBS = $(foreach corner,$(CORNERS),$(TILE)/engine_limits/dat_engine_$(corner).lib)
+# Where tile_ENGINE_PIN_SLEW (ps) is set, the tile's stages read their own
+# copy of the engine's views, with that slew limit at each input pin
+# (flow/engine_limits.py), so that placement and the tree stage buffer the
+# nets into the engines. R24 set it to 250: placement then repaired about
+# 180 more nets, the global route overflowed 136 edges in the middle
+# channel, and the tile failed sign-off on its routes; the same flow with
+# the limit left out (R24t1) routed globally with none and read -21.7 ps at
+# SS. It is off: the second and third ECO rounds hold the engines' input
+# pins to 300 ps on the extracted routes (ECO2_BLOCK_SLEW), which left R24
+# at 288.9 ps worst against the cells' Liberty limit of 320 ps.
+tile_ENGINE_PIN_SLEW ?=
+TILE_ENGINE_LIBS = $(if $(tile_ENGINE_PIN_SLEW),$(foreach corner,$(CORNERS),$(TILE)/engine_limits/dat_engine_$(corner).lib))
+TILE_ENGINE_VIEW = $(if $(tile_ENGINE_PIN_SLEW),$(TILE)/engine_limits,$(ENGINE))/dat_engine_@CORNER@.lib
 TILE_ENV       = DESIGN=dat_tile FLOW_THREADS=$(FLOW_THREADS) CORNER=SS \
                   MACRO_LEFS="$(LEF_RAM) $(LEF_OUTBUF) $(ENGINE)/dat_engine.lef" \
-                  MACRO_LIBS="$(KIT_RAM) $(KIT_OUTBUF) $(TILE)/engine_limits/dat_engine_@CORNER@.lib" \
+                  MACRO_LIBS="$(KIT_RAM) $(KIT_OUTBUF) $(TILE_ENGINE_VIEW)" \
                   TYPICAL_ONLY="fakeram_256x128 fakeram7_64x256" MACRO_HALO=2.0 \
                   LEGALIZE_DISPLACEMENT="2000 400"
 
@@ -450,7 +453,7 @@ tile-engine-limits-%: engine-views
 	  --inputs $(ENGINE)/dat_engine_$*.lib flow/engine_limits.py \
 	  --outputs $(TILE)/engine_limits/dat_engine_$*.lib \
 	  -- python3 flow/engine_limits.py --lib $(ENGINE)/dat_engine_$*.lib \
-	    --out $(TILE)/engine_limits/dat_engine_$*.lib --limit-ps $(ENGINE_PIN_SLEW)
+	    --out $(TILE)/engine_limits/dat_engine_$*.lib --limit-ps $(tile_ENGINE_PIN_SLEW)
 
 tile-synth: kit engine-blackbox
 	@test -n "$(TILE_RTL)" || { echo "flow: no tile RTL"; exit 1; }
@@ -463,7 +466,7 @@ tile-synth: kit engine-blackbox
 	    BLACKBOX_MODULES="" RTL_FILES="$(TILE_RTL)" \
 	    $(YOSYS) -c flow/synth.tcl
 
-tile-floorplan: tile-synth engine-views tile-engine-limits
+tile-floorplan: tile-synth engine-views $(if $(tile_ENGINE_PIN_SLEW),tile-engine-limits)
 	@$(STAMP) --stamp $(TILE)/2_floorplan.sha256 --log $(TILE)/logs/2_floorplan.log \
 	  --inputs $(TILE)/1_synth.v $(ENGINE_VIEWS) $(TILE_ENGINE_LIBS) flow/floorplan_tile.py flow/floorplan_common.py \
 	    flow/setup.tcl \

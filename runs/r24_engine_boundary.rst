@@ -206,16 +206,43 @@ buffers, which toggle with the data, and stays under R22b's 1.183.
 ``make mutant-proofs`` was not run again: it reads only the RTL, which did
 not change.
 
-7 Open
+7 Trials at global route
+=======================
+
+Two trials, each from R24's synthesis in a build folder of its own at 8
+threads, judged at global route, tell the cause of the overflow:
+
+======  ===============================================  ========  =========  ========
+Trial   Change from R24                                  Overflow  SS setup   FF hold
+======  ===============================================  ========  =========  ========
+R24     none                                             136       -237.7 ps  -23.3 ps
+R24t1   engine pin limit 100,000 ps, which no net        0         -21.7 ps   -25.5 ps
+        reaches (``ENGINE_PIN_SLEW=100000``)
+R24t2   no clock buffer of the engines' own              141       -252.0 ps  -24.6 ps
+        (``tile_TRUNK_ENGINE_BUFFER=``)
+======  ===============================================  ========  =========  ========
+
+With the limit, placement's repair found 661, 163 and 275 slew violations
+in its three passes and inserted 4,732 buffers; without it 636, 144 and 203,
+and 4,554 buffers. The buffers that the limit adds on the nets into the
+engines' pins gather in the middle channel, where the overflow was. The
+engines' own clock buffers do not cause it: R24t2 shares R24's placement
+and differs only from the tree stage on, and R24t1 keeps those buffers.
+
+The flow's default now leaves the limit out (``tile_ENGINE_PIN_SLEW``
+empty); the second and third ECO rounds
+still hold the engines' input pins to 300 ps on the extracted routes.
+That default has not been built past global route: R24t1 ran it with the
+limit at 100,000 ps rather than with the engine's views themselves, which
+time the same. ``make tile-final tile_ENGINE_PIN_SLEW=250`` builds R24.
+
+8 Open
 ======
 
-* The tile fails sign-off on routing, DRC, LVS, setup, clock slew, port
-  skew and one data slew, all at or downstream of the global route's
-  overflow in the middle channel, which R23jD's flow did not have. Which of
-  this run's three changes ahead of routing (the engine views' slew
-  limits, the engines' own clock buffers, the SDC of ``fc9410f``) caused
-  it is the first question for the next run; each is a separate placement
-  to judge at global route.
+* R24 fails sign-off on routing, DRC, LVS, setup, clock slew, port skew
+  and one data slew, all at or downstream of the global route's overflow.
+  The next layout is the flow's default without the placement limit
+  (R24t1 at global route), built to GDS and signed off.
 * The gate moves of ``flow/clock_gates_eco.tcl`` charge a new clock wire
   0.3 ps a um and ignore the load it adds to its net; on R24 they made the
   output path's groups later. The script stays in the first and third

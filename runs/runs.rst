@@ -77,6 +77,8 @@ R23jF  dat_tile    2      GDS, so-t16   -29.7      -69.6       +6.9       0     
 R23jG  dat_tile    2      GDS, so-t19   +4.8       0           +6.6       0         0      4,179.8     ``r23_rebuild_views.rst``
 R24a   dat_tile    2      global route  -237.7     n/a         -23.3      136       n/a    n/a         ``r24_engine_boundary.rst``
 R24    dat_tile    2      GDS, so-t20   -57.8      -1,448      +8.4       136       146    4,512.5     ``r24_engine_boundary.rst``
+R24t1  dat_tile    2      global route  -21.7      n/a         -25.5      0         n/a    n/a         ``r24_engine_boundary.rst``
+R24t2  dat_tile    2      global route  -252.0     n/a         -24.6      141       n/a    n/a         ``r24_engine_boundary.rst``
 =====  ==========  =====  ============  =========  ==========  =========  ========  =====  ==========  ===========================
 
 R11c's and earlier flow figures of routed layouts were read without the
