@@ -18,10 +18,15 @@ ports and registers in `doc/interface.rst`, and the review findings in
 ## Status
 
 The figures here come from R24 (record `runs/r24_engine_boundary.rst`):
-the tile that `make tile-final FLOW_THREADS=8` builds at commit `cafb113`,
-rebuilt from placement in a build folder whose engine, engine views and
-tile synthesis were current, and R23's engine (record
-`runs/r23_rebuild_views.rst`), whose build, views and SDC are unchanged.
+the tile that `make tile-final FLOW_THREADS=8` builds at commit `cafb113`
+(at later commits with `tile_ENGINE_PIN_SLEW=250`), rebuilt from placement
+in a build folder whose engine, engine views and tile synthesis were
+current, and R23's engine (record `runs/r23_rebuild_views.rst`), whose
+build, views and SDC are unchanged. Since commit `c443215` the flow's
+default leaves out the slew limit at the engines' pins in placement, which
+caused R24's routing failure; that default has been judged at global route
+only (R24t1, run with a limit that no net reaches: no overflow, -21.7 ps
+at SS) and is not built to GDS.
 
 The design is **not signed off**. The engine passed the sign-off command
 (`so-e10`: `signoff run signoff/dat_engine.toml -j 4 --record`, 27 checks,
@@ -49,10 +54,11 @@ in `signoff/pending`:
 The layout before R24, R23jG, passed the sign-off command (`so-t19`, 29
 checks) but failed the engine pin slew check (111 pins over 320 ps, up to
 1,384 ps), flat timing (setup -151.47 ps) and the clock tree, and was not
-what `make` builds: its stamps predated the SDC of commit `fc9410f`. R24's
-flow limits the slew at the engines' pins, which flat timing and the pin
-check show, but its global route overflowed where R23jD's did not, and
-the record's Section 7 names the changes to judge one at a time.
+what `make` builds: its stamps predated the SDC of commit `fc9410f`. R24
+holds the engines' pins within the limit, which flat timing and the pin
+check show; two trials at global route (record R24, Section 7) trace its
+overflow to the slew limit in placement, which the flow's default now
+leaves to the ECO rounds.
 
 Each figure names its run: R-numbers are the records in `runs/` (R20 for
 the outlines, R23 for the engine, R24 for the tile); `so-e10` is the
@@ -73,7 +79,7 @@ earlier run with its record.
 | Tile timing views against the routed tile | no input check better in the view | 1,588 checks at SS, TT and FF, 0.00 ps apart | `make view-check-tile-*` on R24 |
 | Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.125 - 128 = 0.125 at 2 lanes | so-e10 |
 | Tile function checks, gate-level bench with BIST, equivalence, RTL match, crossings | pass, 85% and 70% mutants, 90% coverage | pass: bench 13 items on RTL, 18 on the synthesized and final netlists; mutants 96.7% (29 of 30; survivor 21, proved to change no output by `make mutant-proofs`) and 100% (20 of 20); lines 99.8%, branches 99.6% | so-t20 |
-| Tile global route | no overflow | fails: 136 overflowing edges (M4 90, M6 46) in the middle channel and the west engines' outline beside it, -237.7 ps at SS in the flow's own mode; R23jD, with the flow before R24's changes: 0 | R24a |
+| Tile global route | no overflow | fails: 136 overflowing edges (M4 90, M6 46) in the middle channel and the west engines' outline beside it, -237.7 ps at SS in the flow's own mode; without the slew limit in placement, the flow's default since `c443215`: 0 edges, -21.7 ps | R24a, R24t1 |
 | Tile detailed route | no violation | fails: 146 rule violations and 19 shorts at the middle channel's engine edges (the router: 163 after the route, 153, 168, 148 and 186 after the four ECO rounds) | so-t20, R24 |
 | Tile setup | WNS >= 0 at 833 ps | fails: -57.8 ps at SS in func and bist (`kv_data[428]` to `u_kv/port_data[428]`, 99 of 11,482 endpoints); TT +70.2 ps, FF +101.2 ps, shift +621.4 ps at SS | so-t20 |
 | Tile hold | >= 0 | +8.4 ps worst (FF), +29.4 ps at SS, +19.8 ps at TT | so-t20 |
@@ -105,7 +111,8 @@ Test command, each seen to fail on a planted fault.
 What is open is listed in `signoff/pending`, one row a miss, and in the
 design review's Section 3: the tile's sign-off (routing, DRC, LVS, setup,
 clock slew, port skew and one data slew on R24), flat timing at SS, the
-tile's clock tree and the virus-to-workload power ratio. The tile's fifth
+tile's clock tree and the virus-to-workload power ratio. The flow's
+default since `c443215` has not been built past global route. The tile's fifth
 ECO round (`flow/eco5_tile.tcl`, supply-pin nudges) stays in the tree
 outside the chain to GDS; it ran on R23jG with the flow of commit
 `3f563c1`, and stopped on R24 (record R24, Section 3).
@@ -180,8 +187,9 @@ levels.
 
 The last rehearsal of `.ci/run` on a clean clone (commit `cafb113`, with an
 empty HOME, `JOBS=4` and `FLOW_THREADS=4`) ended with exit 0 in 16 minutes.
-The commits after it change the records, the documents, `signoff/pending`
-and the own checks' `clock-tree` target.
+The commits after it change the records, the documents, `signoff/pending`,
+the own checks' `clock-tree` target and the tile flow's defaults, which the
+rehearsal does not run past synthesis.
 
 `make signoff` builds both levels to GDS and their timing views (one corner
 a session, from the final databases on extracted wires), runs `signoff run`
