@@ -232,7 +232,9 @@ and differs only from the tree stage on, and R24t1 keeps those buffers.
 The flow's default now leaves the limit out (``tile_ENGINE_PIN_SLEW``
 empty); the second and third ECO rounds
 still hold the engines' input pins to 300 ps on the extracted routes.
-That default has not been built past global route: R24t1 ran it with the
+R24t1's detailed route (14 threads, 11 iterations, 1,771 s) ended with 57
+violations, against R24's 163 and R23jD's 58; its ECO rounds were not run.
+That default has not been built past detailed route: R24t1 ran it with the
 limit at 100,000 ps rather than with the engine's views themselves, which
 time the same. ``make tile-final tile_ENGINE_PIN_SLEW=250`` builds R24.
 
@@ -242,7 +244,7 @@ time the same. ``make tile-final tile_ENGINE_PIN_SLEW=250`` builds R24.
 * R24 fails sign-off on routing, DRC, LVS, setup, clock slew, port skew
   and one data slew, all at or downstream of the global route's overflow.
   The next layout is the flow's default without the placement limit
-  (R24t1 at global route), built to GDS and signed off.
+  (R24t1 to detailed route), built to GDS and signed off.
 * The gate moves of ``flow/clock_gates_eco.tcl`` charge a new clock wire
   0.3 ps a um and ignore the load it adds to its net; on R24 they made the
   output path's groups later. The script stays in the first and third

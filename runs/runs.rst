@@ -78,6 +78,7 @@ R23jG  dat_tile    2      GDS, so-t19   +4.8       0           +6.6       0     
 R24a   dat_tile    2      global route  -237.7     n/a         -23.3      136       n/a    n/a         ``r24_engine_boundary.rst``
 R24    dat_tile    2      GDS, so-t20   -57.8      -1,448      +8.4       136       146    4,512.5     ``r24_engine_boundary.rst``
 R24t1  dat_tile    2      global route  -21.7      n/a         -25.5      0         n/a    n/a         ``r24_engine_boundary.rst``
+R24t1  dat_tile    2      detailed      n/a        n/a         n/a        0         57     n/a         ``r24_engine_boundary.rst``
 R24t2  dat_tile    2      global route  -252.0     n/a         -24.6      141       n/a    n/a         ``r24_engine_boundary.rst``
 =====  ==========  =====  ============  =========  ==========  =========  ========  =====  ==========  ===========================
 

@@ -25,8 +25,9 @@ current, and R23's engine (record `runs/r23_rebuild_views.rst`), whose
 build, views and SDC are unchanged. Since commit `c443215` the flow's
 default leaves out the slew limit at the engines' pins in placement, which
 caused R24's routing failure; that default has been judged at global route
-only (R24t1, run with a limit that no net reaches: no overflow, -21.7 ps
-at SS) and is not built to GDS.
+and detailed route only (R24t1, run with a limit that no net reaches: no
+overflow, -21.7 ps at SS, 57 router violations against R24's 163) and is
+not built to GDS.
 
 The design is **not signed off**. The engine passed the sign-off command
 (`so-e10`: `signoff run signoff/dat_engine.toml -j 4 --record`, 27 checks,
@@ -112,7 +113,7 @@ What is open is listed in `signoff/pending`, one row a miss, and in the
 design review's Section 3: the tile's sign-off (routing, DRC, LVS, setup,
 clock slew, port skew and one data slew on R24), flat timing at SS, the
 tile's clock tree and the virus-to-workload power ratio. The flow's
-default since `c443215` has not been built past global route. The tile's fifth
+default since `c443215` has not been built past detailed route. The tile's fifth
 ECO round (`flow/eco5_tile.tcl`, supply-pin nudges) stays in the tree
 outside the chain to GDS; it ran on R23jG with the flow of commit
 `3f563c1`, and stopped on R24 (record R24, Section 3).
