@@ -578,13 +578,15 @@ tile_ECO4_JUNCTION_EVERY ?= 2
 # cell whose pin meets a supply in the fourth round's router violations moves
 # ECO5_NUDGE (um) along its row; hold batched at ECO4_HOLD_MARGIN.
 tile_ECO5_NUDGE       ?= 1.0
-# The last ECO step, whose database the final stage reads: the fifth round
-# and then the threshold-voltage step in sign-off's mode (tile-vt2). On R25
-# the fourth round left two router violations at supply pins, which sign-off
-# read as one short and one spacing, and the fifth round routed them clean.
-# (On R24 the fifth round stopped at a violation with no pin of its net
-# within ECO5_NUDGE; tile_ECO_LAST=eco4 ends the chain at the fourth round.)
-tile_ECO_LAST         ?= vt2
+# The last ECO step, whose database the final stage reads: the fifth round,
+# the threshold-voltage step in sign-off's mode (tile-vt2), the sixth round
+# (tile-eco6) and the threshold-voltage step on flat timing (tile-vt3). On
+# R25 the fourth round left two router violations at supply pins, which
+# sign-off read as one short and one spacing, and the fifth round routed
+# them clean. (On R24 the fifth round stopped at a violation with no pin of
+# its net within ECO5_NUDGE; tile_ECO_LAST=eco4 ends the chain at the fourth
+# round, and tile_ECO_LAST=vt2 builds R25e.)
+tile_ECO_LAST         ?= vt3
 TILE_BACKEND   = TOP_LAYER=M7 HEADROOM_LAYER=M8 MACRO_CLOCK_PINS="clk" MACRO_CLOCK_KEEP="dat_engine" HOLD_KEEP_SETUP=1 MAX_FANOUT=24 \
   CTS_ARGS="$(tile_CTS_ARGS)" ALLOW_CONGESTION=30
 $(eval $(call backend,tile,$(TILE),$(TILE_ENV),$(TILE_SDC),$(TILE_BACKEND),\
@@ -693,6 +695,52 @@ tile-eco5: tile-eco4
 	    GRT_ARGS="$(tile_GRT_ARGS)" ROUTE_THREADS="$(tile_ROUTE_THREADS)" ROUTE_END_ITERATION="$(tile_ECO2_ROUTE_END_ITER)" \
 	    ECO_OPENROAD=$(OPENROAD) OUT_DB=$(TILE)/8_eco5.odb REPORT_DIR=$(TILE)/reports/eco5 \
 	    $(OPENROAD) -exit flow/eco.tcl
+
+# The sixth round (flow/eco6_tile.tcl) on the threshold-voltage step's
+# database: every net whose engine input pins see more than ECO6_PIN_SLEW
+# (ps, any corner) gets a repeater of ECO6_REPEATER at the middle from its
+# driver to its far loads; hold batched at ECO4_HOLD_MARGIN. R25e read
+# u_engine2/kv_scale[3] at 366.0 ps at SS (320 allowed) and 44 engine pins
+# over 280 ps on the final extraction.
+tile_ECO6_PIN_SLEW    ?= 280
+tile_ECO6_REPEATER    ?= BUFx6f_ASAP7_75t_SL
+.PHONY: tile-eco6
+tile-eco6: tile-vt2
+	@$(STAMP) --stamp $(TILE)/8_eco6.sha256 --log $(TILE)/logs/8_eco6.log \
+	  --inputs $(TILE)/8_vt2.odb $(TILE_SDC) flow/eco.tcl flow/eco6_tile.tcl flow/eco2_tile.tcl $(tile_ECO_INPUTS) \
+	    flow/extract.tcl flow/hold_batch.tcl flow/timing.tcl flow/setup.tcl \
+	  --outputs $(TILE)/8_eco6.odb \
+	  -- env $(TILE_ENV) $(TILE_BACKEND) CORNERS="SS TT FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(TILE)/8_vt2.odb \
+	    SDC=$(TILE_SDC) FILL_CELLS="$(FILL_CELLS)" SETUP_MARGIN=$(SETUP_MARGIN) \
+	    HOLD_MARGIN=$(tile_ECO4_HOLD_MARGIN) LAYER_ADJUSTMENTS="$(tile_LAYER_ADJUST)" \
+	    ECO_PARASITICS=child ECO_TCL=flow/eco6_tile.tcl ECO_HOLD=batch $(HOLD_BATCH) $(tile_HOLD_BATCH_EXTRA) \
+	    ECO6_PIN_SLEW_PS=$(tile_ECO6_PIN_SLEW) ECO2_REPEATER=$(tile_ECO6_REPEATER) ECO2_BLOCK_SLEW=1 \
+	    GRT_ARGS="$(tile_GRT_ARGS)" ROUTE_THREADS="$(tile_ROUTE_THREADS)" ROUTE_END_ITERATION="$(tile_ECO2_ROUTE_END_ITER)" \
+	    ECO_OPENROAD=$(OPENROAD) OUT_DB=$(TILE)/8_eco6.odb REPORT_DIR=$(TILE)/reports/eco6 \
+	    $(OPENROAD) -exit flow/eco.tcl
+
+# The last step (flow/vt_flat_tile.tcl) on the sixth round's routed
+# database: the tile assembled with the engine's netlist and parasitics in
+# OpenSTA; setup paths under VT3_SETUP_MARGIN (ps) at SS in func mode take SL
+# twins of the tile's cells one at a time, each kept only where hold through
+# it stays at VT3_HOLD_MARGIN (ps) or more, flat at SS and FF in every mode
+# and through the engine's views at every corner. R25e read -6.83 ps flat
+# where the views read +24.86 ps.
+tile_VT3_SETUP_MARGIN ?= 8
+tile_VT3_HOLD_MARGIN  ?= 10
+.PHONY: tile-vt3
+tile-vt3: tile-eco6
+	@$(STAMP) --stamp $(TILE)/8_vt3.sha256 --log $(TILE)/logs/8_vt3.log \
+	  --inputs $(TILE)/8_eco6.odb $(TILE_SDC) flow/vt_flat_tile.tcl flow/vt_flat_hook.tcl scripts/flat_timing.tcl \
+	    $(ENGINE)/6_final.v $(ENGINE)/dat_engine_views_SS.spef $(ENGINE)/dat_engine_views_FF.spef \
+	    $(KIT_RAM) $(KIT_REGFILE) $(KIT_OUTBUF) flow/extract.tcl flow/timing.tcl flow/setup.tcl \
+	  --outputs $(TILE)/8_vt3.odb \
+	  -- env $(TILE_ENV) $(TILE_BACKEND) CORNERS="SS TT FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(TILE)/8_eco6.odb \
+	    SDC=$(TILE_SDC) VT3_SETUP_MARGIN_PS=$(tile_VT3_SETUP_MARGIN) VT3_HOLD_MARGIN_PS=$(tile_VT3_HOLD_MARGIN) \
+	    VT3_ENGINE_NETLIST=$(ENGINE)/6_final.v VT3_ENGINE_SPEF=$(ENGINE)/dat_engine_views_@CORNER@.spef \
+	    VT3_MACRO_LIBS="$(KIT_RAM) $(KIT_REGFILE) $(KIT_OUTBUF)" VT3_STA=sta VT3_OPENROAD=$(OPENROAD) \
+	    OUT_DB=$(TILE)/8_vt3.odb REPORT_DIR=$(TILE)/reports/vt3 \
+	    $(OPENROAD) -exit flow/vt_flat_tile.tcl
 
 # One session a corner, from the final database with its clock tree and wires
 tile-views: $(addprefix tile-views-,$(CORNERS))

@@ -78,6 +78,7 @@ def session(args, mode, corner):
                FLAT_ENGINE_SPEFS=" ".join("%s %s" % pair for pair in spefs),
                FLAT_SDC=args.sdc)
     env.pop("DAT_MODE", None)
+    env.pop("FLAT_HOOK", None)
     command = ["sta", "-threads", str(args.threads), "-no_splash", "-no_init", "-exit", SCRIPT]
     started = time.time()
     with open(log, "w") as output:

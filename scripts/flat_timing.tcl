@@ -269,3 +269,9 @@ foreach side {max min} {
 lap report_s
 figure done 1
 close $summary_file
+
+# The flow's stage tile-vt3 sources its swaps here (flow/vt_flat_hook.tcl),
+# once the figures above are written; the check itself sets no hook.
+if {[info exists ::env(FLAT_HOOK)] && $::env(FLAT_HOOK) ne ""} {
+  source $::env(FLAT_HOOK)
+}
