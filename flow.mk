@@ -699,27 +699,60 @@ tile-eco5: tile-eco4
 # The sixth round (flow/eco6_tile.tcl) on the threshold-voltage step's
 # database: every net whose engine input pins see more than ECO6_PIN_SLEW
 # (ps, any corner) gets a repeater of ECO6_REPEATER at the middle from its
-# driver to its far loads; hold batched at ECO4_HOLD_MARGIN. R25e read
+# driver to its far loads, routed beside guards of ECO4_GUARD (um) at the
+# engines' edge strips, which flow/eco4_unguard.tcl removes after the route;
+# hold batched at ECO4_HOLD_MARGIN. R25e read
 # u_engine2/kv_scale[3] at 366.0 ps at SS (320 allowed) and 44 engine pins
 # over 280 ps on the final extraction.
 tile_ECO6_PIN_SLEW    ?= 280
 tile_ECO6_REPEATER    ?= BUFx6f_ASAP7_75t_SL
 .PHONY: tile-eco6
 tile-eco6: tile-vt2
-	@$(STAMP) --stamp $(TILE)/8_eco6.sha256 --log $(TILE)/logs/8_eco6.log \
+	@$(STAMP) --stamp $(TILE)/8_eco6_route.sha256 --log $(TILE)/logs/8_eco6_route.log \
 	  --inputs $(TILE)/8_vt2.odb $(TILE_SDC) flow/eco.tcl flow/eco6_tile.tcl flow/eco2_tile.tcl $(tile_ECO_INPUTS) \
 	    flow/extract.tcl flow/hold_batch.tcl flow/timing.tcl flow/setup.tcl \
-	  --outputs $(TILE)/8_eco6.odb \
+	  --outputs $(TILE)/8_eco6_guarded.odb $(TILE)/reports/eco6/guards.txt \
 	  -- env $(TILE_ENV) $(TILE_BACKEND) CORNERS="SS TT FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(TILE)/8_vt2.odb \
 	    SDC=$(TILE_SDC) FILL_CELLS="$(FILL_CELLS)" SETUP_MARGIN=$(SETUP_MARGIN) \
 	    HOLD_MARGIN=$(tile_ECO4_HOLD_MARGIN) LAYER_ADJUSTMENTS="$(tile_LAYER_ADJUST)" \
 	    ECO_PARASITICS=child ECO_TCL=flow/eco6_tile.tcl ECO_HOLD=batch $(HOLD_BATCH) $(tile_HOLD_BATCH_EXTRA) \
 	    ECO6_PIN_SLEW_PS=$(tile_ECO6_PIN_SLEW) ECO2_REPEATER=$(tile_ECO6_REPEATER) ECO2_BLOCK_SLEW=1 \
+	    ECO6_GUARD_UM=$(tile_ECO4_GUARD) ECO6_GUARDS_OUT=$(TILE)/reports/eco6/guards.txt \
 	    GRT_ARGS="$(tile_GRT_ARGS)" ROUTE_THREADS="$(tile_ROUTE_THREADS)" ROUTE_END_ITERATION="$(tile_ECO2_ROUTE_END_ITER)" \
-	    ECO_OPENROAD=$(OPENROAD) OUT_DB=$(TILE)/8_eco6.odb REPORT_DIR=$(TILE)/reports/eco6 \
+	    ECO_OPENROAD=$(OPENROAD) OUT_DB=$(TILE)/8_eco6_guarded.odb REPORT_DIR=$(TILE)/reports/eco6 \
 	    $(OPENROAD) -exit flow/eco.tcl
+	@$(STAMP) --stamp $(TILE)/8_eco6.sha256 --log $(TILE)/logs/8_eco6.log \
+	  --inputs $(TILE)/8_eco6_guarded.odb $(TILE)/reports/eco6/guards.txt flow/eco4_unguard.tcl \
+	  --outputs $(TILE)/8_eco6.odb \
+	  -- env INPUT_DB=$(TILE)/8_eco6_guarded.odb ECO4_GUARDS_IN=$(TILE)/reports/eco6/guards.txt \
+	    OUT_DB=$(TILE)/8_eco6.odb $(OPENROAD) -exit flow/eco4_unguard.tcl
 
-# The last step (flow/vt_flat_tile.tcl) on the sixth round's routed
+# The seventh round: the sixth round's script again on its routed database.
+# The sixth round's routes moved other nets into the lower engines: on its
+# own extraction u_engine2/kv_scale[13] read 390.7 ps at SS and q_data[22]
+# 352.3 ps, with 3 pins over 280 ps where 44 had been.
+.PHONY: tile-eco7
+tile-eco7: tile-eco6
+	@$(STAMP) --stamp $(TILE)/8_eco7_route.sha256 --log $(TILE)/logs/8_eco7_route.log \
+	  --inputs $(TILE)/8_eco6.odb $(TILE_SDC) flow/eco.tcl flow/eco6_tile.tcl flow/eco2_tile.tcl $(tile_ECO_INPUTS) \
+	    flow/extract.tcl flow/hold_batch.tcl flow/timing.tcl flow/setup.tcl \
+	  --outputs $(TILE)/8_eco7_guarded.odb $(TILE)/reports/eco7/guards.txt \
+	  -- env $(TILE_ENV) $(TILE_BACKEND) CORNERS="SS TT FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(TILE)/8_eco6.odb \
+	    SDC=$(TILE_SDC) FILL_CELLS="$(FILL_CELLS)" SETUP_MARGIN=$(SETUP_MARGIN) \
+	    HOLD_MARGIN=$(tile_ECO4_HOLD_MARGIN) LAYER_ADJUSTMENTS="$(tile_LAYER_ADJUST)" \
+	    ECO_PARASITICS=child ECO_TCL=flow/eco6_tile.tcl ECO_HOLD=batch $(HOLD_BATCH) $(tile_HOLD_BATCH_EXTRA) \
+	    ECO6_PIN_SLEW_PS=$(tile_ECO6_PIN_SLEW) ECO2_REPEATER=$(tile_ECO6_REPEATER) ECO2_BLOCK_SLEW=1 \
+	    ECO6_GUARD_UM=$(tile_ECO4_GUARD) ECO6_GUARDS_OUT=$(TILE)/reports/eco7/guards.txt \
+	    GRT_ARGS="$(tile_GRT_ARGS)" ROUTE_THREADS="$(tile_ROUTE_THREADS)" ROUTE_END_ITERATION="$(tile_ECO2_ROUTE_END_ITER)" \
+	    ECO_OPENROAD=$(OPENROAD) OUT_DB=$(TILE)/8_eco7_guarded.odb REPORT_DIR=$(TILE)/reports/eco7 \
+	    $(OPENROAD) -exit flow/eco.tcl
+	@$(STAMP) --stamp $(TILE)/8_eco7.sha256 --log $(TILE)/logs/8_eco7.log \
+	  --inputs $(TILE)/8_eco7_guarded.odb $(TILE)/reports/eco7/guards.txt flow/eco4_unguard.tcl \
+	  --outputs $(TILE)/8_eco7.odb \
+	  -- env INPUT_DB=$(TILE)/8_eco7_guarded.odb ECO4_GUARDS_IN=$(TILE)/reports/eco7/guards.txt \
+	    OUT_DB=$(TILE)/8_eco7.odb $(OPENROAD) -exit flow/eco4_unguard.tcl
+
+# The last step (flow/vt_flat_tile.tcl) on the seventh round's routed
 # database: the tile assembled with the engine's netlist and parasitics in
 # OpenSTA; setup paths under VT3_SETUP_MARGIN (ps) at SS in func mode take SL
 # twins of the tile's cells one at a time, each kept only where hold through
@@ -729,13 +762,13 @@ tile-eco6: tile-vt2
 tile_VT3_SETUP_MARGIN ?= 8
 tile_VT3_HOLD_MARGIN  ?= 10
 .PHONY: tile-vt3
-tile-vt3: tile-eco6
+tile-vt3: tile-eco7
 	@$(STAMP) --stamp $(TILE)/8_vt3.sha256 --log $(TILE)/logs/8_vt3.log \
-	  --inputs $(TILE)/8_eco6.odb $(TILE_SDC) flow/vt_flat_tile.tcl flow/vt_flat_hook.tcl scripts/flat_timing.tcl \
+	  --inputs $(TILE)/8_eco7.odb $(TILE_SDC) flow/vt_flat_tile.tcl flow/vt_flat_hook.tcl scripts/flat_timing.tcl \
 	    $(ENGINE)/6_final.v $(ENGINE)/dat_engine_views_SS.spef $(ENGINE)/dat_engine_views_FF.spef \
 	    $(KIT_RAM) $(KIT_REGFILE) $(KIT_OUTBUF) flow/extract.tcl flow/timing.tcl flow/setup.tcl \
 	  --outputs $(TILE)/8_vt3.odb \
-	  -- env $(TILE_ENV) $(TILE_BACKEND) CORNERS="SS TT FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(TILE)/8_eco6.odb \
+	  -- env $(TILE_ENV) $(TILE_BACKEND) CORNERS="SS TT FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(TILE)/8_eco7.odb \
 	    SDC=$(TILE_SDC) VT3_SETUP_MARGIN_PS=$(tile_VT3_SETUP_MARGIN) VT3_HOLD_MARGIN_PS=$(tile_VT3_HOLD_MARGIN) \
 	    VT3_ENGINE_NETLIST=$(ENGINE)/6_final.v VT3_ENGINE_SPEF=$(ENGINE)/dat_engine_views_@CORNER@.spef \
 	    VT3_MACRO_LIBS="$(KIT_RAM) $(KIT_REGFILE) $(KIT_OUTBUF)" VT3_STA=sta VT3_OPENROAD=$(OPENROAD) \

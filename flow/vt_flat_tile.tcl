@@ -1,7 +1,7 @@
 # ============================================================================
 # vt_flat_tile.tcl : setup repair of the routed tile on its flat timing
 # ============================================================================
-# The tile's last ECO step (stage tile-vt3), on the sixth round's routed
+# The tile's last ECO step (stage tile-vt3), on the seventh round's routed
 # database. The flow and sign-off time the tile through the engine's view,
 # whose input checks are taken at a small input slew, so a path into an
 # engine reads better there than in the assembled tile: on R25e the tile's
