@@ -761,6 +761,10 @@ tile-eco7: tile-eco6
 # where the views read +24.86 ps.
 tile_VT3_SETUP_MARGIN ?= 8
 tile_VT3_HOLD_MARGIN  ?= 10
+# Clock buffers swapped to SL first: so-t23 read port skew 43.6 ps at FF on
+# the registers of clkbuf_leaf_11_u_kv/port_clk and 41.9 ps at the one of
+# eco2_clk_split_0, both driven by clkbuf_1_1__f_u_kv/port_clk.
+tile_VT3_CLOCK_CELLS  ?= clkbuf_1_1__f_u_kv/port_clk clkbuf_leaf_11_u_kv/port_clk
 .PHONY: tile-vt3
 tile-vt3: tile-eco7
 	@$(STAMP) --stamp $(TILE)/8_vt3.sha256 --log $(TILE)/logs/8_vt3.log \
@@ -771,7 +775,8 @@ tile-vt3: tile-eco7
 	  -- env $(TILE_ENV) $(TILE_BACKEND) CORNERS="SS TT FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(TILE)/8_eco7.odb \
 	    SDC=$(TILE_SDC) VT3_SETUP_MARGIN_PS=$(tile_VT3_SETUP_MARGIN) VT3_HOLD_MARGIN_PS=$(tile_VT3_HOLD_MARGIN) \
 	    VT3_ENGINE_NETLIST=$(ENGINE)/6_final.v VT3_ENGINE_SPEF=$(ENGINE)/dat_engine_views_@CORNER@.spef \
-	    VT3_MACRO_LIBS="$(KIT_RAM) $(KIT_REGFILE) $(KIT_OUTBUF)" VT3_STA=sta VT3_OPENROAD=$(OPENROAD) \
+	    VT3_MACRO_LIBS="$(KIT_RAM) $(KIT_REGFILE) $(KIT_OUTBUF)" VT3_CLOCK_CELLS="$(tile_VT3_CLOCK_CELLS)" \
+	    VT3_STA=sta VT3_OPENROAD=$(OPENROAD) \
 	    OUT_DB=$(TILE)/8_vt3.odb REPORT_DIR=$(TILE)/reports/vt3 \
 	    $(OPENROAD) -exit flow/vt_flat_tile.tcl
 
