@@ -223,10 +223,11 @@ The passes to GDS found the weaknesses listed below.
        mutants pass as before.
    * - I-2
      - The virus draws 1.170 times the workload's standard-cell power in
-       the engine and 1.179 times in the tile's own cells (R25e), under the
-       1.3 the block owner asks for. In the tile the registers and the clock
-       network draw 4.30 mW in the workload and 4.56 mW in the virus, the
-       other cells 1.95 and 2.82 mW.
+       the engine and 1.179 times in the tile's own cells (R26b: 7.376
+       against 6.256 mW), under the 1.3 the block owner asks for and under
+       R22b's 1.183. In the tile (R25e) the registers and the clock network
+       draw 4.30 mW in the workload and 4.56 mW in the virus, the other
+       cells 1.95 and 2.82 mW.
      - Open. The ratio reaches 1.3 only where the clock-driven part falls
        to about 1.2 mW, which needs the registers that idle in the workload
        gated in the RTL; a layout change moves it by less than 0.01.
@@ -240,13 +241,13 @@ The passes to GDS found the weaknesses listed below.
        halo are removed. so-e2 finds no router or DRC violation.
    * - I-4
      - The tile's clock tree misses the specification's 500 ps latency and
-       80 ps skew at SS: on R25 the registers stand at 518.9 to 646.8 ps
-       (skew 127.9 ps); the engines' registers lie within 6.3 ps of the
-       tile's mean, and FF passes (skew 77.6 ps).
+       80 ps skew at SS: on R26b the registers stand at 525.2 to 646.8 ps
+       (skew 121.5 ps); the engines' registers lie within 12.8 ps of the
+       tile's mean, and FF passes (skew 79.6 ps).
      - Open. The clock enters at the middle of the south edge and the
        engines' clock pins lie on their north edges, so the upper engines'
        pins are reached through six trunk stages and a buffer of their own
-       (about 340 ps at SS) and their registers trail the pins by the
+       (about 350 ps at SS) and their registers trail the pins by the
        engine's insertion (223 ps); the tile's own registers, balanced to
        them, cannot stand under about 465 ps on average. The spread above
        that comes from the gated groups: the tree stage hangs each gate on
@@ -255,7 +256,12 @@ The passes to GDS found the weaknesses listed below.
        plain registers on R24. Moving the gates on the extraction
        (``flow/clock_gates_eco.tcl``) made them later on R24 (record R24,
        Section 4); it is off since R25, whose skew fell from 145.0 to
-       127.9 ps.
+       127.9 ps. With every one of R25e's 487 clock cells at its SL twin
+       (``runs/probes/clock_vt_probe.tcl``, record R26, Section 6) SS still
+       reads 443.8 to 538.4 ps (skew 94.6 ps) and engine 1 44.4 ps from the
+       tile's mean, so threshold-voltage swaps on the routed tree cannot
+       meet the target; a faster trunk to the engines and the gated groups
+       hung earlier need the clock tree stage and a new layout.
    * - I-5
      - With the direct ``rst_n`` term of I-1, ``kv_ready`` and ``q_ready``
        also fed the port logic that counts transfers, so ``rst_n`` reached
@@ -349,13 +355,19 @@ The passes to GDS found the weaknesses listed below.
        the channel (R24: 136 overflowing edges); without it, the ECO
        rounds' repeaters land in the channel and their routes run three to
        five times their pins' half-perimeter (R25's second round: 500 to
-       535 um), and one pin stays over 320 ps (``u_engine2/kv_scale[3]``,
-       366.0 ps at SS on so-t21's parasitics). With the pins' slew up to
-       about 300 ps, flat timing on so-t21's parasitics reads the query bus
-       into engine 3 at -7.13 ps (``q_data[18]``), where the tile's run
-       through the engine's view, whose setup is taken at an ideal input
-       slew, read +24.86 ps on the final stage's extraction.
-     - Open (record R25, Section 4). The engines block M1 to M6; M7 over
-       them, under the grid's straps, is the route that would leave the
-       channel to the short nets, which the flow does not yet ask the
-       router for.
+       535 um), and one pin stayed over 320 ps on R25e
+       (``u_engine2/kv_scale[3]``, 366.0 ps at SS). With the pins' slew up
+       to about 300 ps, flat timing read the query bus into engine 3 at
+       -6.83 ps (``q_data[18]``), where the tile's run through the engine's
+       view, whose setup is taken at an ideal input slew, read +24.86 ps.
+     - Closed (record R26). Two ECO rounds (``flow/eco6_tile.tcl``) give
+       every net whose engine pins read over 280 ps a repeater; where the
+       net's far loads are one lower engine's pins and its driver stands
+       in the upper engine's far half, the repeater stands on that
+       engine's north edge at the pins' x, so that the net crosses the
+       engine on M7. A last step (``flow/vt_flat_tile.tcl``) times the
+       assembled tile flat and swaps the tile's cells on paths under 8 ps
+       to SL. On R26b the engine pins read 291.1 ps at most at SS and flat
+       timing +8.48 ps at SS, hold +6.79 ps; the view still reads some
+       paths better than flat timing does, which the flat step and check
+       now cover.

@@ -83,6 +83,8 @@ R24t2  dat_tile    2      global route  -252.0     n/a         -24.6      141   
 R25a   dat_tile    2      global route  -21.7      n/a         -25.5      0         n/a    n/a         ``r25_default_flow.rst``
 R25    dat_tile    2      GDS, so-t21   -25.9      -26.2       +7.5       0         2      4,328.0     ``r25_default_flow.rst``
 R25e   dat_tile    2      GDS, so-t22   +8.0       0           +7.5       0         0      4,328.0     ``r25_default_flow.rst``
+R26    dat_tile    2      GDS, so-t23   +10.2      0           +7.5       0         0      4,332.9     ``r26_engine_pin_repeaters.rst``
+R26b   dat_tile    2      GDS, so-t24   +9.7       0           +7.5       0         0      4,332.9     ``r26_engine_pin_repeaters.rst``
 =====  ==========  =====  ============  =========  ==========  =========  ========  =====  ==========  ===========================
 
 R11c's and earlier flow figures of routed layouts were read without the
@@ -172,5 +174,12 @@ read it; R25 is the tile that ``make tile-final`` builds at commit
 in the whole sign-off run so-t21 (setup at SS in func and bist, hold at FF,
 sign-off's routing violations, cells um2 the tile's own standard cells);
 R25e is R25 after the fifth ECO round and the threshold-voltage step in
-func mode, the tile that ``make tile-final`` builds at commit ``90f8e74``
-and later, in the whole sign-off run so-t22, read alike.
+func mode, the tile that ``make tile-final`` builds at commit ``90f8e74``,
+in the whole sign-off run so-t22, read alike.
+R26 is R25e's routed database after the sixth and seventh ECO rounds
+(repeaters into the lower engines) and the threshold-voltage step on flat
+timing, the tile that ``make tile-final`` builds at commit ``f588330``, in
+the whole sign-off run so-t23 (which failed on port skew only); R26b is
+R26 with two clock buffers at SL in that step, the tile that
+``make tile-final`` builds at commit ``b2c4546`` and later, in the whole
+sign-off run so-t24; both read as R25e.

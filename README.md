@@ -13,35 +13,36 @@ ports and registers in `doc/interface.rst`, and the review findings in
 `doc/design_review.rst`.
 
 ![placed engine of R20: K and V banks dark at the west edge with a gap between the rows, accumulators dark at the south, units coloured](runs/dat_engine.png)
-![placed tile of R25: engines light grey, KV logic blue in the north band and along the lower engines' north edges, output path orange in the south band and up the middle channel, kept thin where the channels meet](runs/dat_tile.png)
+![placed tile of R25, whose placement R26b keeps: engines light grey, KV logic blue in the north band and along the lower engines' north edges, output path orange in the south band and up the middle channel, kept thin where the channels meet](runs/dat_tile.png)
 
 ## Status
 
-The figures here come from R25e (record `runs/r25_default_flow.rst`): the
-tile that `make tile-final FLOW_THREADS=8` builds at commit `90f8e74` and
-later, rebuilt from the floorplan in a build folder whose engine, engine
-views and tile synthesis were current, and R23's engine (record
-`runs/r23_rebuild_views.rst`), whose build, views and SDC are unchanged.
-R25e is R25, the flow's default without the slew limit at the engines'
-pins in placement (commit `e5ec28b`), after a fifth ECO round and a
-threshold-voltage step in func mode on the routed database.
+The figures here come from R26b (record
+`runs/r26_engine_pin_repeaters.rst`): the tile that `make tile-final
+FLOW_THREADS=8` builds at commit `b2c4546` and later, and R23's engine
+(record `runs/r23_rebuild_views.rst`), whose build, views and SDC are
+unchanged. R26b was built in a build folder whose engine, engine views and
+tile stages up to the threshold-voltage step in func mode were R25e's
+(record `runs/r25_default_flow.rst`, built from the floorplan at commit
+`90f8e74`), whose inputs are unchanged; it adds two ECO rounds that put
+repeaters on the nets into the lower engines and a threshold-voltage step
+on flat timing of the assembled tile.
 
-The tile R25e passes the sign-off command: the whole run `so-t22`
+The tile R26b passes the sign-off command: the whole run `so-t24`
 (`signoff run signoff/dat_tile.toml -j 8 --record`, excerpt in
-`runs/so_t22_tile.txt`) ended `SIGNOFF PASS` with 29 checks, and the
+`runs/so_t24_tile.txt`) ended `SIGNOFF PASS` with 29 checks, and the
 engine passed it before (`so-e10`: `signoff run signoff/dat_engine.toml
--j 4 --record`, 27 checks, excerpt in `runs/so_e10_engine.txt`). The design
-is **not signed off as a whole**: four of the project's own checks fail,
-and each stands in `signoff/pending`: flat timing of the assembled tile
-(setup -6.83 ps at SS into engine 3), slew at one engine input pin
-(366.0 ps against 320), the tile's clock tree at SS (646.8 ps and skew
-127.9 ps against 500 and 80) and the virus-to-workload power ratio (1.179
-and 1.170 against 1.3).
+-j 4 --record`, 27 checks, excerpt in `runs/so_e10_engine.txt`). Flat
+timing of the assembled tile and slew at the engines' input pins now pass.
+The design is **not signed off as a whole**: two of the project's own
+checks fail, and each stands in `signoff/pending`: the tile's clock tree
+at SS (646.8 ps and skew 121.5 ps against 500 and 80) and the
+virus-to-workload power ratio (1.179 and 1.170 against 1.3).
 
 Each figure names its run: R-numbers are the records in `runs/` (R20 for
-the outlines, R23 for the engine, R25 for the tile); `so-e10` is the
-engine's whole sign-off run on R23; `so-t21` the tile's whole run on R25;
-`so-t22` the tile's whole run on R25e; and `ci` the rehearsal of `.ci/run`
+the outlines, R23 for the engine, R26 for the tile); `so-e10` is the
+engine's whole sign-off run on R23; `so-t23` the tile's whole run on R26;
+`so-t24` the tile's whole run on R26b; and `ci` the rehearsal of `.ci/run`
 on a clean clone (see Test command). `runs/runs.rst` lists every earlier
 run with its record.
 
@@ -54,44 +55,47 @@ run with its record.
 | Engine power at virus | n/a | 32.12 mW | so-e10 |
 | Engine DRC, LVS, routing, equivalence, RTL match, gate-level bench with BIST, mutants, coverage | clean, 85% and 70% mutants, 90% coverage | pass (mutants 93.3% and 75.0%, lines and branches 100%) | so-e10 |
 | Engine timing views against the routed engine | no input check better in the view | 594 checks at SS, TT and FF, 0.00 ps apart; the unpadded model reads hold 11.71 ps better at FF and fails | `make view-check`, `make view-check-faults` on R23 |
-| Tile timing views against the routed tile | no input check better in the view | 1,588 checks at SS, TT and FF, 0.00 ps apart | `make view-check-tile-*` on R25e |
+| Tile timing views against the routed tile | no input check better in the view | 1,588 checks at SS, TT and FF, 0.00 ps apart | `make view-check-tile-*` on R26b |
 | Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.125 - 128 = 0.125 at 2 lanes | so-e10 |
-| Tile function checks, gate-level bench with BIST, equivalence, RTL match, crossings | pass, 85% and 70% mutants, 90% coverage | pass: bench 13 items on RTL, 18 on the synthesized and final netlists; mutants 96.7% (29 of 30; survivor 21, proved to change no output by `make mutant-proofs`) and 100% (20 of 20); lines 99.8%, branches 99.6% | so-t22 |
+| Tile function checks, gate-level bench with BIST, equivalence, RTL match, crossings | pass, 85% and 70% mutants, 90% coverage | pass: bench 13 items on RTL, 18 on the synthesized and final netlists; mutants 96.7% (29 of 30; survivor 21, proved to change no output by `make mutant-proofs`) and 100% (20 of 20); lines 99.8%, branches 99.6% | so-t24 |
 | Tile global route | no overflow | 0 overflowing edges, -21.7 ps at SS in the flow's own mode (R24, with the slew limit at the engines' pins in placement: 136 edges) | R25a |
-| Tile detailed route | no violation | pass (the router: 57 after the route; 57, 26, 25, 5 and 0 after the five ECO rounds) | so-t22, R25e |
-| Tile setup | WNS >= 0 at 833 ps | +8.0 ps at SS in func and bist (`kv_data[427]` to `u_kv/port_data[427]`); TT +96.3 ps, FF +137.1 ps, shift +625.6 ps at SS | so-t22 |
-| Tile hold | >= 0 | +7.5 ps worst (FF, `u_out/gen_word[1].part_data[19]` into the output buffer), +33.7 ps at SS, +19.7 ps at TT | so-t22 |
-| Tile skew at port registers | 41.7 ps | 40.3 ps worst (FF, `u_kv/port_data[185]`), 36.0 ps at SS, 38.7 ps at TT | so-t22 |
-| Tile clock slew at TT | <= 60 ps | 53.9 ps worst (`u_engine2_collar_stage.command_write`), 0 of 4,900 clock pins over | so-t22 |
-| Tile data slew | <= 320 ps | standard-cell pins: pass, 304.9 ps worst at SS (`u_out/place8670/A`); engine input pins: fails, one pin over, `u_engine2/kv_scale[3]` at 366.0 ps at SS and 336.2 ps at FF (design review I-15) | so-t22, `make engine-pin-slew` on R25e |
-| Static IR, top, at virus power | <= 2.0% | 1.35% VDD (9.45 mV, inside engine 0), 1.29% VSS (9.0 mV, inside engine 1); R23jG's maps in `runs/dat_tile_ir_*_so_t19.png` | so-t22 |
-| Tile LVS, DRC | clean | pass: 0 shorts, 0 of 32,920 nets open; DRC 0 violations | so-t22 |
-| Virus power over workload | >= 1.3 | fails: engine 1.170 (21.618 against 18.476 mW), tile's own cells 1.179 (7.373 against 6.254 mW) | `scripts/power_ratio.py` on R25e |
-| SLVT share | <= 32% of cells | 0.26% engine, 2.47% tile | `scripts/power_ratio.py` on R25e |
-| Macro power | 10.0 mW an engine, 45.0 mW the tile | 10.00 and 45.00 mW | `scripts/power_ratio.py` on R25e |
-| Scan chains | <= 1,500 flops, no clock mixing | engine: 6 chains of up to 1,346 flops (8,072); tile: 29 chains of up to 1,346 flops (37,172 with the engines'); all shift correctly | `scripts/scan_shift.py` on R23 and R25e |
-| No control output unknown after reset | 0 | 0 of 101 signals | `scripts/xprop.py` on R25e |
+| Tile detailed route | no violation | pass (the router: 57 after the route; 57, 26, 25, 5, 0, 1 and 1 after the seven ECO rounds, the last two a spacing to a guard that is removed after the route) | so-t24, R26 |
+| Tile setup | WNS >= 0 at 833 ps | +9.7 ps at SS in func and bist (`u_engine0/scan_out[5]` to `scan_out[5]`; inputs +10.7 ps, `kv_scale[29]` to `u_kv/port_scale[29]`); TT +90.0 ps, FF +133.1 ps, shift +625.6 ps at SS | so-t24 |
+| Tile hold | >= 0 | +7.5 ps worst (FF, `u_out/gen_word[1].part_data[19]` into the output buffer), +33.7 ps at SS, +19.7 ps at TT | so-t24 |
+| Tile skew at port registers | 41.7 ps | 39.9 ps worst (FF, `u_kv/port_data[155]`), 28.8 ps at SS, 34.3 ps at TT (so-t23 on R26: 43.6 ps at FF, fail) | so-t24 |
+| Tile clock slew at TT | <= 60 ps | 54.0 ps worst (`u_engine2_collar_stage.command_write`), 0 of 4,900 clock pins over | so-t24 |
+| Tile data slew | <= 320 ps | standard-cell pins: pass, 301.5 ps worst at SS (`place7981/A`); engine input pins: pass, 291.1 ps worst at SS and 265.2 ps at FF (`u_engine2/kv_scale[11]`; R25e: 366.0 ps at `kv_scale[3]`) | so-t24, `make engine-pin-slew` on R26b |
+| Static IR, top, at virus power | <= 2.0% | 1.35% VDD (9.45 mV, inside engine 0), 1.29% VSS (9.04 mV, at `clk_region_middle`); R23jG's maps in `runs/dat_tile_ir_*_so_t19.png` | so-t24 |
+| Tile LVS, DRC | clean | pass: 0 shorts, 0 of 32,954 nets open; DRC 0 violations | so-t24 |
+| Virus power over workload | >= 1.3 | fails: engine 1.170 (21.618 against 18.476 mW), tile's own cells 1.179 (7.376 against 6.256 mW) | `scripts/power_ratio.py` on R26b |
+| SLVT share | <= 32% of cells | 0.26% engine, 2.60% tile (813 of 31,311 cells) | `scripts/power_ratio.py` on R26b |
+| Macro power | 10.0 mW an engine, 45.0 mW the tile | 10.00 and 45.00 mW | `scripts/power_ratio.py` on R26b |
+| Scan chains | <= 1,500 flops, no clock mixing | engine: 6 chains of up to 1,346 flops (8,072); tile: 29 chains of up to 1,346 flops (37,172 with the engines'); all shift correctly | `scripts/scan_shift.py` on R23 and R26b |
+| No control output unknown after reset | 0 | 0 of 101 signals | `scripts/xprop.py` on R26b |
 | Clock tree, engine | 400 ps latency, 80 ps skew | SS 246.4 to 299.0 ps, skew 52.6 ps; FF 139.9 to 181.4 ps, skew 41.4 ps: pass | `scripts/clock_tree.tcl` (so-e10 parasitics) |
-| Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | fails at SS: registers 518.9 to 646.8 ps (skew 127.9 ps), engines 2.1 to 6.3 ps from the mean; FF passes: 309.4 to 387.0 ps (skew 77.6 ps) | `scripts/clock_tree.tcl` (so-t22 parasitics) |
-| Flat timing of the assembled tile | met at SS and FF in every mode | fails: setup -6.83 ps at SS in func and bist (TNS -19.51 ps; `u_query.engine_q_data[18]` into engine 3's query registers, design review I-15); hold met at SS (+5.45 ps) and FF (+2.29 ps); FF setup and shift met | `scripts/flat_timing.py` on so-t22 and so-e10 parasitics |
+| Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | fails at SS: registers 525.2 to 646.8 ps (skew 121.5 ps), engines 5.7 to 12.8 ps from the mean; FF passes: 309.4 to 389.0 ps (skew 79.6 ps) | `scripts/clock_tree.tcl` (so-t24 parasitics) |
+| Flat timing of the assembled tile | met at SS and FF in every mode | pass: setup +8.48 ps at SS in func and bist (into engine 3's query registers), hold +6.79 ps at SS and +2.29 ps at FF (inside the engines), FF setup +133.11 ps, shift met (R25e: -6.83 ps, design review I-15) | `scripts/flat_timing.py` on so-t24 and so-e10 parasitics |
 | Engine starting utilization | 56% | 56.0% | R20 |
 | Top channels | <= 10 um | 9.92 um widest | R20 |
 
 What is closed: the specification, interface and review tables; the model;
 the RTL of both levels (frozen); the testbench; constraints for every mode;
-the flow from synthesis to GDS with scan, clock trees, routing, fill, five
-ECO rounds on the tile and threshold-voltage steps on the routed database;
-the engine through the sign-off command (so-e10) and the tile through it
-(so-t22); GDS, LEF and timing views for each corner of both levels, each
-view checked against its routed block; the own checks listed under Test
-command, each seen to fail on a planted fault.
+the flow from synthesis to GDS with scan, clock trees, routing, fill, seven
+ECO rounds on the tile and threshold-voltage steps on the routed database,
+the last on flat timing of the assembled tile; the engine through the
+sign-off command (so-e10) and the tile through it (so-t24); flat timing of
+the assembled tile and slew at the engines' input pins (R26b); GDS, LEF and
+timing views for each corner of both levels, each view checked against its
+routed block; the own checks listed under Test command, each seen to fail
+on a planted fault.
 
 What is open is listed in `signoff/pending`, one row a miss, and in the
-design review's Section 3: flat timing at SS (-6.83 ps), the
-tile's clock tree at SS, one engine input pin over the slew limit, and the
-virus-to-workload power ratio. The gate moves of
-`flow/clock_gates_eco.tcl` stay in the tree, off by default; they ran in
-R24 (commit `cafb113`).
+design review's Section 3: the tile's clock tree at SS, which
+threshold-voltage swaps on the routed tree cannot meet (record R26,
+Section 6) and which needs the clock tree stage and a new layout, and the
+virus-to-workload power ratio, which needs clock gating in the RTL. The
+gate moves of `flow/clock_gates_eco.tcl` stay in the tree, off by default;
+they ran in R24 (commit `cafb113`).
 
 ## RTL freeze
 
@@ -161,11 +165,11 @@ levels with coverage and mutants at the tile, the engine flow through
 placement with scan, the target checks, and `signoff run --early` on both
 levels.
 
-The last rehearsal of `.ci/run` on a clean clone (commit `e429b2a`, with an
-empty HOME, `JOBS=4` and `FLOW_THREADS=4`) ended with exit 0 in 15
+The last rehearsal of `.ci/run` on a clean clone (commit `f588330`, with an
+empty HOME, `JOBS=4` and `FLOW_THREADS=4`) ended with exit 0 in 16
 minutes. The commits after it change the records, the documents,
-`signoff/pending` and the tile flow's ECO steps, which the rehearsal does
-not run past synthesis.
+`signoff/pending` and the tile flow's last ECO step, which the rehearsal
+does not run past synthesis.
 
 `make signoff` builds both levels to GDS and their timing views (one corner
 a session, from the final databases on extracted wires), runs `signoff run`
