@@ -698,59 +698,44 @@ tile-eco5: tile-eco4
 
 # The sixth round (flow/eco6_tile.tcl) on the threshold-voltage step's
 # database: every net whose engine input pins see more than ECO6_PIN_SLEW
-# (ps, any corner) gets a repeater of ECO6_REPEATER at the middle from its
-# driver to its far loads, routed beside guards of ECO4_GUARD (um) at the
-# engines' edge strips, which flow/eco4_unguard.tcl removes after the route;
-# hold batched at ECO4_HOLD_MARGIN. R25e read
-# u_engine2/kv_scale[3] at 366.0 ps at SS (320 allowed) and 44 engine pins
-# over 280 ps on the final extraction.
+# (ps, any corner) gets a repeater of ECO6_REPEATER that takes its far
+# loads, beside the engine that the net crosses where those loads are one
+# lower engine's pins, else at the middle from its driver; the round routes
+# beside guards of ECO4_GUARD (um) at the engines' edge strips, which
+# flow/eco4_unguard.tcl removes after the route, and batches hold at
+# ECO4_HOLD_MARGIN. R25e read u_engine2/kv_scale[3] at 366.0 ps at SS (320
+# allowed) and 44 engine pins over 280 ps on the final extraction. The
+# seventh round runs the same script on the sixth's database: the sixth
+# round's routes moved other nets into the lower engines, and on its own
+# extraction u_engine2/kv_scale[13] read 390.7 ps at SS and q_data[22]
+# 352.3 ps, with 3 pins over 280 ps where 44 had been.
 tile_ECO6_PIN_SLEW    ?= 280
 tile_ECO6_REPEATER    ?= BUFx6f_ASAP7_75t_SL
-.PHONY: tile-eco6
-tile-eco6: tile-vt2
-	@$(STAMP) --stamp $(TILE)/8_eco6_route.sha256 --log $(TILE)/logs/8_eco6_route.log \
-	  --inputs $(TILE)/8_vt2.odb $(TILE_SDC) flow/eco.tcl flow/eco6_tile.tcl flow/eco2_tile.tcl $(tile_ECO_INPUTS) \
+# $(1): the round's number, $(2): the stage whose database it reads
+define tile_pin_round
+.PHONY: tile-eco$(1)
+tile-eco$(1): tile-$(2)
+	@$$(STAMP) --stamp $$(TILE)/8_eco$(1)_route.sha256 --log $$(TILE)/logs/8_eco$(1)_route.log \
+	  --inputs $$(TILE)/8_$(2).odb $$(TILE_SDC) flow/eco.tcl flow/eco6_tile.tcl flow/eco2_tile.tcl $$(tile_ECO_INPUTS) \
 	    flow/extract.tcl flow/hold_batch.tcl flow/timing.tcl flow/setup.tcl \
-	  --outputs $(TILE)/8_eco6_guarded.odb $(TILE)/reports/eco6/guards.txt \
-	  -- env $(TILE_ENV) $(TILE_BACKEND) CORNERS="SS TT FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(TILE)/8_vt2.odb \
-	    SDC=$(TILE_SDC) FILL_CELLS="$(FILL_CELLS)" SETUP_MARGIN=$(SETUP_MARGIN) \
-	    HOLD_MARGIN=$(tile_ECO4_HOLD_MARGIN) LAYER_ADJUSTMENTS="$(tile_LAYER_ADJUST)" \
-	    ECO_PARASITICS=child ECO_TCL=flow/eco6_tile.tcl ECO_HOLD=batch $(HOLD_BATCH) $(tile_HOLD_BATCH_EXTRA) \
-	    ECO6_PIN_SLEW_PS=$(tile_ECO6_PIN_SLEW) ECO2_REPEATER=$(tile_ECO6_REPEATER) ECO2_BLOCK_SLEW=1 \
-	    ECO6_GUARD_UM=$(tile_ECO4_GUARD) ECO6_GUARDS_OUT=$(TILE)/reports/eco6/guards.txt \
-	    GRT_ARGS="$(tile_GRT_ARGS)" ROUTE_THREADS="$(tile_ROUTE_THREADS)" ROUTE_END_ITERATION="$(tile_ECO2_ROUTE_END_ITER)" \
-	    ECO_OPENROAD=$(OPENROAD) OUT_DB=$(TILE)/8_eco6_guarded.odb REPORT_DIR=$(TILE)/reports/eco6 \
-	    $(OPENROAD) -exit flow/eco.tcl
-	@$(STAMP) --stamp $(TILE)/8_eco6.sha256 --log $(TILE)/logs/8_eco6.log \
-	  --inputs $(TILE)/8_eco6_guarded.odb $(TILE)/reports/eco6/guards.txt flow/eco4_unguard.tcl \
-	  --outputs $(TILE)/8_eco6.odb \
-	  -- env INPUT_DB=$(TILE)/8_eco6_guarded.odb ECO4_GUARDS_IN=$(TILE)/reports/eco6/guards.txt \
-	    OUT_DB=$(TILE)/8_eco6.odb $(OPENROAD) -exit flow/eco4_unguard.tcl
-
-# The seventh round: the sixth round's script again on its routed database.
-# The sixth round's routes moved other nets into the lower engines: on its
-# own extraction u_engine2/kv_scale[13] read 390.7 ps at SS and q_data[22]
-# 352.3 ps, with 3 pins over 280 ps where 44 had been.
-.PHONY: tile-eco7
-tile-eco7: tile-eco6
-	@$(STAMP) --stamp $(TILE)/8_eco7_route.sha256 --log $(TILE)/logs/8_eco7_route.log \
-	  --inputs $(TILE)/8_eco6.odb $(TILE_SDC) flow/eco.tcl flow/eco6_tile.tcl flow/eco2_tile.tcl $(tile_ECO_INPUTS) \
-	    flow/extract.tcl flow/hold_batch.tcl flow/timing.tcl flow/setup.tcl \
-	  --outputs $(TILE)/8_eco7_guarded.odb $(TILE)/reports/eco7/guards.txt \
-	  -- env $(TILE_ENV) $(TILE_BACKEND) CORNERS="SS TT FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(TILE)/8_eco6.odb \
-	    SDC=$(TILE_SDC) FILL_CELLS="$(FILL_CELLS)" SETUP_MARGIN=$(SETUP_MARGIN) \
-	    HOLD_MARGIN=$(tile_ECO4_HOLD_MARGIN) LAYER_ADJUSTMENTS="$(tile_LAYER_ADJUST)" \
-	    ECO_PARASITICS=child ECO_TCL=flow/eco6_tile.tcl ECO_HOLD=batch $(HOLD_BATCH) $(tile_HOLD_BATCH_EXTRA) \
-	    ECO6_PIN_SLEW_PS=$(tile_ECO6_PIN_SLEW) ECO2_REPEATER=$(tile_ECO6_REPEATER) ECO2_BLOCK_SLEW=1 \
-	    ECO6_GUARD_UM=$(tile_ECO4_GUARD) ECO6_GUARDS_OUT=$(TILE)/reports/eco7/guards.txt \
-	    GRT_ARGS="$(tile_GRT_ARGS)" ROUTE_THREADS="$(tile_ROUTE_THREADS)" ROUTE_END_ITERATION="$(tile_ECO2_ROUTE_END_ITER)" \
-	    ECO_OPENROAD=$(OPENROAD) OUT_DB=$(TILE)/8_eco7_guarded.odb REPORT_DIR=$(TILE)/reports/eco7 \
-	    $(OPENROAD) -exit flow/eco.tcl
-	@$(STAMP) --stamp $(TILE)/8_eco7.sha256 --log $(TILE)/logs/8_eco7.log \
-	  --inputs $(TILE)/8_eco7_guarded.odb $(TILE)/reports/eco7/guards.txt flow/eco4_unguard.tcl \
-	  --outputs $(TILE)/8_eco7.odb \
-	  -- env INPUT_DB=$(TILE)/8_eco7_guarded.odb ECO4_GUARDS_IN=$(TILE)/reports/eco7/guards.txt \
-	    OUT_DB=$(TILE)/8_eco7.odb $(OPENROAD) -exit flow/eco4_unguard.tcl
+	  --outputs $$(TILE)/8_eco$(1)_guarded.odb $$(TILE)/reports/eco$(1)/guards.txt \
+	  -- env $$(TILE_ENV) $$(TILE_BACKEND) CORNERS="SS TT FF" CLOCK_TREE_BUILT=1 INPUT_DB=$$(TILE)/8_$(2).odb \
+	    SDC=$$(TILE_SDC) FILL_CELLS="$$(FILL_CELLS)" SETUP_MARGIN=$$(SETUP_MARGIN) \
+	    HOLD_MARGIN=$$(tile_ECO4_HOLD_MARGIN) LAYER_ADJUSTMENTS="$$(tile_LAYER_ADJUST)" \
+	    ECO_PARASITICS=child ECO_TCL=flow/eco6_tile.tcl ECO_HOLD=batch $$(HOLD_BATCH) $$(tile_HOLD_BATCH_EXTRA) \
+	    ECO6_PIN_SLEW_PS=$$(tile_ECO6_PIN_SLEW) ECO2_REPEATER=$$(tile_ECO6_REPEATER) ECO2_BLOCK_SLEW=1 \
+	    ECO6_GUARD_UM=$$(tile_ECO4_GUARD) ECO6_GUARDS_OUT=$$(TILE)/reports/eco$(1)/guards.txt \
+	    GRT_ARGS="$$(tile_GRT_ARGS)" ROUTE_THREADS="$$(tile_ROUTE_THREADS)" ROUTE_END_ITERATION="$$(tile_ECO2_ROUTE_END_ITER)" \
+	    ECO_OPENROAD=$$(OPENROAD) OUT_DB=$$(TILE)/8_eco$(1)_guarded.odb REPORT_DIR=$$(TILE)/reports/eco$(1) \
+	    $$(OPENROAD) -exit flow/eco.tcl
+	@$$(STAMP) --stamp $$(TILE)/8_eco$(1).sha256 --log $$(TILE)/logs/8_eco$(1).log \
+	  --inputs $$(TILE)/8_eco$(1)_guarded.odb $$(TILE)/reports/eco$(1)/guards.txt flow/eco4_unguard.tcl \
+	  --outputs $$(TILE)/8_eco$(1).odb \
+	  -- env INPUT_DB=$$(TILE)/8_eco$(1)_guarded.odb ECO4_GUARDS_IN=$$(TILE)/reports/eco$(1)/guards.txt \
+	    OUT_DB=$$(TILE)/8_eco$(1).odb $$(OPENROAD) -exit flow/eco4_unguard.tcl
+endef
+$(eval $(call tile_pin_round,6,vt2))
+$(eval $(call tile_pin_round,7,eco6))
 
 # The last step (flow/vt_flat_tile.tcl) on the seventh round's routed
 # database: the tile assembled with the engine's netlist and parasitics in
