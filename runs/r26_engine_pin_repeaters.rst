@@ -30,9 +30,9 @@ checks failed on it (record R25, Section 8):
 
 On R25e's wires, ``place8317`` as a BUFx6f SL reads 357.1 ps at the pin, a
 BUFx10 SL 338.9 ps and a BUFx12f SL 334.6 ps (47.4 fF of wire): a larger
-driver does not mend the pin, a repeater must. The third ECO round had
-sized that driver for 304.3 ps on its old wires, and its route then laid
-the net longer. 44 engine pins read over 280 ps at SS on R25e's final
+driver does not mend the pin, a repeater must. The third ECO round read
+304.3 ps there and sized the driver up to the BUFx6f on its old wires, and
+its route then laid the net longer. 44 engine pins read over 280 ps at SS on R25e's final
 extraction, 8 over 300 ps.
 
 2 Changes
@@ -69,7 +69,8 @@ extraction, 8 over 300 ps.
 Stage              Time     Result
 =================  =======  ===================================================
 ECO round 6,       1,673 s  31 repeaters, each at the Manhattan middle; 11
-first run                   M6 and V6 shorts against the engines' edge strips
+first run                   M6 and V6 violations against the engines' edge
+                            strips (4 shorts, 4 cut shorts, 3 spacings)
                             (``net7955``, ``net7961``,
                             ``net_eco2_repeater_84``, ``net_eco2_repeater_111``);
                             on its extraction the three nets into engine 2's

@@ -23,10 +23,10 @@ FLOW_THREADS=8` builds at commit `b2c4546` and later, and R23's engine
 (record `runs/r23_rebuild_views.rst`), whose build, views and SDC are
 unchanged. R26b was built in a build folder whose engine, engine views and
 tile stages up to the threshold-voltage step in func mode were R25e's
-(record `runs/r25_default_flow.rst`, built from the floorplan at commit
-`90f8e74`), whose inputs are unchanged; it adds two ECO rounds that put
-repeaters on the nets into the lower engines and a threshold-voltage step
-on flat timing of the assembled tile.
+(record `runs/r25_default_flow.rst`), whose inputs have not changed since
+commit `90f8e74`; it adds two ECO rounds that put repeaters on the nets
+into the lower engines and a threshold-voltage step on flat timing of the
+assembled tile.
 
 The tile R26b passes the sign-off command: the whole run `so-t24`
 (`signoff run signoff/dat_tile.toml -j 8 --record`, excerpt in
