@@ -165,11 +165,9 @@ levels with coverage and mutants at the tile, the engine flow through
 placement with scan, the target checks, and `signoff run --early` on both
 levels.
 
-The last rehearsal of `.ci/run` on a clean clone (commit `f588330`, with an
+The last rehearsal of `.ci/run` on a clean clone (commit `f0ff9f8`, with an
 empty HOME, `JOBS=4` and `FLOW_THREADS=4`) ended with exit 0 in 16
-minutes. The commits after it change the records, the documents,
-`signoff/pending` and the tile flow's last ECO step, which the rehearsal
-does not run past synthesis.
+minutes; the commit after it changes only this paragraph.
 
 `make signoff` builds both levels to GDS and their timing views (one corner
 a session, from the final databases on extracted wires), runs `signoff run`
