@@ -261,7 +261,7 @@ HOLD_BATCH          := HOLD_BATCH_CELL=BUFx2_ASAP7_75t_R HOLD_BATCH_STEP=11 HOLD
 engine_HOLD_BATCH_EXTRA ?=
 tile_HOLD_BATCH_EXTRA   ?= ECO_ENGINE_HOLD_DERATE=0.89
 engine_ECO_INPUTS   ?=
-tile_ECO_INPUTS     ?= flow/engine_hold_derate.tcl
+tile_ECO_INPUTS     ?= flow/engine_hold_derate.tcl flow/port_registers.tcl
 # The first round sets the trunk's delay chains (flow/clock_rebalance.tcl)
 # again on the extracted wires, from the engine's insertion at SS, and,
 # where tile_GATE_ECO_TOLERANCE is set, the gated register groups
@@ -574,18 +574,17 @@ tile_ECO4_REPEATER    ?= BUFx16f_ASAP7_75t_SL
 tile_ECO4_GUARD       ?= 0.3
 tile_ECO4_HOLD_MARGIN ?= 10
 tile_ECO4_JUNCTION_EVERY ?= 2
-# The fifth round (flow/eco5_tile.tcl) on the fourth's routed database: a
-# cell whose pin meets a supply in the fourth round's router violations moves
-# ECO5_NUDGE (um) along its row; hold batched at ECO4_HOLD_MARGIN.
+# The fifth round (flow/eco5_tile.tcl) on the fourth's routed database, for
+# the fourth round's router violations at a supply: a cell whose pin lies
+# at the violation moves ECO5_NUDGE (um) along its row, and a net whose
+# violation lies on its own wire is laid anew; hold batched at
+# ECO4_HOLD_MARGIN.
 tile_ECO5_NUDGE       ?= 1.0
 # The last ECO step, whose database the final stage reads: the fifth round,
-# the threshold-voltage step in sign-off's mode (tile-vt2), the sixth round
-# (tile-eco6) and the threshold-voltage step on flat timing (tile-vt3). On
-# R25 the fourth round left two router violations at supply pins, which
-# sign-off read as one short and one spacing, and the fifth round routed
-# them clean. (On R24 the fifth round stopped at a violation with no pin of
-# its net within ECO5_NUDGE; tile_ECO_LAST=eco4 ends the chain at the fourth
-# round, and tile_ECO_LAST=vt2 builds R25e.)
+# the threshold-voltage step in sign-off's mode (tile-vt2), the sixth and
+# seventh rounds (tile-eco6, tile-eco7) and the threshold-voltage step on
+# flat timing (tile-vt3). tile_ECO_LAST names an earlier step to end the
+# chain there.
 tile_ECO_LAST         ?= vt3
 TILE_BACKEND   = TOP_LAYER=M7 HEADROOM_LAYER=M8 MACRO_CLOCK_PINS="clk" MACRO_CLOCK_KEEP="dat_engine" HOLD_KEEP_SETUP=1 MAX_FANOUT=24 \
   CTS_ARGS="$(tile_CTS_ARGS)" ALLOW_CONGESTION=30
@@ -667,17 +666,24 @@ tile-eco4: tile-vt
 tile_VT2_MODE         ?= func
 tile_VT2_SETUP_MARGIN ?= 5
 tile_VT2_HOLD_MARGIN  ?= 10
-# Clock buffers swapped to SL in that step: eco2_clk_split_0 clocks the one
-# port register over the port skew limit at FF in so-t21 (R25).
-tile_VT2_CLOCK_CELLS  ?= eco2_clk_split_0
+# Both threshold-voltage steps on the routed rounds (tile-vt2 before its
+# data swaps, tile-vt3 after them) take to SL the clock cells of port
+# registers whose clock arrives
+# more than VT_PORT_SKEW (ps, any corner) after the registers' mean, at most
+# VT_PORT_LEVELS cells up each register's clock path
+# (flow/port_clock_vt.tcl); the specification allows 41.7 ps.
+tile_VT_PORT_SKEW     ?= 38
+tile_VT_PORT_LEVELS   ?= 2
 .PHONY: tile-vt2
 tile-vt2: tile-eco5
 	@$(STAMP) --stamp $(TILE)/8_vt2.sha256 --log $(TILE)/logs/8_vt2.log \
-	  --inputs $(TILE)/8_eco5.odb $(TILE_SDC) flow/vt_ports_tile.tcl flow/extract.tcl flow/timing.tcl flow/setup.tcl \
+	  --inputs $(TILE)/8_eco5.odb $(TILE_SDC) flow/vt_ports_tile.tcl flow/port_clock_vt.tcl flow/port_registers.tcl \
+	    flow/extract.tcl flow/timing.tcl flow/setup.tcl \
 	  --outputs $(TILE)/8_vt2.odb \
 	  -- env $(TILE_ENV) $(TILE_BACKEND) CORNERS="SS TT FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(TILE)/8_eco5.odb \
 	    SDC=$(TILE_SDC) VT2_MODE=$(tile_VT2_MODE) VT2_SETUP_MARGIN_PS=$(tile_VT2_SETUP_MARGIN) \
-	    VT2_HOLD_MARGIN_PS=$(tile_VT2_HOLD_MARGIN) VT2_CLOCK_CELLS="$(tile_VT2_CLOCK_CELLS)" VT2_OPENROAD=$(OPENROAD) \
+	    VT2_HOLD_MARGIN_PS=$(tile_VT2_HOLD_MARGIN) VT2_PORT_SKEW_PS=$(tile_VT_PORT_SKEW) \
+	    VT2_PORT_LEVELS=$(tile_VT_PORT_LEVELS) VT2_OPENROAD=$(OPENROAD) \
 	    OUT_DB=$(TILE)/8_vt2.odb REPORT_DIR=$(TILE)/reports/vt2 \
 	    $(OPENROAD) -exit flow/vt_ports_tile.tcl
 
@@ -746,21 +752,19 @@ $(eval $(call tile_pin_round,7,eco6))
 # where the views read +24.86 ps.
 tile_VT3_SETUP_MARGIN ?= 8
 tile_VT3_HOLD_MARGIN  ?= 10
-# Clock buffers swapped to SL first: so-t23 read port skew 43.6 ps at FF on
-# the registers of clkbuf_leaf_11_u_kv/port_clk and 41.9 ps at the one of
-# eco2_clk_split_0, both driven by clkbuf_1_1__f_u_kv/port_clk.
-tile_VT3_CLOCK_CELLS  ?= clkbuf_1_1__f_u_kv/port_clk clkbuf_leaf_11_u_kv/port_clk
 .PHONY: tile-vt3
 tile-vt3: tile-eco7
 	@$(STAMP) --stamp $(TILE)/8_vt3.sha256 --log $(TILE)/logs/8_vt3.log \
 	  --inputs $(TILE)/8_eco7.odb $(TILE_SDC) flow/vt_flat_tile.tcl flow/vt_flat_hook.tcl scripts/flat_timing.tcl \
+	    flow/port_clock_vt.tcl flow/port_registers.tcl \
 	    $(ENGINE)/6_final.v $(ENGINE)/dat_engine_views_SS.spef $(ENGINE)/dat_engine_views_FF.spef \
 	    $(KIT_RAM) $(KIT_REGFILE) $(KIT_OUTBUF) flow/extract.tcl flow/timing.tcl flow/setup.tcl \
 	  --outputs $(TILE)/8_vt3.odb \
 	  -- env $(TILE_ENV) $(TILE_BACKEND) CORNERS="SS TT FF" CLOCK_TREE_BUILT=1 INPUT_DB=$(TILE)/8_eco7.odb \
 	    SDC=$(TILE_SDC) VT3_SETUP_MARGIN_PS=$(tile_VT3_SETUP_MARGIN) VT3_HOLD_MARGIN_PS=$(tile_VT3_HOLD_MARGIN) \
 	    VT3_ENGINE_NETLIST=$(ENGINE)/6_final.v VT3_ENGINE_SPEF=$(ENGINE)/dat_engine_views_@CORNER@.spef \
-	    VT3_MACRO_LIBS="$(KIT_RAM) $(KIT_REGFILE) $(KIT_OUTBUF)" VT3_CLOCK_CELLS="$(tile_VT3_CLOCK_CELLS)" \
+	    VT3_MACRO_LIBS="$(KIT_RAM) $(KIT_REGFILE) $(KIT_OUTBUF)" \
+	    VT3_PORT_SKEW_PS=$(tile_VT_PORT_SKEW) VT3_PORT_LEVELS=$(tile_VT_PORT_LEVELS) \
 	    VT3_STA=sta VT3_OPENROAD=$(OPENROAD) \
 	    OUT_DB=$(TILE)/8_vt3.odb REPORT_DIR=$(TILE)/reports/vt3 \
 	    $(OPENROAD) -exit flow/vt_flat_tile.tcl

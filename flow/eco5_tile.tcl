@@ -2,18 +2,22 @@
 # eco5_tile.tcl : the tile's edits in its fifth ECO round (ECO_TCL)
 # ============================================================================
 # Sourced by eco.tcl inside the incremental route of the fifth round, which
-# starts from the fourth round's routed database (8_eco4.odb). The fourth
-# round's route left one violation, which four rounds of routing had left in
-# place: an M3 spacing of net10801, the ring's scan enable, to the VSS stack
-# at (2.4, 14.0) um, where the router reaches the SE pin of
-# u_ring.in_data[9] right under the stack's M3 pad. Routing the net again did
-# not move its access. Here, for every violation between a signal net and a
-# supply, the cell whose pin on that net lies nearest the violation is moved
-# ECO5_NUDGE_UM along its row, away from the die's nearer side edge, and
-# eco.tcl legalizes it and routes its nets again. Any other violation in
-# ECO5_DRC_IN has its net routed again.
+# starts from the fourth round's routed database (8_eco4.odb) and reads that
+# round's router violations (ECO5_DRC_IN). For every violation between a
+# signal net and a supply:
+# - where a pin of the signal net lies within 1 um of the violation, the
+#   router reached the pin under a supply shape; the pin's cell moves
+#   ECO5_NUDGE_UM along its row, away from the die's nearer side edge, and
+#   eco.tcl legalizes it and routes its nets again;
+# - where no pin of the net lies that near, the violation is on the net's
+#   own wire; the net is laid anew: one load pin is disconnected and
+#   connected again, so that the incremental global route gives the net new
+#   guides, and the detailed router routes it from those.
+# Any other violation has its signal nets routed again. A report without a
+# violation leaves the round with hold batching and its route only; a
+# report with text but no violation read stops the round.
 # Sourced at eco.tcl's top level: names that eco.tcl keeps (places,
-# locked, touched, before) must not be set here.
+# locked, touched, before, separate) must not be set here.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set eco5_nudge [expr {round($::env(ECO5_NUDGE_UM) * $dbu)}]
@@ -25,6 +29,7 @@ close $eco5_channel
 set eco5_moved 0
 set eco5_nets {}
 set eco5_count 0
+set eco5_anew {}
 foreach {- eco5_sources x0 y0 x1 y1} [regexp -all -inline \
     {violation type:[^\n]*\n\s*srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $eco5_text] {
   incr eco5_count
@@ -62,8 +67,30 @@ foreach {- eco5_sources x0 y0 x1 y1} [regexp -all -inline \
         set eco5_distance [expr {$dx + $dy}]
       }
     }
-    if {$eco5_best eq "NULL" || $eco5_distance > $dbu} {
-      error "eco5_tile: no pin of $eco5_name within 1 um of the violation at ($x0, $y0)"
+    if {$eco5_best eq "NULL"} {
+      error "eco5_tile: net $eco5_name has no pin"
+    }
+    if {$eco5_distance > $dbu} {
+      # The violation is on the net's wire: lay the net anew from a load pin
+      if {$eco5_name in $eco5_anew} {
+        continue
+      }
+      set eco5_load NULL
+      foreach iterm [$eco5_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set eco5_load $iterm
+          break
+        }
+      }
+      if {$eco5_load eq "NULL"} {
+        error "eco5_tile: net $eco5_name has no load pin to reconnect"
+      }
+      $eco5_load disconnect
+      $eco5_load connect $eco5_net
+      lappend eco5_anew $eco5_name
+      puts [format "eco5_tile: %s laid anew (violation at (%s, %s) um, nearest pin %.2f um away)" \
+        $eco5_name $x0 $y0 [expr {$eco5_distance / double($dbu)}]]
+      continue
     }
     set inst [$eco5_best getInst]
     lassign [$inst getLocation] ix iy
@@ -75,11 +102,16 @@ foreach {- eco5_sources x0 y0 x1 y1} [regexp -all -inline \
       [expr {$ix / double($dbu)}] [expr {$iy / double($dbu)}]]
   }
 }
-if {$eco5_count == 0} {
-  error "eco5_tile: no violation read from $::env(ECO5_DRC_IN)"
+set eco5_listed [regexp -all -line {^violation type:} $eco5_text]
+if {$eco5_count != $eco5_listed} {
+  error "eco5_tile: $eco5_listed violations listed in $::env(ECO5_DRC_IN), $eco5_count read"
+}
+if {$eco5_count == 0 && [string trim $eco5_text] ne ""} {
+  error "eco5_tile: no violation read from $::env(ECO5_DRC_IN), which is not empty"
 }
 lappend ::eco_nets {*}$eco5_nets
-puts "eco5_tile: $eco5_count violations in $::env(ECO5_DRC_IN); $eco5_moved cells moved; [llength $eco5_nets] signal nets routed again: [join $eco5_nets {, }]"
+puts "eco5_tile: $eco5_count violations in $::env(ECO5_DRC_IN); $eco5_moved cells moved;\
+[llength $eco5_anew] nets laid anew; [llength $eco5_nets] signal nets routed again: [join $eco5_nets {, }]"
 
 # Hold batch: engine arcs early
 source flow/engine_hold_derate.tcl

@@ -4,9 +4,7 @@
 # The tile's last ECO step (stage tile-vt3), on the seventh round's routed
 # database. The flow and sign-off time the tile through the engine's view,
 # whose input checks are taken at a small input slew, so a path into an
-# engine reads better there than in the assembled tile: on R25e the tile's
-# view read +24.86 ps where flat timing read -6.83 ps at SS in func mode,
-# four query bits from u_query.engine_q_data into engine 3.
+# engine can read better there than in the assembled tile.
 #
 # Here the tile is extracted and assembled with the engine's netlist and
 # parasitics in OpenSTA (scripts/flat_timing.tcl, one corner and mode a
@@ -16,9 +14,9 @@
 # a hold path then holds less than VT3_HOLD_MARGIN_PS. The swaps left are
 # made here, and each is undone where the tile's own timing through the
 # engine's views, every corner loaded, reads hold through it under the
-# margin. Clock buffers named in VT3_CLOCK_CELLS take their SL twins ahead
-# of all that. The twins have the outlines and pins of the cells they
-# replace, so nothing is routed again.
+# margin. Then the clock cells of late port registers take their SL twins
+# (flow/port_clock_vt.tcl). The twins have the outlines and pins of the
+# cells they replace, so nothing is routed again.
 source flow/setup.tcl
 source flow/extract.tcl
 set block [ord::get_db_block]
@@ -36,75 +34,6 @@ file delete $spef
 exec env VT3_SPEF_OUT=$spef $::env(VT3_OPENROAD) -exit flow/vt_flat_tile.tcl >@ stdout 2>@ stderr
 if {![file exists $spef]} {
   error "vt_flat_tile: the extraction session wrote no $spef"
-}
-
-# ----------------------------------------------------------------------------
-# Clock cells
-# ----------------------------------------------------------------------------
-# Clock buffers named in VT3_CLOCK_CELLS take their SL twins first, so that
-# the flat sessions below time the tile with them. so-t23 on the seventh
-# round's database read port skew 43.6 ps at FF (41.7 allowed) on the 24
-# registers of clkbuf_leaf_11_u_kv/port_clk and 41.9 ps at
-# u_kv/port_data[155] below eco2_clk_split_0, which clkbuf_1_1__f_u_kv/port_clk
-# drives with that leaf: the trunk's net out of clk_trunk_3 took 4.3 fF more
-# from the new routes beside it, and that branch's registers came 5 ps later.
-set clock_swapped {}
-if {[info exists ::env(VT3_CLOCK_CELLS)]} {
-  foreach name $::env(VT3_CLOCK_CELLS) {
-    # The database keeps a flat name's slashes escaped.
-    set inst [$block findInst [string map {/ \\/} $name]]
-    if {$inst eq "NULL"} {
-      error "vt_flat_tile: no clock cell $name"
-    }
-    set name [$inst getName]
-    set old [[$inst getMaster] getName]
-    if {![regexp {^(BUF.*)_ASAP7_75t_(L|R)$} $old -> base]} {
-      error "vt_flat_tile: $name is a $old, not an L or R buffer"
-    }
-    set clock 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        set clock 1
-      }
-    }
-    if {!$clock} {
-      error "vt_flat_tile: $name drives no clock net"
-    }
-    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-    $inst swapMaster $twin
-    lappend clock_swapped [list $name $old [$twin getName]]
-    puts "vt_flat_tile: clock cell $name from $old to [$twin getName]"
-  }
-}
-
-# The registers that a clock cell reaches through buffers and inverters
-proc vt3_clock_sinks {inst} {
-  set sinks {}
-  set front [list $inst]
-  while {[llength $front] > 0} {
-    set next {}
-    foreach cell $front {
-      foreach output [$cell getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-          continue
-        }
-        foreach iterm [[$output getNet] getITerms] {
-          if {![$iterm isInputSignal]} {
-            continue
-          }
-          set load [$iterm getInst]
-          set master [[$load getMaster] getName]
-          if {[regexp {^(BUF|INV)} $master]} {
-            lappend next $load
-          } elseif {[regexp {^(SDF|DFF)} $master]} {
-            lappend sinks [get_pins [$load getName]/[[$iterm getMTerm] getName]]
-          }
-        }
-      }
-    }
-    set front $next
-  }
-  return $sinks
 }
 
 # The tile's netlist as the final stage writes it
@@ -200,25 +129,6 @@ proc vt3_view_hold {inst} {
   return [expr {[string is double -strict $slack] ? $slack : 1e6}]
 }
 
-# A clock cell's registers launch earlier: hold from them must keep the
-# margin at every corner, or the stage stops.
-set clock_holds {}
-foreach entry $clock_swapped {
-  set name [lindex $entry 0]
-  set sinks [vt3_clock_sinks [$block findInst $name]]
-  if {[llength $sinks] == 0} {
-    error "vt_flat_tile: clock cell $name reaches no register"
-  }
-  set paths [sta::find_timing_paths -path_delay min -from $sinks]
-  set hold [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
-  lappend clock_holds [format "%s: %d registers, hold from them %.1f ps" $name [llength $sinks] $hold]
-  puts [format "vt_flat_tile: clock cell %s, %d registers, hold from them %.1f ps through the views" \
-    $name [llength $sinks] $hold]
-  if {$hold < $hold_margin} {
-    error [format "vt_flat_tile: hold from the registers of clock cell %s is %.1f ps, under %s" $name $hold $hold_margin]
-  }
-}
-
 set before [corner_slacks]
 set channel [open $swaps]
 set listed [split [string trim [read $channel]] "\n"]
@@ -253,6 +163,15 @@ foreach line $listed {
   lappend kept "$name $old $new"
   puts [format "vt_flat_tile: %s from %s to %s, hold %.1f ps through the views" $name $old $new $hold]
 }
+# The clock cells of port registers that arrive more than VT3_PORT_SKEW_PS
+# after the registers' mean take their SL twins last
+# (flow/port_clock_vt.tcl), each kept only where hold from its registers
+# stays at the margin through the views; the flat sessions above ran
+# without them.
+source flow/port_clock_vt.tcl
+set clock_swapped [port_clock_vt core_clk $::env(VT3_PORT_SKEW_PS) $::env(VT3_SETUP_MARGIN_PS) \
+  $hold_margin $::env(VT3_PORT_LEVELS)]
+set clock_report $::port_clock_vt_report
 set after [corner_slacks]
 
 set channel [open $reports/8_vt3_summary.rpt w]
@@ -268,11 +187,12 @@ foreach line $after {
   puts $channel "views after  $line"
   puts "vt_flat_tile: after $line"
 }
-foreach entry $clock_swapped {
-  puts $channel "clock cell [join $entry { to }]"
+foreach line $clock_report {
+  puts $channel "port clock $line"
 }
-foreach line $clock_holds {
-  puts $channel "clock cell $line"
+foreach entry $clock_swapped {
+  lassign $entry name old new
+  puts $channel "clock cell $name $old to $new"
 }
 puts $channel "cells swapped [llength $kept], undone through the views [llength $undone]"
 foreach line $kept {

@@ -1,23 +1,22 @@
 # ============================================================================
-# vt_ports_tile.tcl : last setup repair on the routed tile, in a sign-off mode
+# vt_ports_tile.tcl : setup repair on the routed tile in a sign-off mode
 # ============================================================================
-# The tile's last ECO step (stage tile-vt2), on the fourth round's routed
-# database. so-t21 on R25 read setup -25.9 ps at SS in func and bist from
-# kv_data[7] to u_kv/port_data[7] and -0.2 ps from kv_data[268] to
-# u_kv/port_data[268]: input paths that the ECO rounds' hold batches had
-# given four and seven buffers, with 58.2 and 44.2 ps of hold slack left at
-# FF. The threshold-voltage step ahead of the fourth round times the flow's
-# own mode, which times the scan inputs at the core period, so it leaves
-# every path from a port alone.
+# A threshold-voltage step (stage tile-vt2) on the fifth ECO round's routed
+# database. The threshold-voltage step ahead of the fourth round times the
+# flow's own mode, which times the scan inputs at the core period, so it
+# leaves every path from a port alone; the ECO rounds' hold batches give
+# input paths their buffers, and those paths can miss setup in sign-off's
+# modes.
 #
 # This step times the mode VT2_MODE (the SDC's DAT_MODE) on the routes'
-# extraction at every corner loaded. Each setup path under
-# VT2_SETUP_MARGIN_PS has its data cells swapped to their SL twins one at a
-# time, the slowest stage first, until it meets the margin; a swap is undone
-# where the path's endpoint then holds less than VT2_HOLD_MARGIN_PS at any
-# corner. The twins have the outlines and pins of the cells they replace, so
-# nothing is routed again. Registers, clock gates, macros and cells on clock
-# nets are left alone.
+# extraction at every corner loaded. First the clock cells of late port
+# registers take their SL twins (flow/port_clock_vt.tcl). Then each setup
+# path under VT2_SETUP_MARGIN_PS has its data cells swapped to their SL
+# twins one at a time, the slowest stage first, until it meets the margin; a
+# swap is undone where the path's endpoint then holds less than
+# VT2_HOLD_MARGIN_PS at any corner. The twins have the outlines and pins of
+# the cells they replace, so nothing is routed again. Registers, clock
+# gates, macros and cells on clock nets are left alone by the data swaps.
 source flow/setup.tcl
 source flow/extract.tcl
 set block [ord::get_db_block]
@@ -120,27 +119,17 @@ proc vt2_cells {path} {
 
 set before [corner_slacks]
 
-# Clock buffers named in VT2_CLOCK_CELLS take their SL twins first: so-t21
-# read port skew 42.7 ps at FF (41.7 allowed) at u_kv/port_data[155], whose
-# clock the second round's leaf split hangs on eco2_clk_split_0, one buffer
-# below the rest of its leaf's registers.
+# The clock cells of port registers that arrive more than VT2_PORT_SKEW_PS
+# after the registers' mean take their SL twins first
+# (flow/port_clock_vt.tcl), at most VT2_PORT_LEVELS cells up each one's
+# clock path, so that the data paths below are timed with them.
+source flow/port_clock_vt.tcl
 set clock_swapped {}
-if {[info exists ::env(VT2_CLOCK_CELLS)]} {
-  foreach name $::env(VT2_CLOCK_CELLS) {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "vt_ports_tile: no clock cell $name"
-    }
-    set old [[$inst getMaster] getName]
-    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $old -> base] || ![regexp {^BUF} $base]} {
-      error "vt_ports_tile: $name is a $old, not an L or R buffer"
-    }
-    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-    $inst swapMaster $twin
-    lappend clock_swapped "$name $old to [$twin getName]"
-    puts "vt_ports_tile: clock cell $name from $old to [$twin getName]"
-  }
+foreach entry [port_clock_vt core_clk $::env(VT2_PORT_SKEW_PS) $setup_margin $hold_margin $::env(VT2_PORT_LEVELS)] {
+  lassign $entry name old new
+  lappend clock_swapped "$name $old to $new"
 }
+set clock_report $::port_clock_vt_report
 
 set first [vt2_paths $setup_margin]
 puts "vt_ports_tile: mode $::env(VT2_MODE), [llength $first] setup paths under $setup_margin ps"
@@ -193,6 +182,9 @@ foreach line $after {
 puts $channel "setup paths under $setup_margin ps: [llength $first] before, [llength $last] after"
 foreach entry $last {
   puts $channel [format "left %.1f ps at %s" {*}[lrange $entry 0 1]]
+}
+foreach line $clock_report {
+  puts $channel "port clock $line"
 }
 foreach line $clock_swapped {
   puts $channel "clock cell $line"
