@@ -17,48 +17,58 @@ ports and registers in `doc/interface.rst`, and the review findings in
 
 ## Status
 
-The figures here come from R26b (record
-`runs/r26_engine_pin_repeaters.rst`): the tile that `make tile-final
-FLOW_THREADS=8` builds at commit `b2c4546` and later, and R23's engine
-(record `runs/r23_rebuild_views.rst`), whose build, views and SDC are
-unchanged. R26b was built in a build folder whose engine, engine views and
-tile stages up to the threshold-voltage step in func mode were R25e's
-(record `runs/r25_default_flow.rst`), whose inputs have not changed since
-commit `90f8e74`; it adds two ECO rounds that put repeaters on the nets
-into the lower engines and a threshold-voltage step on flat timing of the
-assembled tile.
+**The design is not signed off.** The engine that the committed flow builds
+passes the sign-off command; the tile that it builds has not been through
+it, and the tile figures in the table below belong to R26b (the global
+route's to R27 too), a layout that the committed flow does not build again.
 
-The tile R26b passes the sign-off command: the whole run `so-t24`
-(`signoff run signoff/dat_tile.toml -j 8 --record`, excerpt in
-`runs/so_t24_tile.txt`) ended `SIGNOFF PASS` with 29 checks, and the
-engine passed it before (`so-e10`: `signoff run signoff/dat_engine.toml
--j 4 --record`, 27 checks, excerpt in `runs/so_e10_engine.txt`). Flat
-timing of the assembled tile and slew at the engines' input pins now pass.
-The design is **not signed off as a whole**: two of the project's own
-checks fail, and each stands in `signoff/pending`: the tile's clock tree
-at SS (646.8 ps and skew 121.5 ps against 500 and 80) and the
-virus-to-workload power ratio (1.179 and 1.170 against 1.3).
+* Engine: R27, built by `make signoff`'s own targets from an empty build
+  folder at commit `936f728` (8 threads), is R23's engine to the last
+  figure: `so-e11` (`signoff run signoff/dat_engine.toml -j 4 --record`,
+  excerpt in `runs/so_e11_engine.txt`) ended `SIGNOFF PASS` with 27 checks,
+  and every figure it wrote to `runs/signoff.csv` equals `so-e10`'s.
+* Tile: a clean checkout of commit `55773e7` stopped in the fifth ECO round
+  (`tile-eco5`) on a router violation between a net and a supply that lay
+  on the net's wire, not at one of its pins. Since `936f728` that round
+  lays such a net anew, and the clock cells that the threshold-voltage
+  steps take to SL are found on the database rather than named from an
+  earlier layout (record `runs/r27_clean_rebuild.rst`). R27's tile, from
+  the same empty folder, matches R25's placement (-91.1 ps, 71.0%) but not
+  its later stages (global route -27.0 ps at SS against -21.7 ps, 51
+  router violations against 57). When this README was written R27's tile
+  had run through its second ECO round (92 router violations, setup
+  -435.5 ps at SS before the third round's repair) and was in the third;
+  the fifth round's new branch has run only on made-up violations
+  (`runs/probes/eco5_cases_probe.tcl`), and no sign-off run or own check
+  has run on R27's tile.
+* R26b (record `runs/r26_engine_pin_repeaters.rst`) was built in a build
+  folder whose tile stages up to the threshold-voltage step in func mode
+  were R25e's, made by earlier flows; it passed the sign-off command
+  (`so-t24`, 29 checks, excerpt in `runs/so_t24_tile.txt`), and on it two
+  of the project's own checks fail, each in `signoff/pending`: the tile's
+  clock tree at SS (646.8 ps and skew 121.5 ps against 500 and 80) and the
+  virus-to-workload power ratio (1.179 and 1.170 against 1.3).
 
 Each figure names its run: R-numbers are the records in `runs/` (R20 for
-the outlines, R23 for the engine, R26 for the tile); `so-e10` is the
-engine's whole sign-off run on R23; `so-t23` the tile's whole run on R26;
-`so-t24` the tile's whole run on R26b; and `ci` the rehearsal of `.ci/run`
-on a clean clone (see Test command). `runs/runs.rst` lists every earlier
-run with its record.
+the outlines, R23 and R27 for the engine, R26 and R27 for the tile);
+`so-e10` and `so-e11` are the engine's whole sign-off runs on R23 and R27;
+`so-t23` the tile's whole run on R26; `so-t24` the tile's whole run on
+R26b; and `ci` the rehearsal of `.ci/run` on a clean clone (see Test
+command). `runs/runs.rst` lists every earlier run with its record.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Engine sign-off | SIGNOFF PASS | PASS, 27 checks, on R23's engine | so-e10 |
-| Engine setup at SS | WNS >= 0 at 833 ps | +8.9 ps | so-e10 |
-| Engine hold | >= 0 at SS, TT, FF | +2.29 ps worst (FF) | so-e10 |
-| Engine static IR at virus power | <= 0.4% | 0.3996% VDD (2.797 mV); earlier maps in `runs/dat_engine_ir_*_so_e8.png` | so-e10 |
-| Engine power at virus | n/a | 32.12 mW | so-e10 |
-| Engine DRC, LVS, routing, equivalence, RTL match, gate-level bench with BIST, mutants, coverage | clean, 85% and 70% mutants, 90% coverage | pass (mutants 93.3% and 75.0%, lines and branches 100%) | so-e10 |
+| Engine sign-off | SIGNOFF PASS | PASS, 27 checks, on R23's engine and on R27's, built again from an empty folder | so-e10, so-e11 |
+| Engine setup at SS | WNS >= 0 at 833 ps | +8.9 ps | so-e10, so-e11 |
+| Engine hold | >= 0 at SS, TT, FF | +2.29 ps worst (FF) | so-e10, so-e11 |
+| Engine static IR at virus power | <= 0.4% | 0.3996% VDD (2.797 mV); earlier maps in `runs/dat_engine_ir_*_so_e8.png` | so-e10, so-e11 |
+| Engine power at virus | n/a | 32.12 mW | so-e10, so-e11 |
+| Engine DRC, LVS, routing, equivalence, RTL match, gate-level bench with BIST, mutants, coverage | clean, 85% and 70% mutants, 90% coverage | pass (mutants 93.3% and 75.0%, lines and branches 100%) | so-e10, so-e11 |
 | Engine timing views against the routed engine | no input check better in the view | 594 checks at SS, TT and FF, 0.00 ps apart; the unpadded model reads hold 11.71 ps better at FF and fails | `make view-check`, `make view-check-faults` on R23 |
 | Tile timing views against the routed tile | no input check better in the view | 1,588 checks at SS, TT and FF, 0.00 ps apart | `make view-check-tile-*` on R26b |
-| Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.125 - 128 = 0.125 at 2 lanes | so-e10 |
+| Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.125 - 128 = 0.125 at 2 lanes | so-e10, so-e11 |
 | Tile function checks, gate-level bench with BIST, equivalence, RTL match, crossings | pass, 85% and 70% mutants, 90% coverage | pass: bench 13 items on RTL, 18 on the synthesized and final netlists; mutants 96.7% (29 of 30; survivor 21, proved to change no output by `make mutant-proofs`) and 100% (20 of 20); lines 99.8%, branches 99.6% | so-t24 |
-| Tile global route | no overflow | 0 overflowing edges, -21.7 ps at SS in the flow's own mode (R24, with the slew limit at the engines' pins in placement: 136 edges) | R25a |
+| Tile global route | no overflow | 0 overflowing edges, -21.7 ps at SS in the flow's own mode (R24, with the slew limit at the engines' pins in placement: 136 edges); R27: 0 edges, -27.0 ps | R25a, R27 |
 | Tile detailed route | no violation | pass (the router: 57 after the route; 57, 26, 25, 5, 0, 1 and 1 after the seven ECO rounds, the last two a spacing to a guard that is removed after the route) | so-t24, R26 |
 | Tile setup | WNS >= 0 at 833 ps | +9.7 ps at SS in func and bist (`u_engine0/scan_out[5]` to `scan_out[5]`; inputs +10.7 ps, `kv_scale[29]` to `u_kv/port_scale[29]`); TT +90.0 ps, FF +133.1 ps, shift +625.6 ps at SS | so-t24 |
 | Tile hold | >= 0 | +7.5 ps worst (FF, `u_out/gen_word[1].part_data[19]` into the output buffer), +33.7 ps at SS, +19.7 ps at TT | so-t24 |
@@ -80,17 +90,19 @@ run with its record.
 
 What is closed: the specification, interface and review tables; the model;
 the RTL of both levels (frozen); the testbench; constraints for every mode;
-the flow from synthesis to GDS with scan, clock trees, routing, fill, seven
-ECO rounds on the tile and threshold-voltage steps on the routed database,
-the last on flat timing of the assembled tile; the engine through the
-sign-off command (so-e10) and the tile through it (so-t24); flat timing of
-the assembled tile and slew at the engines' input pins (R26b); GDS, LEF and
-timing views for each corner of both levels, each view checked against its
-routed block; the own checks listed under Test command, each seen to fail
-on a planted fault.
+the engine's flow from synthesis to GDS and views, rebuilt from an empty
+folder to the same figures (R27) and through the sign-off command (so-e10,
+so-e11); R26b, built by the tile's flow (scan, clock trees, routing, fill,
+seven ECO rounds and threshold-voltage steps on the routed database, the
+last on flat timing of the assembled tile) over stages of earlier flows,
+through the sign-off command (so-t24); timing views for each corner of
+both levels, each view checked against its routed block; the own checks
+listed under Test command, each seen to fail on a planted fault.
 
-What is open is listed in `signoff/pending`, one row a miss, and in the
-design review's Section 3: the tile's clock tree at SS, which
+What is open: the tile's flow from an empty folder to GDS, which R27 is
+running through, and the sign-off command and own checks on the tile that
+it builds (record R27); and what is listed in `signoff/pending`, one row a miss, and
+in the design review's Section 3: the tile's clock tree at SS, which
 threshold-voltage swaps on the routed tree cannot meet (record R26,
 Section 6) and which needs the clock tree stage and a new layout, and the
 virus-to-workload power ratio, which needs clock gating in the RTL. The
@@ -165,9 +177,9 @@ levels with coverage and mutants at the tile, the engine flow through
 placement with scan, the target checks, and `signoff run --early` on both
 levels.
 
-The last rehearsal of `.ci/run` on a clean clone (commit `f0ff9f8`, with an
-empty HOME, `JOBS=4` and `FLOW_THREADS=4`) ended with exit 0 in 16
-minutes; the commit after it changes only this paragraph.
+The last rehearsal of `.ci/run` on a clean clone (commit `936f728`, with an
+empty HOME, `JOBS=4` and `FLOW_THREADS=4`, while the engine's flow ran
+beside it at 8 threads) ended with exit 0 in 25 minutes.
 
 `make signoff` builds both levels to GDS and their timing views (one corner
 a session, from the final databases on extracted wires), runs `signoff run`
