@@ -113,21 +113,32 @@ ECO round 2         2,846 s  2 clock leaves split (``eco2_clk_split_0`` on
                              violations; setup -435.5 ps at SS, -320.4 ps at
                              TT, -250.3 ps at FF, hold +1.8 ps at FF (R25:
                              26 violations, -422.6 ps at SS)
-ECO round 3         running  started at 05:33 on the session's clock; the
+ECO round 3         1,677 s  1 clock leaf split, 29 repeaters, 19 hold
+                             buffers, 162 nets routed again: 108 violations;
+                             setup -74.0 ps at SS in the flow's mode, TT
+                             +36.7 ps, FF +82.5 ps, hold +10.1 ps at FF (R25:
+                             25 violations, -77.1 ps at SS)
+Threshold voltage   190 s    69 cells to SL; register paths under 25 ps: 29
+                             before, 10 after (R25: 64 cells on 30 paths)
+ECO round 4         running  started at 05:46 on the session's clock; the
                              record ends here
 ==================  =======  ==================================================
 
 4 Open
 ======
 
-* The tile's chain from the third ECO round on (third and fourth rounds,
-  the first threshold-voltage step, the fifth round with the change of
+* The tile's chain from the fourth ECO round on (the fourth round, which
+  lays anew the nets of the third round's 108 router violations, the fifth
+  round with the change of
   Section 2, the step in func mode, the sixth and seventh rounds, the step
   on flat timing, the final stage and the views) had not run when this
   record was written. The fifth round's new branch has run only on the
   made-up violations of ``runs/probes/eco5_cases_probe.tcl``, not on a
   fourth round's report; whether R27's fourth round leaves the violation
   that stopped ``55773e7`` is not known yet.
+* R27's third round left 108 router violations where R25's left 25; the
+  fourth and fifth rounds route their nets again, and whether they clear
+  them is not known yet.
 * No sign-off run and none of the own checks (``make signoff``'s list) has
   run on R27's tile. The README's tile figures stay R26b's, named as such.
 * Stage times against R25's: the detailed route 2.0 times (it ran beside

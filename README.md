@@ -36,8 +36,9 @@ route's to R27 too), a layout that the committed flow does not build again.
   the same empty folder, matches R25's placement (-91.1 ps, 71.0%) but not
   its later stages (global route -27.0 ps at SS against -21.7 ps, 51
   router violations against 57). When this README was written R27's tile
-  had run through its second ECO round (92 router violations, setup
-  -435.5 ps at SS before the third round's repair) and was in the third;
+  had run through its third ECO round (108 router violations against R25's
+  25; setup -74.0 ps at SS in the flow's mode) and the first
+  threshold-voltage step, and was in the fourth round;
   the fifth round's new branch has run only on made-up violations
   (`runs/probes/eco5_cases_probe.tcl`), and no sign-off run or own check
   has run on R27's tile.
