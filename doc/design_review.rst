@@ -223,8 +223,8 @@ The passes to GDS found the weaknesses listed below.
        mutants pass as before.
    * - I-2
      - The virus draws 1.170 times the workload's standard-cell power in
-       the engine and 1.179 times in the tile's own cells (R26b: 7.376
-       against 6.256 mW), under the 1.3 the block owner asks for and under
+       the engine and 1.179 times in the tile's own cells (R27: 7.374
+       against 6.255 mW), under the 1.3 the block owner asks for and under
        R22b's 1.183. In the tile (R25e) the registers and the clock network
        draw 4.30 mW in the workload and 4.56 mW in the virus, the other
        cells 1.95 and 2.82 mW.
@@ -241,9 +241,9 @@ The passes to GDS found the weaknesses listed below.
        halo are removed. so-e2 finds no router or DRC violation.
    * - I-4
      - The tile's clock tree misses the specification's 500 ps latency and
-       80 ps skew at SS: on R26b the registers stand at 525.2 to 646.8 ps
-       (skew 121.5 ps); the engines' registers lie within 12.8 ps of the
-       tile's mean, and FF passes (skew 79.6 ps).
+       80 ps skew at SS: on R27 the registers stand at 529.8 to 651.5 ps
+       (skew 121.8 ps), and the engines' registers lie within 10.3 ps of
+       the tile's mean; at FF the skew is 80.3 ps (R26b: 79.6 ps, a pass).
      - Open. The clock enters at the middle of the south edge and the
        engines' clock pins lie on their north edges, so the upper engines'
        pins are reached through six trunk stages and a buffer of their own
@@ -367,7 +367,32 @@ The passes to GDS found the weaknesses listed below.
        engine's north edge at the pins' x, so that the net crosses the
        engine on M7. A last step (``flow/vt_flat_tile.tcl``) times the
        assembled tile flat and swaps the tile's cells on paths under 8 ps
-       to SL. On R26b the engine pins read 291.1 ps at most at SS and flat
-       timing +8.48 ps at SS, hold +6.79 ps; the view still reads some
-       paths better than flat timing does, which the flat step and check
-       now cover.
+       to SL. On R27 the engine pins read 282.1 ps at most at SS and flat
+       timing +8.93 ps at SS, hold +8.84 ps at SS and +2.29 ps at FF; the
+       view still reads some paths better than flat timing does, which the
+       flat step and check now cover.
+   * - I-16
+     - On R27, the tile that the flow builds from an empty build folder,
+       the ECO rounds' router violations did not converge: 49, 92 and 108
+       after the first three rounds, 104 after the fifth (R25: 57, 26, 25,
+       5 and 0). so-t25 reads 69 rule markers on 27 nets and 4 shorts to
+       the supplies, all at the engines' edge strips beside the middle
+       channel, 2 of them LVS shorts, and 4 DRC markers ('M6 may not
+       bend'). The rounds lay a violating net anew through an incremental
+       global route that allows congestion; in the fifth round's database
+       the global routes of ``net_eco2_repeater_19`` and ``u_out/net8621``
+       run on M4 to M6 inside engine 2's blocked layers.
+     - Open (record R27, ``signoff/pending``). Laying the nets anew again
+       gives the same routes; the nets need room in the middle channel and
+       the channel between the engine rows, or other paths.
+   * - I-17
+     - On R27 the threshold-voltage steps on the routed rounds found no
+       port register over their 38 ps target, while so-t25 reads
+       ``u_kv/port_data[155]`` 43.3 ps after the mean at FF (41.7 ps
+       allowed). The steps time SS, TT and FF in one session. On the final
+       stage's extraction, such a session (``runs/probes/port_clock_probe.tcl``)
+       again finds no register over 38 ps, while a session of FF alone
+       (``runs/probes/port_skew_probe.tcl``) reads sign-off's 375.0 ps
+       against a mean of 331.8 ps.
+     - Open (``signoff/pending``). The steps' port-register measure has to
+       be taken one corner a session.

@@ -87,7 +87,8 @@ R26    dat_tile    2      GDS, so-t23   +10.2      0           +7.5       0     
 R26b   dat_tile    2      GDS, so-t24   +9.7       0           +7.5       0         0      4,332.9     ``r26_engine_pin_repeaters.rst``
 R27e   dat_engine  2      GDS, so-e11   +8.9       0           +2.3       0         0      7,970       ``r27_clean_rebuild.rst``
 R27a   dat_tile    2      global route  -27.0      n/a         -25.1      0         n/a    n/a         ``r27_clean_rebuild.rst``
-R27    dat_tile    2      detailed      n/a        n/a         n/a        0         51     n/a         ``r27_clean_rebuild.rst``
+R27d   dat_tile    2      detailed      n/a        n/a         n/a        0         51     n/a         ``r27_clean_rebuild.rst``
+R27    dat_tile    2      GDS, so-t25   +13.0      0           +7.2       0         69     4,331.4     ``r27_clean_rebuild.rst``
 =====  ==========  =====  ============  =========  ==========  =========  ========  =====  ==========  ===========================
 
 R11c's and earlier flow figures of routed layouts were read without the
@@ -188,6 +189,9 @@ R26 with two clock buffers at SL in that step, the tile that
 sign-off run so-t24; both read as R25e.
 R27e is the engine that ``make signoff``'s targets build from an empty
 build folder at commit ``936f728``, in the whole sign-off run so-e11, read
-as R23e (every figure equal); R27a and R27 are the tile's global route
+as R23e (every figure equal); R27a and R27d are the tile's global route
 (flow's own mode, setup at SS, hold at FF) and detailed route of the same
-build.
+build, and R27 its tile through the seven ECO rounds, the threshold-voltage
+steps and the final stage, in the whole sign-off run so-t25 (which failed
+on routing, DRC, LVS and port skew; its DRC column counts sign-off's
+routing markers).

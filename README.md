@@ -13,48 +13,52 @@ ports and registers in `doc/interface.rst`, and the review findings in
 `doc/design_review.rst`.
 
 ![placed engine of R20: K and V banks dark at the west edge with a gap between the rows, accumulators dark at the south, units coloured](runs/dat_engine.png)
-![placed tile of R25, whose placement R26b keeps: engines light grey, KV logic blue in the north band and along the lower engines' north edges, output path orange in the south band and up the middle channel, kept thin where the channels meet](runs/dat_tile.png)
+![placed tile of R27, whose placement picture is byte for byte R25's: engines light grey, KV logic blue in the north band and along the lower engines' north edges, output path orange in the south band and up the middle channel, kept thin where the channels meet](runs/dat_tile.png)
 
 ## Status
 
 **The design is not signed off.** The engine that the committed flow builds
-passes the sign-off command; the tile that it builds has not been through
-it, and the tile figures in the table below belong to R26b (the global
-route's to R27 too), a layout that the committed flow does not build again.
+passes the sign-off command; the tile that it builds fails it on routing,
+DRC, LVS and port skew, and two of the project's own checks fail on it.
 
-* Engine: R27, built by `make signoff`'s own targets from an empty build
+* Engine: R27e, built by `make signoff`'s own targets from an empty build
   folder at commit `936f728` (8 threads), is R23's engine to the last
   figure: `so-e11` (`signoff run signoff/dat_engine.toml -j 4 --record`,
   excerpt in `runs/so_e11_engine.txt`) ended `SIGNOFF PASS` with 27 checks,
   and every figure it wrote to `runs/signoff.csv` equals `so-e10`'s.
-* Tile: a clean checkout of commit `55773e7` stopped in the fifth ECO round
-  (`tile-eco5`) on a router violation between a net and a supply that lay
-  on the net's wire, not at one of its pins. Since `936f728` that round
-  lays such a net anew, and the clock cells that the threshold-voltage
-  steps take to SL are found on the database rather than named from an
-  earlier layout (record `runs/r27_clean_rebuild.rst`). R27's tile, from
-  the same empty folder, matches R25's placement (-91.1 ps, 71.0%) but not
-  its later stages (global route -27.0 ps at SS against -21.7 ps, 51
-  router violations against 57). When this README was written R27's tile
-  had run through its third ECO round (108 router violations against R25's
-  25; setup -74.0 ps at SS in the flow's mode) and the first
-  threshold-voltage step, and was in the fourth round;
-  the fifth round's new branch has run only on made-up violations
-  (`runs/probes/eco5_cases_probe.tcl`), and no sign-off run or own check
-  has run on R27's tile.
-* R26b (record `runs/r26_engine_pin_repeaters.rst`) was built in a build
-  folder whose tile stages up to the threshold-voltage step in func mode
-  were R25e's, made by earlier flows; it passed the sign-off command
-  (`so-t24`, 29 checks, excerpt in `runs/so_t24_tile.txt`), and on it two
-  of the project's own checks fail, each in `signoff/pending`: the tile's
-  clock tree at SS (646.8 ps and skew 121.5 ps against 500 and 80) and the
-  virus-to-workload power ratio (1.179 and 1.170 against 1.3).
+  Built again in the same folder after so-t25 (its stages from the
+  floorplan, 8 threads, after a restart of the machine), the engine came
+  out different from the same placement: 55 hold buffers in its ECO round
+  against R27e's 74, +16.0 ps at SS after it against +3.9 ps (record R27,
+  Section 6). Why is not known, so a build from an empty folder is not
+  shown to repeat R27.
+* Tile: R27, from the same empty folder, ran through every stage of the
+  flow to GDS and timing views (record `runs/r27_clean_rebuild.rst`); the
+  fifth ECO round, where a clean checkout of `55773e7` had stopped, laid
+  the same net (`u_out/net8621`) anew and went on. Its whole sign-off run
+  `so-t25` (excerpt in `runs/so_t25_tile.txt`) ended `SIGNOFF FAIL`: 25
+  checks pass, among them setup (+13.0 ps at SS), hold (+7.2 ps at FF),
+  static drop, the benches, coverage, mutants and equivalence; routing,
+  DRC and LVS fail at the engines' edge strips beside the middle channel,
+  where 27 nets that the ECO rounds laid anew run through the engines'
+  blocked layers (69 router markers, 4 shorts, of which LVS joins 2 to the
+  supplies, and 4 DRC markers); port skew fails at FF (43.3 ps against
+  41.7). Of the own checks on R27, flat timing, the engines' pin slew,
+  scan shift, the four-state run and the view check pass; the clock tree
+  fails at SS and FF and the virus-to-workload power ratio reads 1.179 and
+  1.170 against 1.3. Each miss stands in `signoff/pending` with its
+  figure.
+* R26b (record `runs/r26_engine_pin_repeaters.rst`) passed the sign-off
+  command (`so-t24`, 29 checks), but it was built in a build folder whose
+  tile stages up to the threshold-voltage step in func mode were made by
+  earlier flows, and the committed flow does not build it again: from the
+  global route on, R27's tile differs from it.
 
 Each figure names its run: R-numbers are the records in `runs/` (R20 for
 the outlines, R23 and R27 for the engine, R26 and R27 for the tile);
 `so-e10` and `so-e11` are the engine's whole sign-off runs on R23 and R27;
 `so-t23` the tile's whole run on R26; `so-t24` the tile's whole run on
-R26b; and `ci` the rehearsal of `.ci/run` on a clean clone (see Test
+R26b; `so-t25` the tile's whole run on R27; and `ci` the rehearsal of `.ci/run` on a clean clone (see Test
 command). `runs/runs.rst` lists every earlier run with its record.
 
 | Target | Limit | Measured | Run |
@@ -65,47 +69,51 @@ command). `runs/runs.rst` lists every earlier run with its record.
 | Engine static IR at virus power | <= 0.4% | 0.3996% VDD (2.797 mV); earlier maps in `runs/dat_engine_ir_*_so_e8.png` | so-e10, so-e11 |
 | Engine power at virus | n/a | 32.12 mW | so-e10, so-e11 |
 | Engine DRC, LVS, routing, equivalence, RTL match, gate-level bench with BIST, mutants, coverage | clean, 85% and 70% mutants, 90% coverage | pass (mutants 93.3% and 75.0%, lines and branches 100%) | so-e10, so-e11 |
-| Engine timing views against the routed engine | no input check better in the view | 594 checks at SS, TT and FF, 0.00 ps apart; the unpadded model reads hold 11.71 ps better at FF and fails | `make view-check`, `make view-check-faults` on R23 |
-| Tile timing views against the routed tile | no input check better in the view | 1,588 checks at SS, TT and FF, 0.00 ps apart | `make view-check-tile-*` on R26b |
+| Engine timing views against the routed engine | no input check better in the view | 594 checks at SS, TT and FF, 0.00 ps apart; the unpadded model reads hold 11.71 ps better at FF and fails | `make view-check` on R23 and R27e, `make view-check-faults` on R23 |
+| Tile timing views against the routed tile | no input check better in the view | 1,588 checks at SS, TT and FF, 0.00 ps apart | `make view-check-tile-*` on R27 |
 | Throughput | `token_cycles` - 256/lanes <= 0.67 | 128.125 - 128 = 0.125 at 2 lanes | so-e10, so-e11 |
-| Tile function checks, gate-level bench with BIST, equivalence, RTL match, crossings | pass, 85% and 70% mutants, 90% coverage | pass: bench 13 items on RTL, 18 on the synthesized and final netlists; mutants 96.7% (29 of 30; survivor 21, proved to change no output by `make mutant-proofs`) and 100% (20 of 20); lines 99.8%, branches 99.6% | so-t24 |
+| Tile function checks, gate-level bench with BIST, equivalence, RTL match, crossings | pass, 85% and 70% mutants, 90% coverage | pass: bench 13 items on RTL, 18 on the synthesized and final netlists; mutants 96.7% (29 of 30; survivor 21, proved to change no output by `make mutant-proofs`) and 100% (20 of 20); lines 99.8%, branches 99.6% | so-t25 |
 | Tile global route | no overflow | 0 overflowing edges, -21.7 ps at SS in the flow's own mode (R24, with the slew limit at the engines' pins in placement: 136 edges); R27: 0 edges, -27.0 ps | R25a, R27 |
-| Tile detailed route | no violation | pass (the router: 57 after the route; 57, 26, 25, 5, 0, 1 and 1 after the seven ECO rounds, the last two a spacing to a guard that is removed after the route) | so-t24, R26 |
-| Tile setup | WNS >= 0 at 833 ps | +9.7 ps at SS in func and bist (`u_engine0/scan_out[5]` to `scan_out[5]`; inputs +10.7 ps, `kv_scale[29]` to `u_kv/port_scale[29]`); TT +90.0 ps, FF +133.1 ps, shift +625.6 ps at SS | so-t24 |
-| Tile hold | >= 0 | +7.5 ps worst (FF, `u_out/gen_word[1].part_data[19]` into the output buffer), +33.7 ps at SS, +19.7 ps at TT | so-t24 |
-| Tile skew at port registers | 41.7 ps | 39.9 ps worst (FF, `u_kv/port_data[155]`), 28.8 ps at SS, 34.3 ps at TT (so-t23 on R26: 43.6 ps at FF, fail) | so-t24 |
-| Tile clock slew at TT | <= 60 ps | 54.0 ps worst (`u_engine2_collar_stage.command_write`), 0 of 4,900 clock pins over | so-t24 |
-| Tile data slew | <= 320 ps | standard-cell pins: pass, 301.5 ps worst at SS (`place7981/A`); engine input pins: pass, 291.1 ps worst at SS and 265.2 ps at FF (`u_engine2/kv_scale[11]`; R25e: 366.0 ps at `kv_scale[3]`) | so-t24, `make engine-pin-slew` on R26b |
-| Static IR, top, at virus power | <= 2.0% | 1.35% VDD (9.45 mV, inside engine 0), 1.29% VSS (9.04 mV, at `clk_region_middle`); R23jG's maps in `runs/dat_tile_ir_*_so_t19.png` | so-t24 |
-| Tile LVS, DRC | clean | pass: 0 shorts, 0 of 32,954 nets open; DRC 0 violations | so-t24 |
-| Virus power over workload | >= 1.3 | fails: engine 1.170 (21.618 against 18.476 mW), tile's own cells 1.179 (7.376 against 6.256 mW) | `scripts/power_ratio.py` on R26b |
-| SLVT share | <= 32% of cells | 0.26% engine, 2.60% tile (813 of 31,311 cells) | `scripts/power_ratio.py` on R26b |
-| Macro power | 10.0 mW an engine, 45.0 mW the tile | 10.00 and 45.00 mW | `scripts/power_ratio.py` on R26b |
-| Scan chains | <= 1,500 flops, no clock mixing | engine: 6 chains of up to 1,346 flops (8,072); tile: 29 chains of up to 1,346 flops (37,172 with the engines'); all shift correctly | `scripts/scan_shift.py` on R23 and R26b |
-| No control output unknown after reset | 0 | 0 of 101 signals | `scripts/xprop.py` on R26b |
-| Clock tree, engine | 400 ps latency, 80 ps skew | SS 246.4 to 299.0 ps, skew 52.6 ps; FF 139.9 to 181.4 ps, skew 41.4 ps: pass | `scripts/clock_tree.tcl` (so-e10 parasitics) |
-| Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | fails at SS: registers 525.2 to 646.8 ps (skew 121.5 ps), engines 5.7 to 12.8 ps from the mean; FF passes: 309.4 to 389.0 ps (skew 79.6 ps) | `scripts/clock_tree.tcl` (so-t24 parasitics) |
-| Flat timing of the assembled tile | met at SS and FF in every mode | pass: setup +8.48 ps at SS in func and bist (into engine 3's query registers), hold +6.79 ps at SS and +2.29 ps at FF (inside the engines), FF setup +133.11 ps, shift met (R25e: -6.83 ps, design review I-15) | `scripts/flat_timing.py` on so-t24 and so-e10 parasitics |
+| Tile detailed route | no violation | fails: 69 rule markers on 27 nets (33 M6 shorts, 21 V6 cut shorts, 15 spacings and end-of-line) and 4 shorts to VDD and VSS, all at the engines' edge strips beside the middle channel (the router: 51 after the route; 49, 92, 108, 156, 104, 130 and 105 after the seven ECO rounds, the fourth, sixth and seventh counted beside guards that are removed after the route) | so-t25, R27 |
+| Tile setup | WNS >= 0 at 833 ps | +13.0 ps at SS in func and bist (`u_query.port_valid` to the engine gate's enable; outputs +16.1 ps, `u_engine1/scan_out[4]` to `scan_out[10]`); TT +91.45 ps, FF +131.25 ps, shift +614.2 ps at SS | so-t25 |
+| Tile hold | >= 0 | +7.2 ps worst (FF, `u_out/gen_word[1].part_data[19]` into the output buffer), +32.5 ps at SS, +19.6 ps at TT | so-t25 |
+| Tile skew at port registers | 41.7 ps | fails at FF: 43.3 ps (`u_kv/port_data[155]`, 1 of 974 port registers); SS 35.4 ps, TT 39.6 ps | so-t25 |
+| Tile clock slew at TT | <= 60 ps | 51.5 ps worst (`u_engine2_collar_stage.command_write`), 0 of 4,900 clock pins over | so-t25 |
+| Tile data slew | <= 320 ps | standard-cell pins: pass, 312.1 ps worst at SS (`u_out/_6688_/A1`); engine input pins: pass, 282.1 ps worst at SS (`u_engine2/q_data[47]`) and 250.6 ps at FF (`u_engine2/q_data[85]`) | so-t25, `make engine-pin-slew` on R27 |
+| Static IR, top, at virus power | <= 2.0% | 1.35% VDD (9.45 mV, inside engine 0), 1.29% VSS (9.04 mV, at `clk_region_middle`); R23jG's maps in `runs/dat_tile_ir_*_so_t19.png` | so-t25 |
+| Tile LVS, DRC | clean | fail: LVS 2 shorts (VDD to `net8313` and `net_eco2_repeater_68`, VSS to `u_out/net8621` and `u_out/net8696`), 0 of 32,942 nets open; DRC 4 markers 'M6 may not bend' at (139.57, 179.71 to 184.41) um on the 306 of 1,530 windows that the deck ran | so-t25 |
+| Virus power over workload | >= 1.3 | fails: engine 1.170 (21.618 against 18.476 mW), tile's own cells 1.179 (7.374 against 6.255 mW) | `scripts/power_ratio.py` on R27 |
+| SLVT share | <= 32% of cells | 0.26% engine, 2.55% tile (799 of 31,299 cells) | `scripts/power_ratio.py` on R27 |
+| Macro power | 10.0 mW an engine, 45.0 mW the tile | 10.00 and 45.00 mW | `scripts/power_ratio.py` on R27 |
+| Scan chains | <= 1,500 flops, no clock mixing | engine: 6 chains of up to 1,346 flops (8,072); tile: 29 chains of up to 1,346 flops (37,172 with the engines'); all shift correctly | `scripts/scan_shift.py` on R27 |
+| No control output unknown after reset | 0 | 0 of 101 signals | `scripts/xprop.py` on R27 |
+| Clock tree, engine | 400 ps latency, 80 ps skew | SS 246.4 to 299.0 ps, skew 52.6 ps; FF 139.9 to 181.4 ps, skew 41.4 ps: pass | `scripts/clock_tree.tcl` (so-e10 and so-e11 parasitics) |
+| Clock tree, tile | 500 ps latency, 80 ps skew, engines within 41.7 ps | fails at SS: registers 529.8 to 651.5 ps (skew 121.8 ps), engines 2.6 to 10.3 ps from the mean; fails at FF by 0.3 ps: 311.1 to 391.5 ps (skew 80.3 ps), engines 1.4 to 27.7 ps from the mean | `scripts/clock_tree.tcl` (so-t25 parasitics) |
+| Flat timing of the assembled tile | met at SS and FF in every mode | pass: setup +8.93 ps at SS in func and bist (engine 0's scan flops to `scan_out[5]`), hold +8.84 ps at SS and +2.29 ps at FF, FF setup +136.16 ps, shift met | `scripts/flat_timing.py` on so-t25 and so-e11 parasitics |
 | Engine starting utilization | 56% | 56.0% | R20 |
 | Top channels | <= 10 um | 9.92 um widest | R20 |
 
 What is closed: the specification, interface and review tables; the model;
 the RTL of both levels (frozen); the testbench; constraints for every mode;
 the engine's flow from synthesis to GDS and views, rebuilt from an empty
-folder to the same figures (R27) and through the sign-off command (so-e10,
-so-e11); R26b, built by the tile's flow (scan, clock trees, routing, fill,
-seven ECO rounds and threshold-voltage steps on the routed database, the
-last on flat timing of the assembled tile) over stages of earlier flows,
-through the sign-off command (so-t24); timing views for each corner of
-both levels, each view checked against its routed block; the own checks
-listed under Test command, each seen to fail on a planted fault.
+folder to the same figures (R27e) and through the sign-off command (so-e10,
+so-e11); the tile's flow from an empty folder to GDS and views (scan, clock
+trees, routing, fill, seven ECO rounds and threshold-voltage steps on the
+routed database, the last on flat timing of the assembled tile), which ran
+to its end on R27; timing views for each corner of both levels, each view
+checked against its routed block; the own checks listed under Test
+command, each seen to fail on a planted fault.
 
-What is open: the tile's flow from an empty folder to GDS, which R27 is
-running through, and the sign-off command and own checks on the tile that
-it builds (record R27); and what is listed in `signoff/pending`, one row a miss, and
-in the design review's Section 3: the tile's clock tree at SS, which
+What is open: the tile's sign-off, which so-t25 fails on R27, and what is
+listed in `signoff/pending`, one row a miss, and in the design review's
+Section 3: the routing, DRC and LVS markers at the engines' edge strips,
+where R27's ECO rounds left 104 to 130 router violations each (R25's
+rounds cleared theirs); port skew at FF on one register, which the flow's
+threshold-voltage steps read under their target in a session with three
+corners loaded (`runs/probes/port_skew_probe.tcl` reads sign-off's figure
+in a session of one corner); the tile's clock tree, which
 threshold-voltage swaps on the routed tree cannot meet (record R26,
-Section 6) and which needs the clock tree stage and a new layout, and the
+Section 6) and which needs the clock tree stage and a new layout; and the
 virus-to-workload power ratio, which needs clock gating in the RTL. The
 gate moves of `flow/clock_gates_eco.tcl` stay in the tree, off by default;
 they ran in R24 (commit `cafb113`).
