@@ -186,10 +186,9 @@ levels with coverage and mutants at the tile, the engine flow through
 placement with scan, the target checks, and `signoff run --early` on both
 levels.
 
-The last rehearsal of `.ci/run` on a clean clone (commit `eafa5ff`, with an
-empty HOME, `JOBS=4` and `FLOW_THREADS=4`, while the tile's flow ran beside
-it) ended with exit 0 in 22 minutes; the commits after it change only the
-README and the R27 record.
+The last rehearsal of `.ci/run` on a clean clone (commit `16f5d88`, with an
+empty HOME, `JOBS=4` and `FLOW_THREADS=4`) ended with exit 0 in 21
+minutes; the commit after it changes only this paragraph.
 
 `make signoff` builds both levels to GDS and their timing views (one corner
 a session, from the final databases on extracted wires), runs `signoff run`
