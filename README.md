@@ -40,9 +40,9 @@ DRC, LVS and port skew, and two of the project's own checks fail on it.
   checks pass, among them setup (+13.0 ps at SS), hold (+7.2 ps at FF),
   static drop, the benches, coverage, mutants and equivalence; routing,
   DRC and LVS fail at the engines' edge strips beside the middle channel,
-  where 27 nets that the ECO rounds laid anew run through the engines'
-  blocked layers (69 router markers, 4 shorts, of which LVS joins 2 to the
-  supplies, and 4 DRC markers); port skew fails at FF (43.3 ps against
+  where the markers find wires of 27 nets that the ECO rounds laid anew in
+  the engines' blocked layers or against them (69 router markers, 4
+  shorts, of which LVS joins 2 to the supplies, and 4 DRC markers); port skew fails at FF (43.3 ps against
   41.7). Of the own checks on R27, flat timing, the engines' pin slew,
   scan shift, the four-state run and the view check pass; the clock tree
   fails at SS and FF and the virus-to-workload power ratio reads 1.179 and
