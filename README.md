@@ -188,7 +188,7 @@ levels.
 
 The last rehearsal of `.ci/run` on a clean clone (commit `16f5d88`, with an
 empty HOME, `JOBS=4` and `FLOW_THREADS=4`) ended with exit 0 in 21
-minutes; the commit after it changes only this paragraph.
+minutes; the commits after it change only the README.
 
 `make signoff` builds both levels to GDS and their timing views (one corner
 a session, from the final databases on extracted wires), runs `signoff run`
